@@ -751,24 +751,28 @@ The SRAM pins lie on one long edge on Metal2, on the south edge in R0, and the m
      - 646.33
      - 385.37
      - FIFO 2, FIFO 6
-   * - SRAM row 2, MX (pins north)
+   * - gap between rows 3 and 2
      - 1031.70
+     - 3.78
+     - nothing (see below)
+   * - SRAM row 2, MX (pins north)
+     - 1035.48
      - 385.37
      - FIFO 1, FIFO 5, back to back with row 3
    * - logic channel A
-     - 1417.07
+     - 1420.85
      - 140
      - control and prefetch of FIFOs 0, 1, 4, 5, tree levels 1 and 2 for channels 0 to 3 and 8 to 11
    * - SRAM row 1, R0 (pins south)
-     - 1557.07
+     - 1560.85
      - 385.37
      - FIFO 0, FIFO 4
    * - north band
-     - 1942.44
-     - 408.72
+     - 1946.22
+     - 404.94
      - channels 0 to 15 west to east under their pads, ``time_base`` and ``tap_line`` at the middle, the bundle along the band
 
-Every SRAM faces a logic channel with its pins. The south band is rounded up to whole rows, and the north band takes what is left of the core height. The flow stops if the north band falls below 280 um. The sixteen channels (about 0.41 mm2 from their unit synthesis) and the tap line fill about 45% of the north band's 0.96 mm2 (estimate). The bundle repeaters are placed 60 um below the top core edge. Each channel pair's write arbiter stays in the north band, so one 34-bit write stream per FIFO runs south through the central channel, which carries a soft placement blockage. Heads go east on Metal5 over the SRAMs or along the logic channels.
+Every SRAM faces a logic channel with its pins. Rows 2 and 3 stand back to back, one row height (3.78 um) apart: the SRAM's n-well reaches to 5 nm inside its outline, so two abutted SRAMs leave a p-well sliver of 10 nm between their n-wells, which breaks NW.b1 (1.8 um). Sign-off's DRC, run on a GDS streamed from the unrouted database of the global-route stage, found eight such NW.b1 markers and 2,070 Metal2 spacing markers (M2.b) along the abutted edges. The south band is rounded up to whole rows, and the north band takes what is left of the core height. The flow stops if the north band falls below 280 um. The sixteen channels (about 0.41 mm2 from their unit synthesis) and the tap line fill about 45% of the north band's 0.96 mm2 (estimate). The bundle repeaters are placed 60 um below the top core edge. Each channel pair's write arbiter stays in the north band, so one 34-bit write stream per FIFO runs south through the central channel, which carries a soft placement blockage. Heads go east on Metal5 over the SRAMs or along the logic channels.
 
 Clock tree
 ~~~~~~~~~~

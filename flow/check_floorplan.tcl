@@ -180,8 +180,10 @@ if {[array size sram_x] == 8} {
   if {![near [expr {$sram_y(0) - $sram_top(1)}] 140.0 1.0] || ![near [expr {$sram_y(2) - $sram_top(3)}] 140.0 1.0]} {
     fail "logic channels between SRAM rows are not 140 um"
   }
-  if {![near $sram_y(1) $sram_top(2) 0.01]} {
-    fail "SRAM rows 2 and 3 are not back to back"
+  # Back to back, but apart by the gap that NW.b1 (1.8 um between n-wells) needs.
+  set pair_gap [expr {$sram_y(1) - $sram_top(2)}]
+  if {![near $pair_gap $sram_pair_gap 0.01] || $pair_gap < 1.8} {
+    fail [format "SRAM rows 2 and 3 stand %.3f um apart, not %.2f um (at least 1.8 um for NW.b1)" $pair_gap $sram_pair_gap]
   }
   puts [format "north band %.1f um, south band %.1f um" [expr {$core_y2 - $sram_top(0)}] [expr {$sram_y(3) - $core_y1}]]
 }

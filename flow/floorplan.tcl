@@ -105,6 +105,8 @@ remove_io_rows
 # SRAM FIELD
 # Rows are numbered from the north. Rows 1 and 3 are R0 with their pins facing south, rows 2 and 4
 # are MX with their pins facing north, so every pin edge faces a logic channel.
+# Rows 2 and 3 stand back to back, one row height apart: the SRAM's n-well reaches to 5 nm inside
+# its outline, so abutted SRAMs would leave a p-well sliver narrower than NW.b1 (1.8 um).
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
@@ -115,7 +117,7 @@ set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}
 
 set row_y(4) [expr {$core_y + ceil($south_band / $row_height) * $row_height}]
 set row_y(3) [expr {$row_y(4) + $sram_height + $logic_channel}]
-set row_y(2) [expr {$row_y(3) + $sram_height}]
+set row_y(2) [expr {$row_y(3) + $sram_height + $sram_pair_gap}]
 set row_y(1) [expr {$row_y(2) + $sram_height + $logic_channel}]
 set row_orient(1) R0
 set row_orient(2) MX

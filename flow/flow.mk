@@ -119,7 +119,7 @@ check-floorplan: $(CHECK_DB) $(FLOW_DIR)/2_1_floorplan.odb
 BROKEN_DIR = $(FLOW_DIR)/tests
 check-floorplan-fails: $(CHECK_DB) $(FLOW_DIR)/2_1_floorplan.odb
 	@mkdir -p $(BROKEN_DIR)
-	@for case in rotated_sram:orientation abutting_supply_pads:"without an I/O filler"; do \
+	@for case in rotated_sram:orientation abutting_supply_pads:"without an I/O filler" abutted_srams:"NW.b1"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; \
 	  CHECK_DB=$(CHECK_DB) BROKEN_DB=$(BROKEN_DIR)/$$name.odb $(OPENROAD) tests/cases/$$name.tcl \
 	    > $(BROKEN_DIR)/$$name.make.log 2>&1 || { echo "$$name: copy not built"; exit 1; }; \
@@ -188,6 +188,7 @@ $(FLOW_DIR)/6_final.odb: $(HASH_DIR)/finish.sha | $(FLOW_DIR)/5_2_route.odb
 	ln -sf 6_final.odb $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/density_fill.py
+	@mkdir -p $(FLOW_DIR)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(FLOW_DIR)) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(FLOW_DIR)/logs/6_klayout_tech.log 2>&1

@@ -32,6 +32,7 @@ set logic_channel 140.0
 set central_channel 150.0
 set north_band_min 280.0
 set sram_halo 10.0
+set sram_pair_gap 3.78               ;# rows 2 and 3; abutted SRAMs leave a 10 nm p-well sliver (NW.b1)
 set bond_pad bondpad_70x70
 set bond_pad_size 70.0
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
