@@ -70,6 +70,14 @@ inside = edge_seal.holes().merged()
 if inside.is_empty():
     raise SystemExit("no seal ring found in the layout")
 
+# Front-end fill keeps its distance from every layer that AFil.c to AFil.e and GFil.d and GFil.e
+# name, drawn anywhere outside the macros: the seal ring has Activ, Cont and pSD of its own.
+FRONT_END_KEEP = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
+front_end = pya.Region()
+for layer, datatype in FRONT_END_KEEP:
+    front_end += drawn(layer, datatype)
+front_end.merge()
+
 # FILL
 for name, rule in FILLS.items():
     layer = rule["layer"]
@@ -77,7 +85,7 @@ for name, rule in FILLS.items():
     keep_out = keep_out.sized(um(rule["margin"])) + macro_boxes.sized(um(rule["margin"]))
     if name in FRONT_END:
         keep_out += cell_boxes.sized(um(rule["margin"])) + sram_boxes.sized(um(rule["margin"]))
-        keep_out += drawn(26).sized(um(rule["margin"]))
+        keep_out += front_end.sized(um(rule["margin"]))
     elif name == "Metal1":
         keep_out += cell_boxes.sized(um(rule["margin"])) + sram_boxes.sized(um(rule["margin"]))
     elif name in ("Metal2", "Metal3", "Metal4"):
@@ -90,10 +98,13 @@ for name, rule in FILLS.items():
     tile = pya.Box(0, 0, um(rule["width"]), um(rule["height"]))
     row_step = pya.Vector(um(rule["pitch_x"]), 0)
     column_step = pya.Vector(0, um(rule["pitch_y"]))
-    before = top.child_instances()
     top.fill_region(region, pattern.cell_index(), tile, row_step, column_step,
                     pya.Point(0, 0), None, pya.Vector(0, 0), None)
-    count = top.child_instances() - before
+    # fill_region places arrays, so each instance counts with its rows and columns.
+    count = 0
+    for instance in top.each_inst():
+        if instance.cell_index == pattern.cell_index():
+            count += instance.na * instance.nb if instance.is_regular_array() else 1
     area = count * rule["width"] * rule["height"]
     print(f"{name}: {count} fill shapes, {area / 1e6:.3f} mm2, fillable {region.area() * dbu * dbu / 1e6:.3f} mm2")
 
