@@ -15,13 +15,16 @@ set_output_delay -clock out_clk -min -1.0 [get_ports {out_data* out_valid}]
 # clock. A zero delay against clk only keeps check_setup from listing it.
 set_output_delay -clock clk 0.0 [get_ports out_clk]
 
-set core_outside [at_mean_arrival clk]
+# Port budgets count from the edge at the clock pin, as the board sees it, and not from the
+# mean clock arrival at the registers. The clock insertion then comes out of input hold and
+# output setup, and the flow repairs the input hold with delay.
+set core_outside [list -clock clk]
 set_input_delay {*}$core_outside -max 5.0 [get_ports out_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports out_ready]
 
 # SPI PORT
 if {!$test_clocking} {
-    set spi_outside [at_mean_arrival spi_sck]
+    set spi_outside [list -clock spi_sck]
     set_input_delay {*}$spi_outside -max 40.0 [get_ports {spi_mosi spi_cs_n}]
     set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_mosi spi_cs_n}]
     set_output_delay {*}$spi_outside -max 40.0 [get_ports spi_miso]
