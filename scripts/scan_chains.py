@@ -34,6 +34,9 @@ def trace(instances, chains):
                 found.append((name, passed))
             elif pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master):
                 found += successors(pins["X"], chain, passed + 1)
+            elif pin == "A" and name == f"scan_out{chain}_gate":
+                # The AND with test_mode in front of the scan output pad.
+                found += successors(pins["X"], chain, passed)
             elif pin == "c2p" and name == f"u_pad_scan_out{chain}":
                 found.append((name, passed))
         return found
