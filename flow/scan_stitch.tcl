@@ -33,6 +33,28 @@ proc output_net {inst pin} {
   return $net
 }
 
+# The time base flops run on the tap line, up to 1.2 ns after clk at the slow corner, and sign-off
+# times their scan inputs in functional use too. Where a chain enters such a flop from another
+# clock, delay cells stand in front of its scan input.
+proc delay_chain {inst net} {
+  global scan_delay_cells
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set index 0
+  foreach master_name $scan_delay_cells {
+    set name [format "%s_scan_delay_%d" [$inst getName] $index]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    connect_pin [$cell findITerm A] $net
+    set net [odb::dbNet_create $block ${name}_x]
+    [$cell findITerm X] connect $net
+    incr index
+  }
+  puts "scan input of [$inst getName] delayed by $index cells"
+  return $net
+}
+
 # CHAIN ORDER
 # Flops are ordered along a serpentine of 40 um bands from the south edge, west to east in even
 # bands and east to west in odd ones, and the order is cut into equal chains.
@@ -77,10 +99,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   set previous [pad_net u_pad_scan_in$chain p2c]
+  set previous_clock ""
   foreach inst $members {
     connect_pin [$inst findITerm SCE] $scan_enable
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    if {[string match $tap_clock_pattern $clock] && $clock ne $previous_clock} {
+      set previous [delay_chain $inst $previous]
+    }
     connect_pin [$inst findITerm SCD] $previous
     set previous [output_net $inst Q]
+    set previous_clock $clock
   }
 
   # The scan output pad is tied low in the RTL. Its tie cell goes and the chain takes its place.

@@ -57,6 +57,8 @@ set bundle_row_depth 60.0            ;# bundle cells sit this far below the top 
 # SCAN
 set scan_chains 4
 set scan_flop_pattern {sg13g2_sdf*}
+set tap_clock_pattern {u_core.u_time_base.*_clock}   ;# clock nets of the flops on the tap line
+set scan_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 
 # SPARE CELLS
 set spare_pitch 170.0
@@ -83,6 +85,7 @@ set signal_layers {Metal2 Metal5}
 set grid_layers {TopMetal1 TopMetal2}
 set clock_period 10.0
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_repair_margin 20                ;# percent of slew and capacitance kept free at global route
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
