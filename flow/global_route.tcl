@@ -33,6 +33,16 @@ set_false_path -hold -from [get_clocks {tap_clock tap_clock_inverted}]
 set_false_path -hold -to [get_clocks {tap_clock tap_clock_inverted}]
 estimate_parasitics -global_routing
 
+# LONG NETS
+# Placement repair sized its buffers on estimated wires. Routed, the merger's time broadcast had
+# sg13g2_buf_1 cells driving 275 to 331 fF, over the 300 fF limit and 1.4 ns slower each than
+# estimated. Design repair runs again on the global routes, with a margin for extraction.
+global_route -start_incremental
+repair_design -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+
 proc worst_functional_slack {delay} {
   foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
     if {![string match */SCE [get_full_name [get_property $path endpoint]]]} {
