@@ -15,12 +15,13 @@ detailed_route {*}$route_args
 write_db $::env(FLOW_DIR)/5_2_route.odb
 
 # ANTENNAS
-# A second round places diodes on the routed nets that still break the rule and routes them again.
+# Each round places diodes on the routed nets that still break the rule and routes them again.
 # Decap and fill took every row gap before routing, so they are taken out to make room for the
 # diodes, and put back once the diodes are legal.
 set violations [check_antennas -report_file $reports/5_2_antennas.rpt]
 puts "antenna violations after routing: $violations"
-if {$violations > 0} {
+# Up to three rounds: a round's new wiring can break the rule on other nets.
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
   set held_nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch] && ![$net isSpecial]} {
@@ -37,7 +38,7 @@ if {$violations > 0} {
   check_placement -verbose
   detailed_route {*}$route_args
   set violations [check_antennas -report_file $reports/5_2_antennas.rpt]
-  puts "antenna violations after the second round: $violations"
+  puts "antenna violations after round $round: $violations"
 }
 
 write_db $::env(FLOW_DIR)/5_2_route.odb
