@@ -147,6 +147,14 @@ $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/layout_image.py
 	IMAGE_DEF=$(FLOW_DIR)/3_place.def IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_PNG=$(abspath $@) \
 	  klayout -zz -r flow/layout_image.py > $(FLOW_DIR)/logs/3_place_image.log 2>&1
 
+# The routed layout, with the signal layers drawn over the placement.
+final-image: $(FLOW_DIR)/6_final.png
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/layout_image.py
+	@mkdir -p $(FLOW_DIR)/logs
+	IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_PNG=$(abspath $@) \
+	  IMAGE_LAYERS="Metal2:#c0c0c0 Metal3:#a0d0a0 Metal4:#d0a0d0" \
+	  klayout -zz -r flow/layout_image.py > $(FLOW_DIR)/logs/6_final_image.log 2>&1
+
 # CLOCK TREE AND ROUTING
 $(call stamp,spares,flow/spares.tcl $(SETTINGS_FILES),place)
 $(call stamp,cts,flow/cts.tcl $(SETTINGS_FILES) $(SDC_FILES),spares)
@@ -154,7 +162,7 @@ $(call stamp,grt,flow/global_route.tcl $(SETTINGS_FILES) $(SDC_FILES),cts)
 $(call stamp,drt,flow/detail_route.tcl $(SETTINGS_FILES),grt)
 $(call stamp,finish,flow/finish.tcl flow/density_fill.py $(SETTINGS_FILES),drt)
 
-.PHONY: spares cts global-route route finish gds lef lib netlist spef sdc lvs-netlist views
+.PHONY: spares cts global-route route finish gds lef lib netlist spef sdc lvs-netlist views final-image
 
 spares: $(FLOW_DIR)/3_4_spares.odb
 $(FLOW_DIR)/3_4_spares.odb: $(HASH_DIR)/spares.sha | $(FLOW_DIR)/3_place.odb

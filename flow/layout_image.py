@@ -20,8 +20,12 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# Cell outlines show the placement, the top metals the grid. Signal layers stay hidden.
+# Cell outlines show the placement, the top metals the grid. Signal layers stay hidden unless
+# IMAGE_LAYERS names them (layer:colour pairs), as for a routed layout.
 shown = {"OUTLINE": "#3060c0", "TopMetal2": "#e0a040", "Metal5": "#40a040"}
+for entry in os.environ.get("IMAGE_LAYERS", "").split():
+    name, colour = entry.split(":")
+    shown[name] = colour
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
