@@ -24,7 +24,7 @@ step() {
 
 # FUNCTION
 step model python3 model/prinia_model.py --self-test
-step signoff_function signoff run signoff/prinia_tdc.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step signoff_function signoff run signoff/prinia_tdc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow NUM_CORES=8
