@@ -700,6 +700,29 @@ Floorplan
 
 The figures below are those of the first placement (the Prinia-TDC run record of runs 001 and 002).
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the sources of commit 601bf4a (Prinia-TDC README, section RTL freeze). Synthesis of the frozen RTL, as the flow runs it from a clean build (run 007), gives 753,087 um2 of standard cells without the synthesis buffers, the same as the first placement, so the outline below is the one that the rest of this section derives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Width
+     - Height
+     - Area
+   * - Core
+     - 2348.16 um
+     - 2351.16 um
+     - 5.521 mm2
+   * - Die
+     - 3058.56 um
+     - 3061.80 um
+     - 9.365 mm2
+
+Utilization, counted as standard cells plus SRAMs over the core, is (0.753 + 2.113) / 5.521 = 51.9% at the frozen netlist. The cells that placement, the clock tree and repair add are not counted in it.
+
 Die and core
 ~~~~~~~~~~~~
 
