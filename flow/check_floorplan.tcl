@@ -249,7 +249,8 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SCD"} {
       lappend result [list flop $inst]
-    } elseif {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+    } elseif {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && $pin eq "A"} {
+      # Buffers from repair, and the delay cells that stitching puts ahead of the time base.
       foreach next [scan_loads [[$inst findITerm X] getNet]] { lappend result $next }
     } elseif {[string match scan_out*_gate [$inst getName]] && $pin eq "A"} {
       set test_mode [[[[ord::get_db_block] findInst u_pad_test_mode] findITerm p2c] getNet]
