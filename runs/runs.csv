@@ -5,3 +5,6 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,
 004,2026-12-25,bf33bb2,4_cts,-0.755,-12.6,0.100,,,,held pins hung on the register tree; test_mode slew fixed; tap clock hold and rebuffer chains kept out of repair; every setup miss on SCE; skew 1.05 ns slow 0.80 ns fast
 005,2026-12-25,bf33bb2,5_1_grt,-0.407,-7.7,-0.190,0,,,global route Metal2 to Metal5 without overflow (17% used); clk registers -0.107 and count copy -0.368 at global route parasitics; 272 diodes and no antenna left; decap in every gap of four sites or more
 006,2026-12-25,bf33bb2,5_2_route (stopped in pass 2),,,,0,3138,,detailed route at 8 threads; 16210 violations after pass 0 and 3138 after pass 1 (mostly Metal2 spacing and shorts); stopped for time; no routed database
+007,2026-12-25,45341a5 (routing ccd2d9d; fill d6ff79c),6_final (partial sign-off),-1.434,,-1.233,0,,,clean rebuild; detailed route to 0 violations; first antenna round lost the routing (DPL-0036) and was rerun; 2 antenna violations left; sign-off without drc and lvs: setup -1.43 ns on merger broadcast nets; port budgets from the mean arrival fail sdc
+008,2026-12-25,d6ff79c (constraints 6ec95f2),6_final (complete sign-off),-1.826,,-1.970,0,52424,1118269,first complete sign-off of a final GDS: SIGNOFF FAIL with 24 passed and slack electrical clocks routing drc failed; LVS 24 of 24; IR 0.744%; 115.2 mW; all DRC markers are fill (GFil.j M2.j M2Fil.h M3Fil.h)
+009,2026-12-25,dbb6e97 (constraints 6ec95f2),5_2_route (stopped in pass 2),-0.129 (global route),,-0.082 (global route),0,16213 (pass 1),,scan delay cells on 29 time-base inputs; design repair at global route (55 buffers); stopped to free the machine for the sign-off of run 008
