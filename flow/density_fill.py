@@ -1,21 +1,27 @@
 import pya
 
 # SETTINGS
-# Each layer is filled with squares of its own size and pitch (um), kept a margin away from its
-# drawn shapes. Activ and GatPoly follow the kit's own filler pattern, and stay off every cell.
-# GDS layer numbers are the kit's; datatype 22 is the filler purpose.
+# Each metal is filled with squares of its own size and pitch (um), kept a margin away from its
+# drawn shapes. GDS layer numbers are the kit's; datatype 22 is the filler purpose.
 FILLS = {
-    "Activ": dict(layer=1, width=3.4, height=3.4, pitch_x=5.0, pitch_y=5.0, margin=1.1),
-    "GatPoly": dict(layer=5, width=5.0, height=1.4, pitch_x=7.0, pitch_y=2.5, margin=1.1),
     "Metal1": dict(layer=8, width=2.4, height=2.4, pitch_x=3.0, pitch_y=3.0, margin=0.6),
-    "Metal2": dict(layer=10, width=2.0, height=2.0, pitch_x=3.0, pitch_y=3.0, margin=0.6),
-    "Metal3": dict(layer=30, width=2.0, height=2.0, pitch_x=3.0, pitch_y=3.0, margin=0.6),
+    # Metal2 and Metal3 carry most of the routing. With 2 um squares Metal2 stood at 30.96% over
+    # the die (35% at least), and Metal2 in 12 and Metal3 in 1 of the 800 um windows under 25%
+    # (run 008). Smaller squares, closer to the wires (MFil.c: 0.42 um), fit between them.
+    "Metal2": dict(layer=10, width=1.6, height=1.6, pitch_x=2.05, pitch_y=2.05, margin=0.45),
+    "Metal3": dict(layer=30, width=1.6, height=1.6, pitch_x=2.05, pitch_y=2.05, margin=0.45),
     "Metal4": dict(layer=50, width=2.0, height=2.0, pitch_x=3.0, pitch_y=3.0, margin=0.6),
     "Metal5": dict(layer=67, width=2.0, height=2.0, pitch_x=3.0, pitch_y=3.0, margin=0.6),
     "TopMetal1": dict(layer=126, width=6.0, height=6.0, pitch_x=10.0, pitch_y=10.0, margin=3.5),
     "TopMetal2": dict(layer=134, width=6.0, height=6.0, pitch_x=10.0, pitch_y=10.0, margin=3.5),
 }
-FRONT_END = ("Activ", "GatPoly")
+# Activ and GatPoly are filled together in the kit's own pattern: a 3.4 um Activ square with a
+# 5 x 1.4 um GatPoly strip across it, which overhangs the square by 0.8 um at each end (GFil.j
+# wants 0.18). Columns are 5 um apart and each is shifted 2.5 um up from the one before. Fill
+# laid out on two unrelated grids crossed the squares at random and broke GFil.j 52,996 times
+# on a trial GDS. The margin is the largest front-end spacing that AFil and GFil name (AFil.i).
+FRONT_END_TILE = dict(footprint=(5.0, 3.4), row_step=(5.0, 2.5), column_step=(0.0, 5.0), margin=1.5,
+                      shapes=[(1, 0.8, 0.0, 4.2, 3.4), (5, 0.0, 1.0, 5.0, 2.4)])
 EDGE_SEAL = 39
 NO_FILL = 23
 
@@ -70,7 +76,7 @@ inside = edge_seal.holes().merged()
 if inside.is_empty():
     raise SystemExit("no seal ring found in the layout")
 
-# Front-end fill keeps its distance from every layer that AFil.c to AFil.e and GFil.d and GFil.e
+# Front-end fill keeps its distance from every layer that AFil.c to AFil.i and GFil.d to GFil.f
 # name, drawn anywhere outside the macros: the seal ring has Activ, Cont and pSD of its own.
 FRONT_END_KEEP = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
 front_end = pya.Region()
@@ -78,15 +84,40 @@ for layer, datatype in FRONT_END_KEEP:
     front_end += drawn(layer, datatype)
 front_end.merge()
 
-# FILL
+def array_count(cell):
+    # fill_region places arrays, so each instance counts with its rows and columns.
+    count = 0
+    for instance in top.each_inst():
+        if instance.cell_index == cell.cell_index():
+            count += instance.na * instance.nb if instance.is_regular_array() else 1
+    return count
+
+
+# FRONT-END FILL
+rule = FRONT_END_TILE
+keep_out = front_end + drawn(1, NO_FILL) + drawn(5, NO_FILL)
+keep_out = keep_out.sized(um(rule["margin"])) + macro_boxes.sized(um(rule["margin"]))
+keep_out += cell_boxes.sized(um(rule["margin"])) + sram_boxes.sized(um(rule["margin"]))
+region = inside - keep_out
+region.merge()
+pattern = layout.create_cell("FILL_FrontEnd")
+for layer, x1, y1, x2, y2 in rule["shapes"]:
+    pattern.shapes(layout.layer(layer, 22)).insert(pya.Box(um(x1), um(y1), um(x2), um(y2)))
+tile = pya.Box(0, 0, um(rule["footprint"][0]), um(rule["footprint"][1]))
+top.fill_region(region, pattern.cell_index(), tile, pya.Vector(*map(um, rule["row_step"])),
+                pya.Vector(*map(um, rule["column_step"])), pya.Point(0, 0), None, pya.Vector(0, 0), None)
+count = array_count(pattern)
+for layer, x1, y1, x2, y2 in rule["shapes"]:
+    name = {1: "Activ", 5: "GatPoly"}[layer]
+    area = count * (x2 - x1) * (y2 - y1)
+    print(f"{name}: {count} fill shapes, {area / 1e6:.3f} mm2, fillable {region.area() * dbu * dbu / 1e6:.3f} mm2")
+
+# METAL FILL
 for name, rule in FILLS.items():
     layer = rule["layer"]
     keep_out = drawn(layer) + drawn(layer, 2) + drawn(layer, NO_FILL)
     keep_out = keep_out.sized(um(rule["margin"])) + macro_boxes.sized(um(rule["margin"]))
-    if name in FRONT_END:
-        keep_out += cell_boxes.sized(um(rule["margin"])) + sram_boxes.sized(um(rule["margin"]))
-        keep_out += front_end.sized(um(rule["margin"]))
-    elif name == "Metal1":
+    if name == "Metal1":
         keep_out += cell_boxes.sized(um(rule["margin"])) + sram_boxes.sized(um(rule["margin"]))
     elif name in ("Metal2", "Metal3", "Metal4"):
         keep_out += sram_boxes.sized(um(rule["margin"]))
@@ -100,11 +131,7 @@ for name, rule in FILLS.items():
     column_step = pya.Vector(0, um(rule["pitch_y"]))
     top.fill_region(region, pattern.cell_index(), tile, row_step, column_step,
                     pya.Point(0, 0), None, pya.Vector(0, 0), None)
-    # fill_region places arrays, so each instance counts with its rows and columns.
-    count = 0
-    for instance in top.each_inst():
-        if instance.cell_index == pattern.cell_index():
-            count += instance.na * instance.nb if instance.is_regular_array() else 1
+    count = array_count(pattern)
     area = count * rule["width"] * rule["height"]
     print(f"{name}: {count} fill shapes, {area / 1e6:.3f} mm2, fillable {region.area() * dbu * dbu / 1e6:.3f} mm2")
 
