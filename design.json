@@ -60,14 +60,14 @@
     "plusargs": [
       "+test=workload",
       "+test=order",
-      "+test=phase",
+      "+test=phase,short_pulses",
       "+test=t0",
       "+test=stall400",
       "+test=stall700",
       "+test=resets",
       "+test=soft_reset",
       "+test=bist",
-      "+test=fifo_full",
+      "+test=fifo_full,saturation",
       "+test=spi",
       "+test=backpressure"
     ]

@@ -1,7 +1,7 @@
 Prinia-TDC design review
 ========================
 
-The plan was reviewed twice before design work, each time from the requirements and the plan alone. Every finding came with a failing case and is fixed in the Prinia-TDC specification. DR-1 to DR-11 are from the first review and DR-12 to DR-17 from the second.
+The plan was reviewed twice before design work, each time from the requirements and the plan alone. Every finding came with a failing case and is fixed in the Prinia-TDC specification. DR-1 to DR-11 are from the first review and DR-12 to DR-17 from the second. DR-18 to DR-20 were found when the RTL was checked against the Prinia-TDC interface, and stood as open points of the specification until they were fixed.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,18 @@ The plan was reviewed twice before design work, each time from the requirements 
      - serious
      - Every channel drops its own expired head in parallel in cycle 3 of every loop, except an odd channel held for one loop after both heads of its pair were loaded. Its drops then come every 60 ns at worst, and heads stay below about 310 us old.
      - ``test=stall400``, ``make model``
+   * - DR-18
+     - A pulse on channel 2 rises at {1000, 0} and falls at {1263, 8}, 4216 bins later, with ``DEAD_TIME`` = 20. The close at the limit was decided when ``now_coarse`` reached 1264, before that falling edge had left the synchronizer, so the pulse ended at {1264, 0}. A rising edge at {1283, 12} is 324 bins after the falling edge and is accepted by the interface, but was 316 bins after the close and was dropped.
+     - serious
+     - A pulse of 4224 bins or more ends at its rising edge plus 4224 bins, and any shorter one at its falling edge. A falling edge processed while the pulse is open closes it by that rule. Without one, the close is decided at ``now_coarse`` - L = 272, after every falling edge from before the limit has been processed. The hold-off margin drops from 24 to 16 cycles.
+     - ``test=fifo_full,saturation``, ``make check-model``
+   * - DR-19
+     - A 6 ns pulse on channel 5 whose two edges reach the channel in one cycle. The rising edge went first and the falling edge waited a cycle, so ``word_valid`` rose 5 cycles after the synchronizer took the falling edge, and the word was written up to 8 cycles plus the pad delay after the clock edge before the falling edge. The eight-cycle budget then held only because the falling edge comes at least the 4 ns high time after that clock edge (75.7 ns measured by ``make fifo-latency-sim`` on the old RTL, 69.9 ns after the fix).
+     - serious
+     - In state ``IDLE`` both edges are processed in one cycle, and the word takes the leading time directly. The ``hit_channel`` assertion now checks exactly 4 cycles for every falling edge that closes a pulse, at the limit or not.
+     - ``test=phase,short_pulses``, ``make fifo-latency-sim``, ``hit_channel`` assertion in every bench run
+   * - DR-20
+     - During a stall, channels 6 and 7 both hold expired heads. After both heads are loaded in one loop, head 7 is held for the next loop, so channel 7 drops once every six cycles, not every three as the interface stated. Its head age then grows by up to 2 cycles per word.
+     - minor
+     - No change to the merger. The interface states the hold and the odd channel's drop rate. The specification bounds the age at 31,031 cycles over 514 words, below the half wrap of 32,768, and a ``merger`` assertion fires on any valid head whose age reaches 32,768 cycles.
+     - ``test=stall400``, ``test=stall700``, ``make half-wrap-sim-fails``

@@ -146,8 +146,8 @@ These hold for each ``hit[i]`` and for ``t0``:
 
 - The high time and the low time of a pulse must each be at least 4 ns.
 - Two rising edges, or two falling edges, must be at least 40 ns apart.
-- A pulse that is still high 264 ``clk`` cycles (2.64 us) after its rising edge is closed then, with width 4095. Its falling edge is ignored.
-- A rising edge that comes less than ``DEAD_TIME`` cycles after the end of the last accepted pulse on that channel is dropped with its falling edge, and ``DEAD_DROPS`` of the channel counts it. The end is the falling edge, or the close of a pulse that was closed at 264 cycles. A dropped pulse does not restart the dead time. ``DEAD_TIME`` = 0 turns the rule off.
+- A pulse whose falling edge comes 4224 bins (264 ``clk`` cycles, 2.64 us) or more after its rising edge, by the times of the two edges, is closed at the width limit. Its width is 4095, its end is the time of its rising edge plus 4224 bins, and its falling edge has no other effect. Every other pulse ends at the time of its falling edge.
+- A rising edge whose time is less than ``DEAD_TIME`` x 16 bins (``DEAD_TIME`` cycles) after the end of the last accepted pulse on that channel is dropped with its falling edge, and ``DEAD_DROPS`` of the channel counts it. A dropped pulse does not restart the dead time. ``DEAD_TIME`` = 0 turns the rule off.
 - A channel that is disabled in ``CHANNEL_ENABLE`` ignores its input. A pulse whose rising edge was accepted is completed even if the channel is disabled before its falling edge. A falling edge seen while no pulse is open is ignored, so a channel enabled while its input is high starts with the next rising edge.
 
 Pulses that break the spacing rules are outside the specification. The channel then never stops working, but a word may carry the time of the later edge, or a pulse may be lost. A falling edge with no open pulse is ignored, and a rising edge while a pulse is open starts a new pulse in place of the old one.
@@ -175,7 +175,7 @@ The output carries hits, epoch markers and T0 markers in order of their time, wi
 
 An item is sent only when the current time is at least 300 ``clk`` cycles (3.00 us) past its time. This hold-off lets every pulse that began earlier finish and reach the merger first. The ordering is therefore exact for pulses that follow the hit input rules.
 
-A hit whose head is older than 300 us (30,000 ``clk`` cycles) when it could be sent is dropped, and ``AGE_DROPS`` counts it. Every channel drops its own expired head, in parallel, once every three cycles. This keeps all candidates within half an epoch of each other during a long stall of ``out_ready``. Markers are never dropped. A marker that has waited 300 us or more is sent ahead of every hit, since every hit that may still be sent is younger.
+A hit whose head is older than 300 us (30,000 ``clk`` cycles) when it could be sent is dropped, and ``AGE_DROPS`` counts it. The merger decides once every three cycles, and in each of these loops every channel drops its own expired head, in parallel. The exception is the loop after both heads of a pair (channels 2k and 2k+1) were loaded together, in which the odd channel's head is held and is neither sent nor dropped. While both channels of a pair drop expired heads, the odd one therefore drops once every six cycles. This keeps every head below half an epoch of age during a long stall of ``out_ready`` (Prinia-TDC specification, section Age rule). Markers are never dropped. A marker that has waited 300 us or more is sent ahead of every hit, since every hit that may still be sent is younger.
 
 Epoch markers
 ~~~~~~~~~~~~~
@@ -365,6 +365,8 @@ Outcomes where requests meet
      - Lower channel first.
    * - A head and a marker with equal times
      - Marker first.
+   * - Expired heads on both channels of a pair
+     - Both are dropped, the odd one once every six cycles (see Order).
    * - An epoch and a T0 marker with equal times
      - Epoch marker first.
    * - An SPI write during a hit

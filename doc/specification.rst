@@ -28,7 +28,7 @@ Units
    * - ``hit_channel``
      - ``channel_gen[i].u_channel``
      - Two capture banks, synchronization, encoding, edge order, hit word, dead time, enable
-     - 1,243 each
+     - 1,268 each
    * - ``t0_capture``
      - ``u_t0``
      - Leading-edge bank for ``t0``, encoded like a channel
@@ -65,7 +65,7 @@ Size
 
 The cell counts above come from Yosys synthesis of each unit alone, mapped at the slow corner. The ``tap_line`` figure is the part that survives in the chip (see Tap line). Synthesis of the flat chip gives 33,862 cells with ``TAPS`` = 16 and 33,530 with ``TAPS`` = 12, before buffer removal. The unit counts add up to more than the flat count because flat synthesis removes logic across unit boundaries.
 
-The excess over the plan's 31,000 is in the merger (about 6,400 cells against 4,700, mostly the 512 head flops and the 16 age subtractors) and in the channels (1,243 against 1,100 each).
+The excess over the plan's 31,000 is in the merger (about 6,400 cells against 4,700, mostly the 512 head flops and the 16 age subtractors) and in the channels (1,268 against 1,100 each). The channel figure includes the saturation close and the edge pairing of DR-18 and DR-19 (Prinia-TDC design review), which added 25 cells per channel. The flat counts above were taken before that change and are about 400 cells low.
 
 We keep ``TAPS`` = 16. The encoder reads only taps 0 to 7, so ``TAPS`` changes the chip by 332 cells (1%). With 12 taps each half period has 6 positions, which costs a quarter of the bin resolution and leaves a fine code that is no longer 16 bins per period. Neither value comes near 31,000.
 
@@ -242,21 +242,37 @@ A pulse that breaks these rules gives one of the following, and the channel keep
 Edge order
 ~~~~~~~~~~
 
-The channel processes one edge per cycle. When the leading and the trailing time are both valid in one cycle, the falling edge goes first if a pulse is in progress (states ``OPEN``, ``SATURATED`` or ``IGNORED``), otherwise the rising edge. The other edge waits one cycle in a waiting register. For the two edges of one short pulse the rising edge goes first and the falling edge waits.
+When the leading and the trailing time are both valid in one cycle, the channel handles them by its state:
+
+- With a pulse in progress (states ``OPEN``, ``SATURATED`` or ``IGNORED``) the falling edge is processed first. The rising edge waits one cycle in a waiting register and is processed in the next cycle.
+- In state ``IDLE`` both are processed in that cycle. If T is not before L by the wrap-aware compare, they are one pulse. Its rising edge is judged by ``enable`` and by the dead time against the previous end, and if it is accepted the word is closed in that cycle (see Word formation). If the rising edge is dropped, or the channel is disabled, its falling edge goes with it and the state stays ``IDLE``.
+- In state ``IDLE`` with T before L, the falling edge is ignored and the rising edge is processed alone.
+
+Within the input rules a falling edge therefore never waits. Only a rising edge waits, behind the falling edge of the pulse before it, and the next edge comes at least 3 cycles later because two falling edges are 40 ns apart.
 
 Word formation
 ~~~~~~~~~~~~~~
 
-The leading time L and the trailing time T are ``{coarse, fine}`` in bins. The width is (T - L) mod 2^20, saturated at 4095. The word is ``{time[19:0], width[11:0]}`` with time = L.
+The leading time L and the trailing time T are ``{coarse, fine}`` in bins, and W = (T - L) mod 2^20. The word is ``{time[19:0], width[11:0]}`` with time = L. The word register takes L from the open rising edge (``open_time_q``), or straight from the leading time for the two edges of a pulse processed together. The width limit is 4224 bins (264 cycles), and E = L + 4224 bins is the end of a pulse closed at the limit (``{L coarse + 264, L fine}``).
 
-- A pulse still open when ``now_coarse`` reaches L's coarse count plus 264 is closed then with width 4095, and its falling edge is ignored when it arrives. The close waits for a cycle with no edge being processed and no word waiting.
-- A falling edge whose time lies before the open rising edge, by the wrap-aware compare, belongs to a pulse that was never seen (as when the input was high at reset) and leaves the open pulse alone.
-- A leading edge with (L - T_last) mod 2^20 < ``DEAD_TIME`` x 16 bins is dropped with its falling edge and counted in ``dead_drops``. T_last is the end of the last accepted pulse, its trailing time or, for a pulse closed at the limit, ``{now_coarse, 0}`` at the close. A dropped pulse leaves T_last as it is. T_last is forgotten 512 cycles after it, long after the longest dead time (255 cycles) and long before the 20-bit difference could wrap into a false drop.
+A falling edge processed in state ``OPEN``, or together with its accepted rising edge, acts by W:
+
+- W of 2^19 or more. T lies before L, so the edge belongs to a pulse that was never seen (as when the input was high at reset) and leaves the open pulse alone.
+- W below 4224. The pulse closes with width min(W, 4095) and ends at T.
+- W of 4224 or more. The pulse closes at the limit with width 4095 and ends at E. The state goes to ``IDLE``, since the falling edge is used up.
+
+A pulse with no falling edge processed is closed at the limit in the first cycle in which (``now_coarse`` - L coarse) mod 2^16 is at least 264 + D, with D = 8 (``CLOSE_WAIT_CYCLES``). It closes with width 4095 and ends at E, and the state goes to ``SATURATED``, in which its falling edge is ignored when it arrives. The close waits for a cycle with no edge being processed and no word waiting, which never delays it within the input rules. Both ways give the same word and the same end, so D changes only the cycle in which the word is formed.
+
+D must let every falling edge with T < E be processed before the close is decided. Such an edge has a coarse count N of at most L coarse + 264. Its bank takes it in period N, and its toggle reaches the synchronizer at most the hit-pad delay p later (about 2 ns at the slow corner, estimate, which also covers the path from the bank to the synchronizer). The first synchronizer stage takes it at edge c of at most N + 2, because edge N + 1 ends period N and edge N + 2 comes one period later, so long as p plus the lag of tap 0 at the bank behind ``clk`` at the channel stays below about 9.8 ns (10 ns less setup). The edge is processed in the cycle after edge c + 3 (see Capture banks), in which ``now_coarse`` is c + 3 because ``now_coarse`` is the index of the period that a ``clk`` edge begins (see Time base outputs). That is at most L coarse + 269, so D = 5 is the least that works, and a ``now_coarse`` held back by hold repair only makes the close later. We take D = 8, which keeps the rule for a sum of p and that lag of up to about 39.8 ns, since the tree's offset at the banks is not known before CTS. The close is then decided 8 cycles later than before, which takes 8 of the 24 cycles of hold-off margin (see the hold-off table).
+
+Dead time and enable:
+
+- A leading edge with (L - T_last) mod 2^20 < ``DEAD_TIME`` x 16 bins is dropped with its falling edge and counted in ``dead_drops``. T_last is the end of the last accepted pulse, T or E as above. A dropped pulse leaves T_last as it is. T_last is forgotten 512 cycles after it, long after the longest dead time (255 cycles) and long before the 20-bit difference could wrap into a false drop.
 - ``enable`` is sampled when the leading edge is processed. An accepted pulse is completed even if the channel is disabled before it ends. A rising edge on a disabled channel is not counted as a dead-time drop.
 
-The channel holds ``word_valid`` with a stable word until ``word_accept``. ``word_valid`` rises 4 cycles after c for the edge that closes the pulse, or 5 when that edge waited (see Edge order). ``fifo_pair`` then needs 2 cycles to the SRAM write (accept, write register, write). An RTL assertion in ``hit_channel`` checks the channel's 5 cycles in every bench run, and assertions in ``fifo_pair`` check that a lone word is written in the next cycle and a waiting word in the one after.
+The channel holds ``word_valid`` with a stable word until ``word_accept``. For a falling edge that closes a pulse, at the limit or not, ``word_valid`` rises exactly 4 cycles after its c, since that edge never waits. ``fifo_pair`` then needs 2 cycles to the SRAM write (accept, write register, write), and 1 more when the other channel of the pair offers a word in the same cycle. An RTL assertion in ``hit_channel`` checks the 4 cycles for every such falling edge in every bench run, and assertions in ``fifo_pair`` check that a lone word is written in the next cycle and a waiting word in the one after.
 
-From the falling edge to c is at most one cycle plus the delay from the hit pad to the synchronizer (about 2 ns at the slow corner, estimate). The falling edge therefore reaches the SRAM within 7 cycles plus that delay, and within 8 cycles plus that delay when both edges of the pulse reach the channel in one cycle (see Open points).
+From the falling edge to c is at most one cycle plus the hit-pad delay p. The falling edge therefore reaches the SRAM within 7 cycles plus p, and within 8 cycles plus p when the other channel of the pair writes first.
 
 .. list-table:: ``hit_channel`` signals
    :header-rows: 1
@@ -364,7 +380,7 @@ Pair hold
 
 When both heads of a pair are loaded in one cycle 3, the odd refill is not in its prefetch register by the next cycle 3 (see FIFOs). The odd head is therefore held for the next loop. It takes part in the tree, but it is not popped, dropped or loaded, and if it wins, nothing is sent in that loop. Popping it would leave the channel out of the following compare while its next word is still on the way. The hold lasts one loop, because a held head is not loaded.
 
-A hold can cost a loop only when the held head is the earliest item. When both channels of a pair are dropping expired heads, the odd one can drop only every second loop.
+A hold can cost a loop only when the held head is the earliest item. When both channels of a pair are dropping expired heads, the odd one drops only every second loop. The Prinia-TDC interface states this in section Order, and the bound that it gives on the age of a head is derived under Age rule.
 
 Hold-off
 ~~~~~~~~
@@ -376,8 +392,8 @@ A word exists only after its pulse ends, so no item may be sent while a pulse th
 
    * - Step
      - Cycles
-   * - saturated close, when ``now_coarse`` reaches L + 264
-     - 264
+   * - saturated close, decided when ``now_coarse`` reaches L + 264 + D (D = 8)
+     - 272
    * - ``now_coarse`` behind the true period (clock insertion at its flops)
      - 1
    * - close to ``word_valid``
@@ -397,16 +413,24 @@ A word exists only after its pulse ends, so no item may be sent while a pulse th
    * - loop up to its cycle-3 decision
      - 3
    * - total
-     - 277
+     - 285
 
-An item later than L is sent only at a decision in which ``now_q`` is at least its coarse count plus 300, which is L + 301 cycles or later. ``HOLD_OFF_CYCLES`` = 300 therefore leaves 24 cycles of margin. A pulse that ends by its falling edge before the close reaches its head earlier, since the falling edge is processed within 5 cycles of its capture. The same rule applies to markers, so a hit from just before a wrap goes out ahead of its epoch marker.
+An item later than L is sent only at a decision in which ``now_q`` is at least its coarse count plus 300, which is L + 301 cycles or later. ``HOLD_OFF_CYCLES`` = 300 therefore leaves 16 cycles of margin. A pulse closed by its falling edge is no later, since every falling edge that closes a pulse is processed by the cycle in which the close without one would be decided (see Word formation). The same rule applies to markers, so a hit from just before a wrap goes out ahead of its epoch marker.
 
 Age rule
 ~~~~~~~~
 
 The wrap-aware compare is correct while all candidates lie within half a wrap (2^19 bins, 327.68 us) of each other. A head older than 300 us is dropped and counted in ``age_drops``. Words of one channel are at least 40 ns apart and a loop takes 30 ns, so a channel that drops its expired head in every loop keeps up with its words as they expire.
 
-With the pair hold the odd channel of a pair that is also dropping even heads may drop only every 60 ns, and falls behind by at most 20 ns per word. Over 514 words a head is then at most about 310 us old when it is dropped, and the spread of the heads stays below 327.68 us with about 17 us to spare. Dropping one head per loop for the whole chip would take 8192 x 30 ns = 246 us for 16 full channels and break the rule.
+With the pair hold, the odd channel of a pair whose even channel is also dropping drops one head every 6 cycles. We bound its oldest head as follows:
+
+- An expired head is seen at a cycle 3 with an age of 30,000 to 30,002 cycles, and it is dropped there or, if held, one loop later. The first head of a run of drops therefore goes at an age of at most 30,005 cycles.
+- Two words of a channel are at least 4 cycles apart in time (two rising edges 40 ns apart). Each drop comes at most 6 cycles after the last and finds a head at least 4 cycles younger, so the age at a drop grows by at most 2 cycles per word.
+- A run of drops covers at most the 514 words that the channel held when it began. A word that enters later is less than 285 cycles old when it is written (see Hold-off) and reaches the head within 514 x 6 = 3,084 cycles more, far short of the limit.
+
+The oldest head of any channel is therefore at most 30,005 + 2 x 513 = 31,031 cycles (310.3 us) old, and every head lies within that age of ``now_q``. That is below half the wrap (32,768 cycles, 327.68 us) by 1,737 cycles (17.4 us), so the spread of the candidates stays inside the range of the compare. An even channel, or an odd one whose partner is not dropping, drops every 3 cycles and only gains on its words. An RTL assertion in ``merger`` checks in every bench run that no valid head reaches an age of 32,768 cycles (bit 15 of its age, computed as for the expiry flag).
+
+Dropping one head per loop for the whole chip would take 8192 x 30 ns = 246 us for 16 full channels and break the rule.
 
 While expired heads drain they can win the tree and block hit output (rule 3 above). After a long stall hit output can therefore pause for up to 514 x 60 ns = 30.8 us. The pause always ends, because every channel's next head is younger than the one just dropped. We accept the pause, because it happens only while old data is thrown away.
 
@@ -937,11 +961,5 @@ Open points
 
 - The pair hold and the two-cycle refill read are not in the pipeline model. The order of the pair hold rests on the argument under Pair hold, the RTL assertions in ``fifo_pair`` and the bench.
 - The derived T0 flag is argued to equal a stored per-entry flag but is not model-checked in that form.
-- The RTL breaks three rules of the Prinia-TDC interface:
-
-  - Section Hit input rules, saturation. The close is decided on ``now_coarse``, up to about 1 cycle before 264 cycles have passed, and a falling edge that has not been processed by then is ignored. A pulse that ends within about 5 cycles before the close is therefore closed at the limit. Its width is 4095 either way, but its end for the dead time is the close, up to about 5 cycles after its falling edge, so a later rising edge can be dropped that the interface accepts.
-  - Section Hit input rules, falling edge to FIFO. For a pulse whose two edges reach the channel in one cycle the falling edge waits one cycle, and it reaches the SRAM up to 8 cycles plus the hit-to-synchronizer delay after it.
-  - Section Order, parallel drops. An odd channel is not dropped in the loop after both heads of its pair were loaded, so while both channels of a pair drop expired heads the odd one can drop only every six cycles.
-
 - ``now_coarse`` samples a count launched at tap 2. If the tree's insertion at those flops exceeds the tap-2 offset, hold repair will delay that path. Its timing and the tap-to-count windows at the placed banks are checked only once the tree is built.
 - A loop lost to a held head sends nothing. The 247 us bound and the full output rate assume none is lost, and the workload run (``FIGURE cycles_per_packet``) is the measure.

@@ -15,6 +15,7 @@ HOLD_OFF_BINS = 300 * 16
 AGE_BINS = 30000 * 16
 AGE_CYCLES = 30000
 SATURATION_CYCLES = 264
+SATURATION_BINS = SATURATION_CYCLES * 16
 FIFO_WORDS = 514
 T0_QUEUE_DEPTH = 4
 MARKERS_MAX = 255
@@ -23,7 +24,7 @@ BIST_CYCLES = 10300
 
 # LATENCIES (cycles, nominal)
 WORD_WRITE_DELAY = 6          # falling edge to SRAM write
-CLOSE_WRITE_DELAY = 3         # saturation close to SRAM write
+CLOSE_WRITE_DELAY = 11        # saturation limit to SRAM write, the close decided up to 8 cycles late
 HEAD_DELAY = 4                # SRAM write to head
 T0_DELAY = 4                  # t0 edge to t0_valid
 SOFT_RESET_DELAY = 3          # SPI write effect to soft reset start
@@ -107,15 +108,15 @@ class Digitizer:
 
                 leading = to_bins(rise)
                 if last_trailing is not None and self.dead_time:
-                    if (leading - last_trailing) & TIME_MASK < self.dead_time * 16:
+                    if leading - last_trailing < self.dead_time * 16:
                         self.counters["dead_drops"][channel] += 1
                         continue
 
-                close_cycle = leading // 16 + SATURATION_CYCLES
-                if fall / CYCLE_NS >= close_cycle:
+                # A pulse of 4224 bins or more ends at its rising edge plus 4224 bins.
+                if to_bins(fall) - leading >= SATURATION_BINS:
                     width = 4095
-                    last_trailing = close_cycle * 16
-                    write = close_cycle + CLOSE_WRITE_DELAY
+                    last_trailing = leading + SATURATION_BINS
+                    write = cycle_of(rise) + SATURATION_CYCLES + CLOSE_WRITE_DELAY
                 else:
                     last_trailing = to_bins(fall)
                     width = min(last_trailing - leading, 4095)
@@ -470,6 +471,32 @@ def case_ties(mutate):
         ("t0", None), ("hit", 2), ("hit", 5), ("epoch", None), ("t0", None), ("hit", 11)]
 
 
+def case_saturation_close(mutate):
+    dead_time = 12
+    pulses = []
+    expected_drops = [0] * 16
+    expected_kept = []
+    for channel, before in enumerate((60.0, 40.0, 20.0, 10.0, 2.5, -2.5, -10.0, -30.0)):
+        for attempt, kept in enumerate((True, False)):
+            rise = 1000.0 + 5000.0 * attempt + 30.0 * channel + 0.37 * channel
+            fall = rise + SATURATION_CYCLES * CYCLE_NS - before
+            end = min(fall, rise + SATURATION_CYCLES * CYCLE_NS)
+            follower = end + dead_time * CYCLE_NS + (2.5 if kept else -2.5)
+            pulses.append([channel, rise, fall])
+            pulses.append([channel, follower, follower + 40.0])
+            if kept:
+                expected_kept.append((channel, to_bins(follower)))
+            else:
+                expected_drops[channel] += 1
+    scenario = {"pulses": pulses, "dead_time": dead_time, "end_ns": 20000.0}
+    packets, digitizer = simulate(scenario, not mutate)
+    assert_in_order("saturation close", packets)
+    assert digitizer.counters["dead_drops"] == expected_drops, digitizer.counters["dead_drops"]
+    followers = [(p["channel"], p["abs"]) for p in hits(packets) if p["width"] != 4095]
+    assert sorted(followers) == sorted(expected_kept), followers
+    assert len([p for p in hits(packets) if p["width"] == 4095]) == 16
+
+
 def case_full_fifo(mutate):
     pulses = [[6, 500.0 + 50.0 * k, 520.0 + 50.0 * k] for k in range(600)]
     scenario = {"pulses": pulses, "ready_low": [[0.0, 40000.0]], "end_ns": 80000.0}
@@ -490,6 +517,7 @@ CASES = [
     ("second review case 6, parallel age drops", case_parallel_drops),
     ("ties", case_ties),
     ("full FIFO", case_full_fifo),
+    ("saturation close and dead time", case_saturation_close),
 ]
 
 

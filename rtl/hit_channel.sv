@@ -21,7 +21,9 @@ module hit_channel
   output logic [COUNT_BITS-1:0]     dead_drops
 );
 
-  localparam int CLOSE_CYCLES = 264;         // an open pulse is closed this long after its rising edge
+  localparam int CLOSE_CYCLES = 264;         // width limit, from the rising edge
+  localparam int CLOSE_BINS = CLOSE_CYCLES << FINE_BITS;
+  localparam int CLOSE_WAIT_CYCLES = 8;      // close decided this much after the limit
   localparam int FALL_MEMORY_CYCLES = 512;
 
   // EDGE TIMES
@@ -86,12 +88,14 @@ module hit_channel
   assign mark_coarse = (state_q == OPEN) ? open_time_q[TIME_BITS-1:FINE_BITS]
                                          : fall_time_q[TIME_BITS-1:FINE_BITS];
   assign elapsed = now_coarse - mark_coarse;
-  assign width_due = (state_q == OPEN) && (elapsed >= COARSE_BITS'(CLOSE_CYCLES));
+  assign width_due = (state_q == OPEN) && (elapsed >= COARSE_BITS'(CLOSE_CYCLES + CLOSE_WAIT_CYCLES));
   assign fall_forgotten = (state_q != OPEN) && (elapsed >= COARSE_BITS'(FALL_MEMORY_CYCLES));
 
   // EDGE ORDER
-  // Both edges can arrive in one cycle. With a pulse in progress the falling edge goes first,
-  // otherwise the rising edge, and the other one waits a cycle.
+  // Both edges can arrive in one cycle. With a pulse in progress the falling edge goes first
+  // and the rising edge waits a cycle. Without one they are taken together as one pulse, so
+  // within the input rules a falling edge never waits.
+  logic                 pair;
   logic                 arriving_falling;
   logic                 hold;
   logic                 held_falling;
@@ -100,16 +104,19 @@ module hit_channel
   logic [TIME_BITS-1:0] waiting_time_q;
   logic                 edge_valid;
   logic                 edge_falling;
-  logic [TIME_BITS-1:0] edge_time;
+  logic [TIME_BITS-1:0] rising_time;
+  logic [TIME_BITS-1:0] falling_time;
 
+  assign pair = leading_valid && trailing_valid && !waiting_q && state_q == IDLE;
   assign arriving_falling = trailing_valid && (!leading_valid || state_q != IDLE);
   assign edge_valid = waiting_q || leading_valid || trailing_valid;
   assign edge_falling = waiting_q ? waiting_falling_q : arriving_falling;
-  assign edge_time = waiting_q ? waiting_time_q : (arriving_falling ? trailing_time : leading_time);
+  assign rising_time = waiting_q ? waiting_time_q : leading_time;
+  assign falling_time = waiting_q ? waiting_time_q : trailing_time;
 
-  // An edge that finds another waiting breaks the input rules. It waits in turn, and the
-  // second edge of such a pair is dropped.
-  assign hold = (leading_valid && trailing_valid) || (waiting_q && (leading_valid || trailing_valid));
+  // An edge that finds another waiting breaks the input rules. It waits in turn, and a
+  // second edge arriving with it is dropped.
+  assign hold = (leading_valid && trailing_valid && !pair) || (waiting_q && (leading_valid || trailing_valid));
   assign held_falling = waiting_q ? arriving_falling : !arriving_falling;
 
   always_ff @(posedge clk or negedge rst_chan_n) begin
@@ -134,37 +141,54 @@ module hit_channel
   logic                 dead_drop;
 
   assign rising = edge_valid && !edge_falling;
-  assign dead_gap = edge_time - fall_time_q;
+  assign dead_gap = rising_time - fall_time_q;
   assign in_dead_time = fall_recent_q && (dead_gap < TIME_BITS'({dead_time, {FINE_BITS{1'b0}}}));
   assign rising_accepted = rising && enable && !in_dead_time;
   assign dead_drop = rising && enable && in_dead_time;
 
   // FALLING EDGE
-  // A falling edge older than the open rising edge belongs to a pulse that was never seen,
-  // as when the input was high at reset, and leaves the open pulse alone.
+  // The pulse starts at the open rising edge, or at the rising edge of the pair. A falling
+  // edge older than that start belongs to a pulse that was never seen, as when the input was
+  // high at reset, and closes nothing.
   logic                  falling;
+  logic [TIME_BITS-1:0]  start_time;
   logic [TIME_BITS-1:0]  width_full;
+  logic                  pulse_open;
+  logic                  falling_after;
+  logic                  over_limit;
   logic [WIDTH_BITS-1:0] width;
   logic                  falling_closes;
 
-  assign falling = edge_valid && edge_falling;
-  assign width_full = edge_time - open_time_q;
+  assign falling = (edge_valid && edge_falling) || pair;
+  assign start_time = pair ? leading_time : open_time_q;
+  assign width_full = falling_time - start_time;
+  assign pulse_open = pair ? rising_accepted : state_q == OPEN;
+  assign falling_after = !width_full[TIME_BITS-1];
+  assign over_limit = width_full >= TIME_BITS'(CLOSE_BINS);
   assign width = (|width_full[TIME_BITS-1:WIDTH_BITS]) ? '1 : width_full[WIDTH_BITS-1:0];
-  assign falling_closes = falling && state_q == OPEN && !width_full[TIME_BITS-1];
+  assign falling_closes = falling && pulse_open && falling_after;
 
   // WIDTH LIMIT
-  // A pulse closed at the limit ends at {now_coarse, 0} for the dead time, which is its
-  // rising coarse count plus 264. Its own falling edge is ignored later.
-  logic close_at_limit;
-  logic close_word;
+  // A pulse that reaches the limit ends at its start plus 264 cycles for the dead time,
+  // whether its falling edge comes late or the close is made without it. The close without
+  // a falling edge waits until every falling edge from before the limit has left edge_capture,
+  // and the falling edge that comes after it is ignored.
+  logic                 close_at_limit;
+  logic                 limit_end;
+  logic [TIME_BITS-1:0] limit_time;
+  logic                 close_word;
 
   assign close_at_limit = width_due && !edge_valid && !word_valid;
+  assign limit_end = close_at_limit || (falling_closes && over_limit);
+  assign limit_time = start_time + TIME_BITS'(CLOSE_BINS);
   assign close_word = falling_closes || close_at_limit;
 
   // STATE UPDATE
   always_comb begin
     state_next = state_q;
-    if (rising) begin
+    if (pair && falling_after) begin
+      state_next = IDLE;
+    end else if (rising) begin
       state_next = rising_accepted ? OPEN : IGNORED;
     end else if (falling && (state_q != OPEN || falling_closes)) begin
       state_next = IDLE;
@@ -182,10 +206,10 @@ module hit_channel
     end else begin
       state_q <= state_next;
       if (rising) begin
-        open_time_q <= edge_time;
+        open_time_q <= rising_time;
       end
       if (close_word) begin
-        fall_time_q <= close_at_limit ? {now_coarse, {FINE_BITS{1'b0}}} : edge_time;
+        fall_time_q <= limit_end ? limit_time : falling_time;
       end
       fall_recent_q <= close_word || (fall_recent_q && !fall_forgotten);
     end
@@ -210,7 +234,7 @@ module hit_channel
     end else begin
       word_valid <= word_load || !word_free;
       if (word_free) begin
-        word <= {open_time_q, close_width};
+        word <= {start_time, close_width};
       end
     end
   end
@@ -229,15 +253,15 @@ module hit_channel
   end
 
   // LATENCY CHECK
-  // A word closed by a falling edge must be valid within five cycles of the clk edge at which
-  // the first synchronizer stage took that edge, so that it reaches the SRAM within eight.
-  logic [3:0] trailing_taken_q;   // stage 1 took a trailing toggle one to four cycles ago
+  // A falling edge that closes a pulse, at the limit or not, never waits, so its word is
+  // valid exactly four cycles after the clk edge at which the first synchronizer stage took it.
+  logic [2:0] trailing_taken_q;   // stage 1 took a trailing toggle one to three cycles ago
 
   always_ff @(posedge clk) begin
-    trailing_taken_q <= {trailing_taken_q[2:0], trailing_taken};
-    if (word_load && falling_closes) begin
-      assert (|trailing_taken_q)
-        else $error("channel %0d: falling edge took more than five cycles to its hit word", CHANNEL);
+    trailing_taken_q <= {trailing_taken_q[1:0], trailing_taken};
+    if (falling_closes) begin
+      assert (word_load && trailing_taken_q[2])
+        else $error("channel %0d: hit word not valid four cycles after its falling edge was taken", CHANNEL);
     end
   end
 

@@ -147,6 +147,15 @@ module merger
 
     assign head_time_bus[channel*TIME_BITS +: TIME_BITS] = head_word[WORD_BITS-1 -: TIME_BITS];
     assign head_payload_bus[channel*PAYLOAD_BITS +: PAYLOAD_BITS] = {hold[channel], CHANNEL_BITS'(channel), head_word[WIDTH_BITS-1:0]};
+
+    // The age rule keeps every head below half a wrap of age, where the time compare holds,
+    // even on an odd channel that the pair hold slows to one drop in six cycles.
+    always_ff @(posedge clk) begin
+      if (head_valid_q[channel]) begin
+        assert (!head_age[COARSE_BITS-1])
+          else $error("merger: channel %0d head is half a wrap old", channel);
+      end
+    end
   end
 
   // CYCLE 1: TREE LEVELS 1 AND 2

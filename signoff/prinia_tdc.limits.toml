@@ -77,3 +77,7 @@ against = "pin"
 [[goal]]
 figure = "bench_cycles_per_packet"
 max = 3.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 9365000.0

@@ -239,6 +239,11 @@ package prinia_tdc_tb_pkg;
       end
     endfunction
 
+    // A pulse still high 264 cycles after its rising edge ends exactly then, otherwise at its falling edge.
+    function realtime pulse_end(realtime rise, realtime fall);
+      return (fall < rise + CLOSE_CYCLES * period) ? fall : rise + CLOSE_CYCLES * period;
+    endfunction
+
     // Latest time at which a registered word can still be formed.
     function realtime last_word_time();
       realtime latest = 0.0;
@@ -246,9 +251,7 @@ package prinia_tdc_tb_pkg;
         realtime word_time;
         if (last_segment[source] != segment)
           continue;
-        word_time = last_fall[source];
-        if (word_time > last_rise[source] + CLOSE_CYCLES * period)
-          word_time = last_rise[source] + CLOSE_CYCLES * period;
+        word_time = pulse_end(last_rise[source], last_fall[source]);
         if (word_time > latest)
           latest = word_time;
       end
@@ -1087,7 +1090,10 @@ module prinia_tdc_tb;
   endtask
 
   // COMMON STEPS
+  // A test that follows another in the same run keeps its calibration.
   task automatic start_run();
+    if (model.calibrated)
+      return;
     calibrate(16'hFFFF);
     wait_calibrated();
   endtask
@@ -2107,9 +2113,201 @@ module prinia_tdc_tb;
     settle();
   endtask
 
+  // SATURATION CLOSE
+  // Pulses end a few cycles before the 264-cycle limit or just after it (offsets in cycles), and each is
+  // followed by a rising edge four bins after or before the end of its dead time.
+  task automatic test_saturation();
+    real         limit_offsets[10] = '{-6.0, -5.0, -4.0, -3.0, -2.0, -1.0, -0.25, 0.25, 1.0, 3.0};
+    real         short_dead_offsets[6] = '{-6.0, -3.0, -1.0, -0.25, 0.25, 1.0};
+    int          dead_times[2] = '{12, 2};
+    int          long_pulse[$];
+    int          follower[$];
+    bit          follower_kept[$];
+    real         case_offset[$];
+    int          case_dead[$];
+    int          drops[CHANNELS];
+    logic [15:0] baseline[CHANNELS];
+    logic [15:0] value;
+    int          checks = 0;
+    start_run();
+    settle();
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      drops[channel] = 0;
+      read_register(REG_DEAD_DROPS + 7'(channel), baseline[channel]);
+    end
+
+    foreach (dead_times[phase]) begin
+      realtime dead_ns = dead_times[phase] * model.period;
+      int      cases = (phase == 0) ? $size(limit_offsets) : $size(short_dead_offsets);
+      int      first_case = long_pulse.size();
+      longint  first;
+      spi_write(REG_DEAD_TIME, 16'(dead_times[phase]));
+      first = model.edge_at_or_after($realtime + 300.0);
+
+      for (int n = 0; n < 2 * cases; n++) begin
+        int      channel = n % CHANNELS;
+        real     offset = (phase == 0) ? limit_offsets[n % cases] : short_dead_offsets[n % cases];
+        bit      kept = n < cases;
+        real     fraction = 0.137 * n + 0.05 + 0.5 * phase;
+        realtime rise;
+        realtime fall;
+        realtime follower_rise;
+        rise = model.edge_time(first + 350 * (n / CHANNELS) + 3 * channel)
+               + model.period * (fraction - $floor(fraction));
+        fall = rise + (CLOSE_CYCLES + offset) * model.period;
+        follower_rise = model.pulse_end(rise, fall) + dead_ns + (kept ? 4.0 : -4.0) * model.bin;
+        long_pulse.push_back(model.pulses.size());
+        drive_pulse(channel, rise, fall - rise);
+        follower.push_back(model.pulses.size());
+        drive_pulse(channel, follower_rise, 4.0 * model.period, MAY, kept ? NO_DROP : DEAD);
+        follower_kept.push_back(kept);
+        case_offset.push_back(offset);
+        case_dead.push_back(dead_times[phase]);
+        if (!kept)
+          drops[channel]++;
+      end
+      settle();
+
+      for (int n = first_case; n < long_pulse.size(); n++) begin
+        string what;
+        if (case_offset[n] < 0.0)
+          what = $sformatf("channel %0d pulse ending %0.2f cycles before the limit", model.pulses[long_pulse[n]].source,
+                           -case_offset[n]);
+        else
+          what = $sformatf("channel %0d pulse ending %0.2f cycles after the limit", model.pulses[long_pulse[n]].source,
+                           case_offset[n]);
+        what = $sformatf("%s, DEAD_TIME %0d", what, case_dead[n]);
+        checks += 3;
+        if (!model.pulses[long_pulse[n]].delivered)
+          model.fail($sformatf("%s: its word never arrived", what));
+        else if (model.pulses[long_pulse[n]].reported_width != WIDTH_LIMIT)
+          model.fail($sformatf("%s: width %0d, expected 4095", what, model.pulses[long_pulse[n]].reported_width));
+        if (follower_kept[n] && !model.pulses[follower[n]].delivered)
+          model.fail($sformatf("%s: rising edge four bins after the end of its dead time was dropped", what));
+        if (!follower_kept[n] && model.pulses[follower[n]].delivered)
+          model.fail($sformatf("%s: rising edge four bins before the end of its dead time was accepted", what));
+      end
+    end
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(REG_DEAD_DROPS + 7'(channel), value);
+      checks++;
+      if (int'(value) != int'(baseline[channel]) + drops[channel])
+        model.fail($sformatf("DEAD_DROPS[%0d] rose by %0d, expected %0d", channel, int'(value) - int'(baseline[channel]),
+                             drops[channel]));
+    end
+    spi_write(REG_DEAD_TIME, 16'd0);
+
+    $display("FIGURE saturation_checks %0d", checks);
+    if (checks != 3 * long_pulse.size() + CHANNELS || long_pulse.size() != 32)
+      model.fail($sformatf("saturation test made %0d checks on %0d cases", checks, long_pulse.size()));
+  endtask
+
+  // SHORT PULSES
+  // Pulses of one to three cycles and shorter, at 32 phases across one period on seven channels,
+  // with channels 2 and 3 of one SRAM nine cycles apart.
+  task automatic test_short_pulses();
+    real    widths[7] = '{4.1, 6.9, 9.7, 10.0, 10.3, 20.0, 30.0};
+    int     channels[7] = '{2, 3, 6, 9, 11, 12, 15};
+    int     sweep[$];
+    int     checks = 0;
+    real    worst_time = 0.0;
+    real    worst_width = 0.0;
+    real    scale = model.period / 10.0;
+    longint first;
+    start_run();
+    settle();
+    model.time_tolerance = 1.05;
+
+    first = model.edge_at_or_after($realtime + 300.0);
+    for (int n = 0; n < 32 * $size(widths); n++) begin
+      realtime phase = (0.5 + real'(n % 32)) * model.period / 32.0;
+      sweep.push_back(model.pulses.size());
+      drive_pulse(channels[n % $size(channels)], model.edge_time(first + 9 * n) + phase, widths[n / 32] * scale);
+    end
+    settle();
+
+    foreach (sweep[n]) begin
+      int  index = sweep[n];
+      real time_error;
+      real width_error;
+      checks++;
+      if (!model.pulses[index].delivered) begin
+        model.fail($sformatf("channel %0d pulse of %0.2f ns at phase %0.3f ns was not delivered",
+                             model.pulses[index].source, model.pulses[index].fall - model.pulses[index].rise,
+                             (0.5 + real'(n % 32)) * model.period / 32.0));
+        continue;
+      end
+      time_error = real'(model.pulses[index].reported_time) - (model.pulses[index].rise - model.origin) / model.bin;
+      width_error = real'(model.pulses[index].reported_width) -
+                    (model.pulses[index].fall - model.pulses[index].rise) / model.bin;
+      worst_time = (model.abs_real(time_error) > worst_time) ? model.abs_real(time_error) : worst_time;
+      worst_width = (model.abs_real(width_error) > worst_width) ? model.abs_real(width_error) : worst_width;
+      checks += 2;
+      if (model.abs_real(time_error) > 1.05)
+        model.fail($sformatf("channel %0d short pulse at %0.3f ns is %0.2f bins from its time",
+                             model.pulses[index].source, model.pulses[index].rise, time_error));
+      if (model.abs_real(width_error) > 1.05)
+        model.fail($sformatf("channel %0d short pulse at %0.3f ns has width %0d, %0.2f bins off",
+                             model.pulses[index].source, model.pulses[index].rise, model.pulses[index].reported_width,
+                             width_error));
+    end
+
+    $display("FIGURE short_pulse_checks %0d", checks);
+    $display("FIGURE short_pulse_worst_time_bins %0.3f", worst_time);
+    $display("FIGURE short_pulse_worst_width_bins %0.3f", worst_width);
+    if (checks != 3 * sweep.size())
+      model.fail($sformatf("short pulse test made %0d checks on %0d pulses", checks, sweep.size()));
+  endtask
+
   // MAIN
+  // A run may name several tests separated by commas, which then follow one another.
+  string tests[$];
+
+  function automatic realtime test_limit(string name);
+    case (name)
+      "workload":     return 400000.0;
+      "order":        return 900000.0;
+      "phase":        return 200000.0;
+      "t0":           return 900000.0;
+      "stall400":     return 1300000.0;
+      "stall700":     return 1600000.0;
+      "resets":       return 1000000.0;
+      "soft_reset":   return 1000000.0;
+      "bist":         return 1000000.0;
+      "fifo_full":    return 500000.0;
+      "spi":          return 1000000.0;
+      "backpressure": return 500000.0;
+      "saturation":   return 300000.0;
+      "short_pulses": return 200000.0;
+      default:        return 0.0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "order":        test_order();
+      "phase":        test_phase();
+      "t0":           test_t0();
+      "stall400":     test_stall400();
+      "stall700":     test_stall700();
+      "resets":       test_resets();
+      "soft_reset":   test_soft_reset();
+      "bist":         test_bist();
+      "fifo_full":    test_fifo_full();
+      "spi":          test_spi();
+      "backpressure": test_backpressure();
+      "saturation":   test_saturation();
+      "short_pulses": test_short_pulses();
+      default: ;
+    endcase
+  endtask
+
   initial begin
-    realtime limit;
+    realtime limit = 0.0;
+    int      start = 0;
     for (int source = 0; source < SOURCES; source++) begin
       model.cursor[source] = 0;
       model.last_rise[source] = -1.0e9;
@@ -2128,24 +2326,19 @@ module prinia_tdc_tb;
     fork
       forever #(model.period / 2.0) clk = ~clk;
     join_none
-    case (test_name)
-      "workload":     limit = 400000.0;
-      "order":        limit = 900000.0;
-      "phase":        limit = 200000.0;
-      "t0":           limit = 900000.0;
-      "stall400":     limit = 1300000.0;
-      "stall700":     limit = 1600000.0;
-      "resets":       limit = 1000000.0;
-      "soft_reset":   limit = 1000000.0;
-      "bist":         limit = 1000000.0;
-      "fifo_full":    limit = 500000.0;
-      "spi":          limit = 1000000.0;
-      "backpressure": limit = 500000.0;
-      default: begin
-        $display("BENCH FAIL unknown test '%s'", test_name);
+
+    for (int position = 0; position <= test_name.len(); position++)
+      if (position == test_name.len() || test_name[position] == ",") begin
+        tests.push_back(test_name.substr(start, position - 1));
+        start = position + 1;
+      end
+    foreach (tests[i]) begin
+      if (test_limit(tests[i]) == 0.0) begin
+        $display("BENCH FAIL unknown test '%s'", tests[i]);
         $finish;
       end
-    endcase
+      limit += test_limit(tests[i]);
+    end
     fork
       begin
         #(limit);
@@ -2164,21 +2357,8 @@ module prinia_tdc_tb;
     #(0.4 * model.period);
     release_reset();
 
-    case (test_name)
-      "workload":     test_workload();
-      "order":        test_order();
-      "phase":        test_phase();
-      "t0":           test_t0();
-      "stall400":     test_stall400();
-      "stall700":     test_stall700();
-      "resets":       test_resets();
-      "soft_reset":   test_soft_reset();
-      "bist":         test_bist();
-      "fifo_full":    test_fifo_full();
-      "spi":          test_spi();
-      "backpressure": test_backpressure();
-      default: ;
-    endcase
+    foreach (tests[i])
+      run_test(tests[i]);
     finish_run();
   end
 

@@ -7,7 +7,8 @@ export CHAIN_LOG
 
 .PHONY: own-sims scan-sim scan-sim-fails reset-x-sim reset-x-sim-fails reset-x-netlist-sim bist-sim bist-sim-fails
 
-own-sims: scan-sim reset-x-sim reset-x-netlist-sim bist-sim scan-sim-fails reset-x-sim-fails bist-sim-fails
+own-sims: scan-sim reset-x-sim reset-x-netlist-sim bist-sim scan-sim-fails reset-x-sim-fails bist-sim-fails \
+          fifo-latency-sim half-wrap-sim-fails
 
 # NETLIST
 # Until the flow writes its final netlist, the placed and stitched database stands in for it.
@@ -69,3 +70,61 @@ bist-sim-fails: $(OWNSIM_NETLIST)
 	@echo "stuck SRAM cell: failed as expected"
 	SRAM_MODEL=tests/cases/sram_stuck_bit.v bash scripts/bist_sim.sh $(OWNSIM_NETLIST) \
 	  $(OWNSIM_DIR)/bist_flagged +stuck_sram=5 +faulty_sram=5
+
+# BENCH BUILT OUTSIDE SIGN-OFF
+# The sign-off bench may not reach inside the design, so checks that need an internal signal bind a
+# probe into their own build of the same bench. BENCH_TESTS names the tests of bench-run, and BENCH_RTL
+# a folder that holds another copy of rtl/.
+.PHONY: bench-run fifo-latency-sim half-wrap-sim-fails
+
+BENCH_DIR ?= build/bench_direct
+BENCH_TESTS ?= saturation,short_pulses
+BENCH_RTL ?= .
+HALF_WRAP_MESSAGE ?= head is half a wrap old
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL \
+  --x-initial unique --x-assign unique -j 8 --top-module prinia_tdc_tb -o bench
+
+# $(1) build folder, $(2) folder that holds rtl/, $(3) further files
+define build_bench
+	@mkdir -p $(1)
+	python3 scripts/icarus_sources.py cells --kit $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
+	  --own sim/*.v --out $(1)/cells.v > $(1)/cells.log
+	$(VERILATOR_BENCH) --Mdir $(1)/obj sim/*.v -v $(1)/cells.v tests/cases/pad_models.v \
+	  $(SRAM_VERILOG)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(addprefix $(2)/,$(DESIGN_FILES)) tb/prinia_tdc_tb.sv $(3) > $(1)/build.log 2>&1 \
+	  || { grep -m 20 "%Error" $(1)/build.log; exit 1; }
+endef
+
+bench-run:
+	$(call build_bench,$(BENCH_DIR)/plain,$(BENCH_RTL),)
+	$(BENCH_DIR)/plain/obj/bench +test=$(BENCH_TESTS) +period_ns=10 | tee $(BENCH_DIR)/plain/run.log
+	@tail -n 1 $(BENCH_DIR)/plain/run.log | grep -qx "BENCH PASS"
+
+# FALLING EDGE TO SRAM WRITE
+# Short pulses at every phase, each falling edge timed to the write of its word in the SRAM.
+fifo-latency-sim:
+	$(call build_bench,$(BENCH_DIR)/latency,$(BENCH_RTL),tests/cases/fifo_write_probe.sv)
+	$(BENCH_DIR)/latency/obj/bench +test=short_pulses +fifo_latency +period_ns=10 > $(BENCH_DIR)/latency/run.log
+	@grep "^fifo latency:\|^FIFO LATENCY\|^BENCH" $(BENCH_DIR)/latency/run.log
+	@grep -qx "BENCH PASS" $(BENCH_DIR)/latency/run.log
+	@grep -q "^FIFO LATENCY PASS" $(BENCH_DIR)/latency/run.log
+
+# HALF-WRAP ASSERTION
+# Odd channels never drop their expired heads in this copy, so the 400 us stall must trip the
+# merger's half-wrap assertion.
+half-wrap-sim-fails:
+	rm -rf $(BENCH_DIR)/odd_no_drop/patched
+	mkdir -p $(BENCH_DIR)/odd_no_drop/patched
+	cp -r rtl $(BENCH_DIR)/odd_no_drop/patched/
+	patch -p1 -d $(BENCH_DIR)/odd_no_drop/patched < tests/cases/merger_odd_never_drops.patch
+	$(call build_bench,$(BENCH_DIR)/odd_no_drop,$(BENCH_DIR)/odd_no_drop/patched,)
+	@if $(BENCH_DIR)/odd_no_drop/obj/bench +test=stall400 +period_ns=10 > $(BENCH_DIR)/odd_no_drop/run.log 2>&1 \
+	     && tail -n 1 $(BENCH_DIR)/odd_no_drop/run.log | grep -qx "BENCH PASS"; then \
+	  echo "odd channels without age drops: stall400 passed"; exit 1; fi
+	@grep -q "$(HALF_WRAP_MESSAGE)" $(BENCH_DIR)/odd_no_drop/run.log \
+	  || { echo "odd channels without age drops: failed for another reason"; tail -n 5 $(BENCH_DIR)/odd_no_drop/run.log; exit 1; }
+	@grep -m 2 "$(HALF_WRAP_MESSAGE)" $(BENCH_DIR)/odd_no_drop/run.log
+	@echo "odd channels without age drops: failed as expected"
