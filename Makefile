@@ -25,7 +25,8 @@ early: place
 
 # SIGN-OFF
 # The whole check from a clean checkout: the flow to GDS, the sign-off command, then our own
-# simulations and layout checks on the final netlist and database. Each part runs even when an
+# simulations and layout checks on the final netlist and database, and the floorplan check on the
+# final database, whose routing item keeps every signal wire off TopMetal1 and TopMetal2. Each part runs even when an
 # earlier one fails, and the target fails if any did.
 signoff:
 	@failed=; \
@@ -34,6 +35,8 @@ signoff:
 	$(MAKE) own-sims OWNSIM_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed own-sims"; \
 	$(MAKE) own-layout-checks LAYOUT_DB=$(FLOW_DIR)/final.odb SIGNOFF_RUN=$(SIGNOFF_OUT)/prinia_tdc || failed="$$failed own-layout-checks"; \
 	$(MAKE) own-layout-checks-fail || failed="$$failed own-layout-checks-fail"; \
+	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/final.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) spare-map unit-image LAYOUT_DB=$(FLOW_DIR)/final.odb || failed="$$failed spare-map"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 signoff-run:

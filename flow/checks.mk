@@ -122,3 +122,24 @@ current-density-fails:
 	awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = 2.0; done = 1 } { print }' \
 	  $(CURRENT_DIR)/VDD.current.csv > $(OWN_DIR)/tests/high_current/VDD.current.csv
 	$(call expect_failure,current-density,high_current,$(DENSITY_REASON),$(DENSITY_CASE))
+
+# SPARE MAP AND UNIT PICTURE
+# Both scripts read the database in OpenROAD's Python and draw with the KLayout module that it
+# imports. Neither judges anything, and the spare figures are those of spare-distance.
+SPARE_MAP_DIR ?= $(OWN_DIR)/spare_map
+UNIT_IMAGE ?= $(OWN_DIR)/unit_image.png
+PYTHON_OPENROAD = openroad -python -no_init -threads 2
+
+.PHONY: spare-map unit-image
+
+spare-map:
+	@mkdir -p $(OWN_DIR)/logs $(SPARE_MAP_DIR)
+	@CHECK_DB=$(LAYOUT_DB) SPARE_MAP_DIR=$(SPARE_MAP_DIR) $(PYTHON_OPENROAD) flow/checks/spare_map.py \
+	  > $(OWN_DIR)/logs/spare_map.log 2>&1 || { tail -5 $(OWN_DIR)/logs/spare_map.log; exit 1; }
+	@grep -aE "^(spare cells|nearest|worst|written)" $(OWN_DIR)/logs/spare_map.log
+
+unit-image:
+	@mkdir -p $(OWN_DIR)/logs $(dir $(UNIT_IMAGE))
+	@CHECK_DB=$(LAYOUT_DB) IMAGE_PNG=$(UNIT_IMAGE) $(PYTHON_OPENROAD) flow/unit_image.py \
+	  > $(OWN_DIR)/logs/unit_image.log 2>&1 || { tail -5 $(OWN_DIR)/logs/unit_image.log; exit 1; }
+	@grep -aE "cells$$|^written" $(OWN_DIR)/logs/unit_image.log
