@@ -113,8 +113,8 @@ spare-distance-fails: $(OWN_DIR)/tests/missing_spares.odb
 decap-gaps-fails: $(OWN_DIR)/tests/missing_decap.odb
 	$(call expect_failure,decap-gaps,missing_decap,hold no decap)
 
-# One TopMetal2 segment of the checked layout's VDD currents is given 2 A, far beyond any strap's
-# limit, and must become the worst figure.
+# The first TopMetal2 segment of the checked layout's VDD currents, which lies on a bond pad, is
+# given 2 A, beyond the limit of even the 70 um pad, and must become the worst figure.
 DENSITY_REASON = current density at most [0-9.]+% of the DC limit .VDD TopMetal2
 DENSITY_CASE = CURRENT_DIR=$(OWN_DIR)/tests/high_current LAYOUT_DB=$(LAYOUT_DB)
 current-density-fails:
@@ -128,6 +128,7 @@ current-density-fails:
 # imports. Neither judges anything, and the spare figures are those of spare-distance.
 SPARE_MAP_DIR ?= $(OWN_DIR)/spare_map
 UNIT_IMAGE ?= $(OWN_DIR)/unit_image.png
+PATH_REPORT ?=
 PYTHON_OPENROAD = openroad -python -no_init -threads 2
 
 .PHONY: spare-map unit-image
@@ -140,6 +141,6 @@ spare-map:
 
 unit-image:
 	@mkdir -p $(OWN_DIR)/logs $(dir $(UNIT_IMAGE))
-	@CHECK_DB=$(LAYOUT_DB) IMAGE_PNG=$(UNIT_IMAGE) $(PYTHON_OPENROAD) flow/unit_image.py \
+	@CHECK_DB=$(LAYOUT_DB) IMAGE_PNG=$(UNIT_IMAGE) IMAGE_PATH_REPORT=$(PATH_REPORT) $(PYTHON_OPENROAD) flow/unit_image.py \
 	  > $(OWN_DIR)/logs/unit_image.log 2>&1 || { tail -5 $(OWN_DIR)/logs/unit_image.log; exit 1; }
-	@grep -aE "cells$$|^written" $(OWN_DIR)/logs/unit_image.log
+	@grep -aE "cells$$|^written|^worst path" $(OWN_DIR)/logs/unit_image.log

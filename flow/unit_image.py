@@ -101,6 +101,7 @@ top = layout.create_cell("units")
 colours = {"rows": "#f2f2f2", "sram": "#e4e4e4", "outline": "#303030"}
 colours.update({f"unit{index}": colour for index, (_, colour, _) in enumerate(units)})
 colours["text"] = "#000000"
+colours["path"] = "#000000"
 layers = {name: layout.layer(number, 0) for number, name in enumerate(colours, 1)}
 
 
@@ -128,6 +129,36 @@ for inst in block.getInsts():
 for inst, label in zip(cells, labels):
     top.shapes(layers[f"unit{label}"]).insert(box_of(inst.getBBox()))
 
+# WORST PATH
+# A timing report in the format of report_checks may be given; the path with the least slack in it
+# is drawn through the cells on it.
+report_file = os.environ.get("IMAGE_PATH_REPORT")
+path_note = ""
+if report_file:
+    worst = None
+    for block_text in open(report_file).read().split("Startpoint:")[1:]:
+        slack = re.search(r"(-?\d+\.\d+)\s+slack", block_text)
+        # The data path begins at the startpoint's clock pin and ends at the arrival time.
+        start = block_text.split()[0]
+        data = block_text.split("data arrival time")[0]
+        data = data[data.find(f" {start}/"):] if f" {start}/" in data else ""
+        names = re.findall(r"[v^] (\S+)/\w+ \(sg13g2_\w+\)", data)
+        if slack and names and (worst is None or float(slack.group(1)) < worst[0]):
+            worst = (float(slack.group(1)), names)
+    if worst is None:
+        raise SystemExit(f"no path found in {report_file}")
+    points = []
+    for name in worst[1]:
+        inst = block.findInst(name) or block.findInst(re.sub(r"([\[\]])", r"\\\1", name))
+        if inst is None:
+            raise SystemExit(f"path cell {name} is not in the database")
+        box = box_of(inst.getBBox())
+        if not points or points[-1] != box.center():
+            points.append(box.center())
+    top.shapes(layers["path"]).insert(kdb.Path(points, round(6 / layout.dbu)))
+    path_note = f"worst path, slack {worst[0]:.3f} ns, {len(points)} cells"
+    print(path_note)
+
 # LEGEND
 outline = die.to_dtype(layout.dbu)
 legend_top = outline.bottom - 120
@@ -137,6 +168,12 @@ for index, (name, _, _) in enumerate(units):
     y = legend_top - (index // columns) * 110
     top.shapes(layers[f"unit{index}"]).insert(kdb.DBox(x, y - 40, x + 80, y + 40))
     top.shapes(layers["text"]).insert(kdb.DText(f"{name} ({counts[index]:,} cells)", x + 120, y - 20))
+if path_note:
+    index = len(units)
+    x = outline.left + 60 + (index % columns) * 1500
+    y = legend_top - (index // columns) * 110
+    top.shapes(layers["path"]).insert(kdb.DBox(x, y - 10, x + 80, y + 10))
+    top.shapes(layers["text"]).insert(kdb.DText(path_note, x + 120, y - 20))
 
 view = klay.LayoutView()
 settings = {
@@ -162,7 +199,7 @@ while not properties.at_end():
     view.set_layer_properties(properties, layer)
     properties.next()
 view.max_hier()
-legend_rows = (len(units) + columns - 1) // columns
+legend_rows = (len(units) + (1 if path_note else 0) + columns - 1) // columns
 frame = kdb.DBox(outline.left - 60, legend_top - legend_rows * 110, outline.right + 60, outline.top + 60)
 height = round(width * frame.height() / frame.width())
 view.zoom_box(frame)

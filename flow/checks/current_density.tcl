@@ -1,30 +1,71 @@
 set share 0.70                         ;# of the technology DC limit
-set bin_size 20.0                      ;# um, for finding the wire under a segment
-set cut_between [dict create {Metal1 Metal2} Via1 {Metal2 Metal3} Via2 {Metal3 Metal4} Via3 \
-  {Metal4 Metal5} Via4 {Metal5 TopMetal1} TopVia1 {TopMetal1 TopMetal2} TopVia2]
+set bin_size 20.0                      ;# um, for finding the shapes under a segment end
+set via_reach 5.0                      ;# um, how far a via row may lie from its array
+set tolerance 1e-3                     ;# um
 
 # DC LIMITS
-# DCCURRENTDENSITY AVERAGE is in mA per um of width on a metal and in mA per cut on a via.
+# DCCURRENTDENSITY AVERAGE is a single value or a table over wire width (WIDTH) or cut area
+# (CUTAREA). A table is read step-wise, each entry holding from its width up to the next one.
+# The kit's process specification gives the cut limits in mA per via, so a cut layer's value is
+# taken per cut, not per um2 as the LEF reference has it. The kit states its limits for 11 years at
+# 105 C and gives no other figure for 125 C, so they are used as they stand.
 set limits [dict create]
+set current_layer ""
 set stream [open $::env(TECH_LEF)]
 foreach line [split [read $stream] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} { set current_layer $layer }
-  if {[regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)} $line -> value]} {
-    dict set limits $current_layer $value
+  regsub {#.*} $line {} line
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+    set current_layer $layer
+    set text ""
+  } elseif {$current_layer ne "" && [regexp {^\s*END\s+(\S+)} $line -> layer] && $layer eq $current_layer} {
+    if {[regexp {DCCURRENTDENSITY\s+AVERAGE\s+(?:WIDTH|CUTAREA)\s+([^;]*);\s*TABLEENTRIES\s+([^;]*);} $text -> keys values]} {
+      set table {}
+      foreach key $keys value $values { lappend table $key $value }
+      dict set limits $current_layer $table
+    } elseif {[regexp {DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)\s*;} $text -> value]} {
+      dict set limits $current_layer [list 0 $value]
+    }
+    set current_layer ""
+  } elseif {$current_layer ne ""} {
+    append text " " $line
   }
 }
 close $stream
 if {[dict size $limits] == 0} { error "no DCCURRENTDENSITY in $::env(TECH_LEF)" }
 
+proc limit_of {layer size} {
+  if {![dict exists $::limits $layer]} { error "no DC limit for $layer in $::env(TECH_LEF)" }
+  set limit ""
+  foreach {key value} [dict get $::limits $layer] {
+    if {$limit eq "" || $size >= $key - $::tolerance} { set limit $value }
+  }
+  return $limit
+}
+
 source [file join [file dirname [info script]] placed_shapes.tcl]
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} { continue }
+  set name [$layer getName]
+  set min_width($name) [expr {[$layer getWidth] / $dbu}]
+  set level($name) [$layer getRoutingLevel]
+  set rank($name) [expr {2 * $level($name)}]
+  if {[$layer getUpperLayer] ne "NULL"} {
+    set cut_above($name) [[$layer getUpperLayer] getName]
+    set rank($cut_above($name)) [expr {$rank($name) + 1}]
+  }
+}
 
 # SUPPLY SHAPES
-# Wires are binned by layer, and vias by their cut layer with the number of cuts. The metal of a via
-# stack and the supply pins of pads and SRAMs count as wires too, since the solver runs segments
-# through them.
+# Every shape is binned by net and layer with its kind. A special wire (rail, strap, ring) carries
+# current along its length and is judged at its drawn width. Via metal and the pins of pads, SRAMs
+# and bond pads are pieces of wider metal (the pad ring bus is a row of abutting pins), so they are
+# judged at their extent across the segment.
 proc bins_of {x1 y1 x2 y2} {
   set keys {}
   for {set i [expr {int(floor($x1 / $::bin_size))}]} {$i <= int(floor($x2 / $::bin_size))} {incr i} {
@@ -34,136 +75,293 @@ proc bins_of {x1 y1 x2 y2} {
   }
   return $keys
 }
-proc add_wire {layer x1 y1 x2 y2} {
-  global wires dbu
-  set box [list [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] [expr {$y2 / $dbu}]]
-  foreach key [bins_of {*}$box] { lappend wires($layer,$key) $box }
+proc add_shape {net layer kind x1 y1 x2 y2} {
+  global shapes dbu
+  set box [list [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] [expr {$y2 / $dbu}] $kind]
+  foreach key [bins_of {*}[lrange $box 0 3]] { lappend shapes($net,$layer,$key) $box }
 }
+set arrays 0
 foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
+  set net_object [$block findNet $net]
+  foreach swire [$net_object getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
-        add_wire [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set kind [expr {[$box getWireShapeType] eq "FOLLOWPIN" ? "rail" : "wire"}]
+        add_shape $net [[$box getTechLayer] getName] $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         continue
       }
       set via [$box getTechVia]
       if {$via eq "NULL"} { set via [$box getBlockVia] }
       lassign [$box getViaXY] via_x via_y
-      set cuts 0
+      set centers {}
+      set cut_rows {}
+      set cut_columns {}
       foreach part [$via getBoxes] {
         set layer [$part getTechLayer]
         set x1 [expr {$via_x + [$part xMin]}]
         set y1 [expr {$via_y + [$part yMin]}]
         set x2 [expr {$via_x + [$part xMax]}]
         set y2 [expr {$via_y + [$part yMax]}]
-        if {[$layer getType] eq "CUT"} {
-          incr cuts
-          set cut_layer [$layer getName]
-        } else {
-          add_wire [$layer getName] $x1 $y1 $x2 $y2
+        if {[$layer getType] ne "CUT"} {
+          add_shape $net [$layer getName] piece $x1 $y1 $x2 $y2
+          continue
         }
+        set cut_layer [$layer getName]
+        set cut_area [expr {($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
+        lappend centers [expr {($x1 + $x2) / 2 / $dbu}] [expr {($y1 + $y2) / 2 / $dbu}]
+        if {$x1 ni $cut_columns} { lappend cut_columns $x1 }
+        if {$y1 ni $cut_rows} { lappend cut_rows $y1 }
       }
+      set id [incr arrays]
+      set array_cuts($id) $centers
+      set array_area($id) $cut_area
+      set array_class($id) "$cut_layer [llength $cut_rows]x[llength $cut_columns]"
+      set array_at($id) [list [expr {$via_x / $dbu}] [expr {$via_y / $dbu}]]
       set outline [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
-      foreach key [bins_of {*}$outline] { lappend vias($cut_layer,$key) [list {*}$outline $cuts] }
+      foreach key [bins_of {*}$outline] { lappend vias($net,$cut_layer,$key) [list {*}$outline $id] }
+    }
+  }
+  foreach bterm [$net_object getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        add_shape $net [[$box getTechLayer] getName] piece [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
     }
   }
 }
 foreach inst [$block getInsts] {
   if {[string match CORE* [[$inst getMaster] getType]]} { continue }
   foreach shape [pin_shapes $inst] {
-    if {[lindex $shape 0] in {VDD VSS}} { add_wire {*}[lrange $shape 1 end] }
+    lassign $shape net layer x1 y1 x2 y2
+    if {$net in {VDD VSS}} { add_shape $net $layer piece $x1 $y1 $x2 $y2 }
   }
 }
 
-# A segment with no shape found under it is judged at the layer's minimum width, or as one cut.
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} { set min_width([$layer getName]) [expr {[$layer getWidth] / $dbu}] }
+# WIRE SEGMENTS
+# A segment takes the widest shape that holds both of its ends, or else the narrower of the widest
+# shapes at each end. The solver also links every supply pin box of a standard cell through the
+# cell's own terminal node (a 1 mOhm star that the CSV leaves out), so rail current hops through the
+# pins of the cells along a rail. An end that lies in no supply shape is such a pin, and it is given
+# the rail of its net within half a row. A segment with an end that finds neither is judged at the
+# layer's minimum width.
+proc shapes_at {net layer x y} {
+  set key $net,$layer,[expr {int(floor($x / $::bin_size))}],[expr {int(floor($y / $::bin_size))}]
+  set found {}
+  if {![info exists ::shapes($key)]} { return $found }
+  foreach box $::shapes($key) {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 - $::tolerance && $x <= $x2 + $::tolerance && $y >= $y1 - $::tolerance && $y <= $y2 + $::tolerance} {
+      lappend found $box
+    }
+  }
+  return $found
+}
+proc rail_at {net layer x y} {
+  set best {}
+  set nearest $::row_height
+  foreach offset [list 0 [expr {$::row_height / 2}] [expr {-$::row_height / 2}]] {
+    set key $net,$layer,[expr {int(floor($x / $::bin_size))}],[expr {int(floor(($y + $offset) / $::bin_size))}]
+    if {![info exists ::shapes($key)]} { continue }
+    foreach box $::shapes($key) {
+      lassign $box x1 y1 x2 y2 kind
+      if {$kind ne "rail" || $x < $x1 - $::tolerance || $x > $x2 + $::tolerance} { continue }
+      set distance [expr {abs(($y1 + $y2) / 2 - $y)}]
+      if {$distance <= $::row_height / 2 + $::tolerance && $distance < $nearest} {
+        set best [list $box]
+        set nearest $distance
+      }
+    }
+  }
+  return $best
+}
+proc width_of {boxes along_x} {
+  set width 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2 kind
+    if {$kind eq "piece"} {
+      set across [expr {$along_x ? $y2 - $y1 : $x2 - $x1}]
+    } else {
+      set across [expr {min($x2 - $x1, $y2 - $y1)}]
+    }
+    set width [expr {max($width, $across)}]
+  }
+  return $width
 }
 
-# SEGMENTS
-# A wire segment takes the width of the widest supply shape under its middle, measured across the
-# segment. A via segment shares its current among the cuts of the via under either end.
-proc inside {box x y} {
-  lassign $box x1 y1 x2 y2
-  expr {$x >= $x1 - 1e-3 && $x <= $x2 + 1e-3 && $y >= $y1 - 1e-3 && $y <= $y2 + 1e-3}
+# WORST FIGURE AND COUNTS PER GROUP
+proc judge {group use where} {
+  global worst
+  if {![info exists worst($group)] || $use > [lindex $worst($group) 0]} { set worst($group) [list $use $where] }
+  if {$use > $::share} { lappend ::over [list $use $where] }
 }
-proc bin_key {x y} {
-  return [expr {int(floor($x / $::bin_size))}],[expr {int(floor($y / $::bin_size))}]
+proc count {group kind} {
+  global counts
+  if {![info exists counts($group,$kind)]} { set counts($group,$kind) 0 }
+  incr counts($group,$kind)
 }
-set worst {0 "" ""}
+
 set over {}
-set unmatched 0
 set segments 0
-foreach file [glob -nocomplain [file join $::env(CURRENT_DIR) *.current.csv]] {
+foreach file [lsort [glob -nocomplain [file join $::env(CURRENT_DIR) *.current.csv]]] {
   set net [lindex [split [file tail $file] .] 0]
   set stream [open $file]
   gets $stream
   while {[gets $stream line] >= 0} {
     lassign [split $line ,] layer_a xa ya layer_b xb yb current
-    if {![string is double -strict $current]} {
-      error "current '$current' in $file"
-    }
+    if {![string is double -strict $current]} { error "current '$current' in $file" }
     set current [expr {abs($current) * 1e3}]
     incr segments
-    set middle_x [expr {($xa + $xb) / 2}]
-    set middle_y [expr {($ya + $yb) / 2}]
-    if {$layer_a eq $layer_b} {
-      set layer $layer_a
-      set width 0.0
-      set key $layer,[bin_key $middle_x $middle_y]
-      if {[info exists wires($key)]} {
-        foreach box $wires($key) {
-          if {![inside $box $middle_x $middle_y]} { continue }
-          lassign $box x1 y1 x2 y2
-          set across [expr {abs($xb - $xa) >= abs($yb - $ya) ? $y2 - $y1 : $x2 - $x1}]
-          set width [expr {max($width, $across)}]
-        }
+
+    if {$layer_a ne $layer_b} {
+      if {$level($layer_a) > $level($layer_b)} { set layer $cut_above($layer_b) } else { set layer $cut_above($layer_a) }
+      lappend via_rows($net,$layer) [list $current $xa $ya $xb $yb]
+      continue
+    }
+
+    set layer $layer_a
+    set along_x [expr {abs($xb - $xa) >= abs($yb - $ya)}]
+    set at_a [shapes_at $net $layer $xa $ya]
+    set at_b [shapes_at $net $layer $xb $yb]
+    set both {}
+    foreach box $at_a { if {$box in $at_b} { lappend both $box } }
+    set kind matched
+    if {[llength $both]} {
+      set width [width_of $both $along_x]
+    } else {
+      if {![llength $at_a]} {
+        set at_a [rail_at $net $layer $xa $ya]
+        set kind "through cell pins"
       }
-      if {$width == 0.0} {
-        incr unmatched
+      if {![llength $at_b]} {
+        set at_b [rail_at $net $layer $xb $yb]
+        set kind "through cell pins"
+      }
+      if {[llength $at_a] && [llength $at_b]} {
+        set width [expr {min([width_of $at_a $along_x], [width_of $at_b $along_x])}]
+      } else {
+        set kind unmatched
         set width $min_width($layer)
       }
-      set density [expr {$current / $width}]
-      set where [format "%s %s %.2f um wide at (%.2f, %.2f)" $net $layer $width $xa $ya]
-    } else {
-      if {[dict exists $cut_between [list $layer_a $layer_b]]} {
-        set layer [dict get $cut_between [list $layer_a $layer_b]]
-      } elseif {[dict exists $cut_between [list $layer_b $layer_a]]} {
-        set layer [dict get $cut_between [list $layer_b $layer_a]]
-      } else {
-        error "no cut layer between $layer_a and $layer_b"
-      }
-      set cuts 0
-      foreach {x y} [list $xa $ya $xb $yb] {
-        if {![info exists vias($layer,[bin_key $x $y])]} { continue }
-        foreach box $vias($layer,[bin_key $x $y]) {
-          if {[inside $box $x $y]} { set cuts [expr {max($cuts, [lindex $box 4])}] }
-        }
-      }
-      if {$cuts == 0} {
-        incr unmatched
-        set cuts 1
-      }
-      set density [expr {$current / $cuts}]
-      set where [format "%s %s %d cuts at (%.2f, %.2f)" $net $layer $cuts $xa $ya]
     }
-    if {![dict exists $limits $layer]} { error "no DC limit for $layer" }
-    set use [expr {$density / [dict get $limits $layer]}]
-    if {$use > [lindex $worst 0]} { set worst [list $use $where [format "%.3g" $density]] }
-    if {$use > $share} { lappend over [list $use $where] }
+    count $layer $kind
+    set density [expr {$current / $width}]
+    set where [format "%s %s %.2f um wide at (%.2f, %.2f) to (%.2f, %.2f), %.3f mA" \
+      $net $layer $width $xa $ya $xb $yb $current]
+    if {$kind eq "unmatched"} { append where ", no shape found" }
+    judge $layer [expr {$density / [limit_of $layer $width]}] $where
   }
   close $stream
 }
 
+# VIA SEGMENTS
+# The solver models a via array as one resistor or as one per cut, and merges cut nodes that lie
+# close together or moves them onto a nearby grid node, so the two ends of a row can lie apart. A
+# via row is therefore matched to the nearest array of its cut layer within via_reach, and every cut
+# of that array is given to the row whose two ends lie nearest to it in sum. A row that gets no cut,
+# or finds no array, is judged as one cut.
+proc distance_to {box x y} {
+  lassign $box x1 y1 x2 y2
+  expr {hypot(max($x1 - $x, $x - $x2, 0.0), max($y1 - $y, $y - $y2, 0.0))}
+}
+proc nearest_array {net layer x y} {
+  set best ""
+  set nearest $::via_reach
+  set window [list [expr {$x - $::via_reach}] [expr {$y - $::via_reach}] [expr {$x + $::via_reach}] [expr {$y + $::via_reach}]]
+  foreach key [bins_of {*}$window] {
+    if {![info exists ::vias($net,$layer,$key)]} { continue }
+    foreach entry $::vias($net,$layer,$key) {
+      set distance [distance_to $entry $x $y]
+      if {$distance <= $nearest} {
+        set best [lindex $entry 4]
+        set nearest $distance
+      }
+    }
+  }
+  return [list $best $nearest]
+}
+foreach name [lsort [array names via_rows]] {
+  lassign [split $name ,] net layer
+  foreach row $via_rows($name) {
+    lassign $row current xa ya xb yb
+    lassign [nearest_array $net $layer $xa $ya] id_a distance_a
+    lassign [nearest_array $net $layer $xb $yb] id_b distance_b
+    set id $id_a
+    if {$id_b ne "" && ($id_a eq "" || $distance_b < $distance_a)} { set id $id_b }
+    if {$id eq ""} {
+      set group "$layer (no array)"
+      count $group unmatched
+      set where [format "%s %s 1 cut at (%.2f, %.2f), %.3f mA, no array within %.0f um" \
+        $net $layer $xa $ya $current $via_reach]
+      judge $group [expr {$current / [limit_of $layer 0]}] $where
+      continue
+    }
+    lappend array_rows($id) [list $net $layer {*}$row]
+  }
+}
+foreach id [array names array_rows] {
+  set rows $array_rows($id)
+  set given [lrepeat [llength $rows] 0]
+  foreach {x y} $array_cuts($id) {
+    set best 0
+    set nearest ""
+    set index 0
+    foreach row $rows {
+      lassign $row net layer current xa ya xb yb
+      set distance [expr {hypot($xa - $x, $ya - $y) + hypot($xb - $x, $yb - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set best $index
+        set nearest $distance
+      }
+      incr index
+    }
+    lset given $best [expr {[lindex $given $best] + 1}]
+  }
+  set group $array_class($id)
+  foreach row $rows cuts $given {
+    lassign $row net layer current
+    set kind matched
+    if {$cuts == 0} {
+      set kind "given no cut"
+      set cuts 1
+    }
+    count $group $kind
+    set where [format "%s %s %d of %d cuts of the array at (%.2f, %.2f), %.3f mA" $net $layer $cuts \
+      [expr {[llength $array_cuts($id)] / 2}] {*}$array_at($id) $current]
+    judge $group [expr {$current / $cuts / [limit_of $layer $array_area($id)]}] $where
+  }
+}
+
+# REPORT
 if {$segments == 0} {
   puts "FAIL: no grid currents in $::env(CURRENT_DIR)"
   exit 1
 }
-puts "segments $segments, of them $unmatched with no shape found and judged at minimum width or one cut"
+set unmatched 0
+set ordered {}
+foreach group [array names worst] { lappend ordered [list $rank([lindex $group 0]) $group] }
+foreach entry [lsort -integer -index 0 [lsort -index 1 $ordered]] {
+  set group [lindex $entry 1]
+  set total 0
+  set notes {}
+  foreach kind {matched "through cell pins" "given no cut" unmatched} {
+    if {![info exists counts($group,$kind)]} { set counts($group,$kind) 0 }
+    incr total $counts($group,$kind)
+    if {$kind ne "matched" && ($counts($group,$kind) || $kind eq "unmatched")} { lappend notes "$counts($group,$kind) $kind" }
+  }
+  incr unmatched $counts($group,unmatched)
+  lassign $worst($group) use where
+  puts [format "worst %s: %.1f%% of the DC limit (%.0f%% of the %.0f%% allowed), %s; %d segments, %s" $group \
+    [expr {100 * $use}] [expr {100 * $use / $share}] [expr {100 * $share}] $where $total [join $notes ", "]]
+}
+
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
   puts [format "over: %.1f%% of the limit, %s" [expr {100 * [lindex $entry 0]}] [lindex $entry 1]]
 }
+set top ""
+foreach group [array names worst] {
+  if {$top eq "" || [lindex $worst($group) 0] > [lindex $worst($top) 0]} { set top $group }
+}
 set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
-puts [format "%s: current density at most %.1f%% of the DC limit (%s, %s), limit %.0f%%, from %s" $verdict \
-  [expr {100 * [lindex $worst 0]}] [lindex $worst 1] [lindex $worst 2] [expr {100 * $share}] $::env(CURRENT_DIR)]
+puts [format "%s: current density at most %.1f%% of the DC limit (%s), limit %.0f%%, %d of %d segments unmatched and judged at minimum width or one cut, from %s" \
+  $verdict [expr {100 * [lindex $worst($top) 0]}] [lindex $worst($top) 1] [expr {100 * $share}] $unmatched $segments $::env(CURRENT_DIR)]
 exit [expr {$verdict ne "PASS"}]
