@@ -117,8 +117,9 @@ puts [format "trunk from %.1f %.1f to %.1f %.1f, tap net %s" [expr {$pad_x / dou
   [expr {$channel_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [$tap_net getName]]
 
 # SINKS TO THE TAP
-# Register clock pins move from the root net to the tap net. SRAM clock pins and the clock inputs of
-# gates, muxes and the forwarded clock inverter are held back. The tree builder would put them on
+# Register clock pins move from the root net to the tap net. SRAM clock pins, spare flops and the
+# clock inputs of gates, muxes and the forwarded clock inverter are held back. Spare flops stand
+# alone every 170 um, and the tree builder gave nine of them one net driven from up to 1 mm away. The tree builder would put them on
 # a shallow tree of their own, about 1.3 ns ahead of the registers, so they are hung on the
 # register tree once it is built.
 set held_pins {}
@@ -128,7 +129,7 @@ foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[lsearch -exact $chain_cells $inst] >= 0} { continue }
   $iterm disconnect
-  if {[[$iterm getMTerm] getName] eq "CLK" && [string match *_*df* [[$inst getMaster] getName]]} {
+  if {[[$iterm getMTerm] getName] eq "CLK" && [string match *_*df* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     $iterm connect $tap_net
     incr moved
   } else {
@@ -168,11 +169,14 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -b
 write_db $::env(FLOW_DIR)/4_1_tree.odb
 
 # HELD PINS
-# Each held pin joins a net of the register tree two levels above a leaf buffer near it. A clock
-# gate or mux has about two buffers of its own tree behind it. Each SRAM gets a buffer of its own
-# beside its pins, which puts its clock about one buffer ahead of the registers, so that the
-# 7.48 ns read path gains that time. Where no net at that level within reach has room under the
-# fanout limit of 8, the pin goes one level higher.
+# Each held pin joins a net of the register tree near it, at a level that lines its sinks up with
+# the registers. A clock mux has a gate and about one buffer of its own tree behind it and joins
+# two levels above a leaf buffer. A clock gate has about two buffers behind it and joins three
+# levels above, since at two its registers were the latest sinks of the tree (0.6 ns after the
+# mean at the slow corner). A spare flop joins the input net of a leaf buffer. Each SRAM gets a
+# buffer of its own beside its pins, hung two levels above a leaf, which puts its clock about one
+# buffer ahead of the registers, so that the 7.48 ns read path gains that time. Where no net at
+# that level within reach has room under the fanout limit of 8, the pin goes one level higher.
 set tree_buffers {}
 set pending [list $tap_net]
 while {[llength $pending] > 0} {
@@ -237,6 +241,14 @@ set by_instance [dict create]
 foreach pin $held_pins { dict lappend by_instance [[$pin getInst] getName] $pin }
 dict for {name pins} $by_instance {
   set inst [[lindex $pins 0] getInst]
+  if {[string match spare_* $name]} {
+    puts "$name: [hang $pins 1]"
+    continue
+  }
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    puts "$name: [hang $pins 3]"
+    continue
+  }
   if {[[$inst getMaster] getName] ne $sram_master} {
     puts "$name: [hang $pins 2]"
     continue

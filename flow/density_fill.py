@@ -7,9 +7,12 @@ FILLS = {
     "Metal1": dict(layer=8, width=2.4, height=2.4, pitch_x=3.0, pitch_y=3.0, margin=0.6),
     # Metal2 and Metal3 carry most of the routing. With 2 um squares Metal2 stood at 30.96% over
     # the die (35% at least), and Metal2 in 12 and Metal3 in 1 of the 800 um windows under 25%
-    # (run 008). Smaller squares, closer to the wires (MFil.c: 0.42 um), fit between them.
-    "Metal2": dict(layer=10, width=1.6, height=1.6, pitch_x=2.05, pitch_y=2.05, margin=0.45),
-    "Metal3": dict(layer=30, width=1.6, height=1.6, pitch_x=2.05, pitch_y=2.05, margin=0.45),
+    # (run 008). Smaller squares, closer to the wires (MFil.c: 0.42 um), fit between them, and
+    # 1 um squares (MxFil.a1) take the gaps left, 0.42 um (MxFil.b) from the first squares.
+    "Metal2": dict(layer=10, width=1.6, height=1.6, pitch_x=2.05, pitch_y=2.05, margin=0.45,
+                   spacing=0.45, small=(1.0, 1.45)),
+    "Metal3": dict(layer=30, width=1.6, height=1.6, pitch_x=2.05, pitch_y=2.05, margin=0.45,
+                   spacing=0.45, small=(1.0, 1.45)),
     "Metal4": dict(layer=50, width=2.0, height=2.0, pitch_x=3.0, pitch_y=3.0, margin=0.6),
     "Metal5": dict(layer=67, width=2.0, height=2.0, pitch_x=3.0, pitch_y=3.0, margin=0.6),
     "TopMetal1": dict(layer=126, width=6.0, height=6.0, pitch_x=10.0, pitch_y=10.0, margin=3.5),
@@ -129,11 +132,25 @@ for name, rule in FILLS.items():
     tile = pya.Box(0, 0, um(rule["width"]), um(rule["height"]))
     row_step = pya.Vector(um(rule["pitch_x"]), 0)
     column_step = pya.Vector(0, um(rule["pitch_y"]))
+    remaining = pya.Region()
+    spacing = um(rule.get("spacing", 0.0))
     top.fill_region(region, pattern.cell_index(), tile, row_step, column_step,
-                    pya.Point(0, 0), None, pya.Vector(0, 0), None)
+                    pya.Point(0, 0), remaining if "small" in rule else None, pya.Vector(spacing, spacing), None)
     count = array_count(pattern)
     area = count * rule["width"] * rule["height"]
     print(f"{name}: {count} fill shapes, {area / 1e6:.3f} mm2, fillable {region.area() * dbu * dbu / 1e6:.3f} mm2")
+
+    # Gaps too narrow for the squares take the smallest square that the filler width allows,
+    # each placed for its own gap.
+    if "small" in rule:
+        small, pitch = rule["small"]
+        pattern = layout.create_cell(f"FILL_{name}_small")
+        pattern.shapes(layout.layer(layer, 22)).insert(pya.Box(0, 0, um(small), um(small)))
+        tile = pya.Box(0, 0, um(small), um(small))
+        top.fill_region(remaining, pattern.cell_index(), tile, pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)),
+                        None, None, pya.Vector(0, 0), None)
+        count = array_count(pattern)
+        print(f"{name}: {count} small fill shapes, {count * small * small / 1e6:.3f} mm2")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

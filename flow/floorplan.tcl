@@ -64,15 +64,13 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set side [expr {sqrt(($cell_area + $sram_area) / $core_utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
+set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $sram_area $core_width $core_height $die_width $die_height]
+puts [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $sram_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

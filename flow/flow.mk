@@ -160,9 +160,10 @@ $(call stamp,spares,flow/spares.tcl $(SETTINGS_FILES),place)
 $(call stamp,cts,flow/cts.tcl $(SETTINGS_FILES) $(SDC_FILES),spares)
 $(call stamp,grt,flow/global_route.tcl $(SETTINGS_FILES) $(SDC_FILES),cts)
 $(call stamp,drt,flow/detail_route.tcl $(SETTINGS_FILES),grt)
-$(call stamp,finish,flow/finish.tcl flow/density_fill.py $(SETTINGS_FILES),drt)
+$(call stamp,eco,flow/extract.tcl flow/eco.tcl flow/eco_report.tcl $(SETTINGS_FILES) $(SDC_FILES),drt)
+$(call stamp,finish,flow/finish.tcl flow/density_fill.py $(SETTINGS_FILES),eco)
 
-.PHONY: spares cts global-route route finish gds lef lib netlist spef sdc lvs-netlist views final-image
+.PHONY: spares cts global-route route eco finish gds lef lib netlist spef sdc lvs-netlist views final-image
 
 spares: $(FLOW_DIR)/3_4_spares.odb
 $(FLOW_DIR)/3_4_spares.odb: $(HASH_DIR)/spares.sha | $(FLOW_DIR)/3_place.odb
@@ -180,6 +181,20 @@ route: $(FLOW_DIR)/5_2_route.odb
 $(FLOW_DIR)/5_2_route.odb: $(HASH_DIR)/drt.sha | $(FLOW_DIR)/5_1_grt.odb
 	$(call run_stage,detail_route,5_2_route)
 
+# ECO
+# Design, setup and hold repair on the extracted routed wires, and a new route of the changed nets.
+eco: $(FLOW_DIR)/5_3_eco.odb
+$(FLOW_DIR)/5_2_route_slow.spef: export EXTRACT_STAGE = 5_2_route
+$(FLOW_DIR)/5_2_route_slow.spef: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/5_2_route.odb
+	$(call run_stage,extract,5_2_extract)
+
+$(FLOW_DIR)/5_3_eco.odb: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/5_2_route_slow.spef
+	$(call run_stage,eco,5_3_eco)
+
+$(FLOW_DIR)/reports/5_3_eco_after.rpt: export EXTRACT_STAGE = 5_3_eco
+$(FLOW_DIR)/reports/5_3_eco_after.rpt: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/5_3_eco.odb
+	$(call run_stage,eco_report,5_3_eco_report)
+
 # FINISH
 # Fill cells and the final netlist come from OpenROAD. KLayout then streams the DEF with the cell,
 # pad and SRAM layouts and the seal ring, and adds the density fill.
@@ -191,7 +206,7 @@ CELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 finish: $(FLOW_DIR)/6_final.gds
-$(FLOW_DIR)/6_final.odb: $(HASH_DIR)/finish.sha | $(FLOW_DIR)/5_2_route.odb
+$(FLOW_DIR)/6_final.odb: $(HASH_DIR)/finish.sha | $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/reports/5_3_eco_after.rpt
 	$(call run_stage,finish,6_final)
 	ln -sf 6_final.odb $(FLOW_DIR)/final.odb
 

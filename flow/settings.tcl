@@ -23,6 +23,8 @@ set fast_libs [list \
 
 # FLOORPLAN
 set core_utilization 0.52
+set core_width 2348.16                ;# fixed at RTL freeze, 52% of the frozen netlist's cells and SRAMs
+set core_height 2351.16
 set utilization_tolerance 0.01
 set io_offset 140.0                  ;# bond pad 70 plus seal ring offset 70
 set pad_depth 180.0
@@ -92,3 +94,8 @@ set antenna_margin 10
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set router_threads 8
+
+# ECO ON EXTRACTED WIRES
+set eco_repair_margin 10               ;# percent of slew and capacitance kept free
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05

@@ -1,0 +1,180 @@
+source $::env(FLOW_SETTINGS)
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $::env(FLOW_DIR)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [get_lib_cells $dont_use_cells]
+set_thread_count $router_threads
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+# EXTRACTED WIRES
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_DIR)/5_2_route_$corner.spef
+}
+
+# The generated clocks of the output port and the time base mix the two corners in one session
+# (see the tree stage), so their paths stay out of repair here and are judged one corner at a
+# time by sign-off. Setup is left out too: at global route the mixed tap clock latency read
+# -0.92 ns into now_coarse, and repair strung 30 rebuffer cells on that path.
+set_false_path -to [get_ports {out_data* out_valid}]
+set_false_path -from [get_clocks {tap_clock tap_clock_inverted}]
+set_false_path -to [get_clocks {tap_clock tap_clock_inverted}]
+
+set report $reports/5_3_eco_before.rpt
+file delete $report
+foreach command {
+  {report_tns -digits 3}
+  {report_wns -digits 3}
+  {report_worst_slack -max -digits 3}
+  {report_worst_slack -min -digits 3}
+  {report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -digits 3 -format end}
+  {report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -digits 3 -format end}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+} {
+  tee -file $report -append $command
+}
+
+# SNAPSHOT
+# Cells that the repair leaves as they are stay locked in detailed placement, so that only new
+# and resized cells move and only their nets are routed again.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair also swaps pins and removes buffers, which changes a net's pins without touching a cell
+# around it, so each net's pins are compared as well.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+}
+
+# The tap line nets stay with the tree builder's wiring, as in placement.
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {![string match {u_core.u_tap_line.*} [$inst getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+
+# REPAIR ON EXTRACTED WIRES
+global_route -start_incremental
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains $block 10
+repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Shift and capture time the SPI pins and the scan inputs against clk, through the clock muxes,
+# which the functional constraints never see. Their hold is repaired under the shift constraints,
+# which replace the clock and case values of the functional ones.
+set functional_sdc $::env(FLOW_SDC)
+read_sdc [file join [file dirname $functional_sdc] shift.sdc]
+set_propagated_clock [all_clocks]
+set_false_path -to [get_ports {out_data* out_valid}]
+set_false_path -from [get_clocks {tap_clock tap_clock_inverted}]
+set_false_path -to [get_clocks {tap_clock tap_clock_inverted}]
+repair_timing -hold -hold_margin $eco_hold_margin
+unset_case_analysis [get_ports scan_en]
+read_sdc $functional_sdc
+set_propagated_clock [all_clocks]
+foreach net $held_nets { $net setDoNotTouch 0 }
+
+# LEGALIZATION
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    lappend touched $inst
+  }
+}
+set touched [lsort -unique $touched]
+
+# ROUTING OF THE CHANGED NETS
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set nets $name $net
+  }
+}
+set rerouted 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO: [llength $touched] new, resized or moved cells, [dict size $nets] nets, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+filler_placement -prefix FILL_ [concat $decap_cells sg13g2_fill_2 sg13g2_fill_1]
+global_connect
+check_placement -verbose
+
+write_db $::env(FLOW_DIR)/5_3_eco_placed.odb
+set route_args [list -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+set violations [check_antennas -report_file $reports/5_3_antennas.rpt]
+puts "antenna violations after the ECO route: $violations"
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 0
+      lappend held_nets $net
+    }
+  }
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  foreach net $held_nets { $net setDoNotTouch 1 }
+  detailed_placement
+  filler_placement -prefix FILLA_ [concat $decap_cells sg13g2_fill_2 sg13g2_fill_1]
+  global_connect
+  check_placement -verbose
+  detailed_route {*}$route_args
+  set violations [check_antennas -report_file $reports/5_3_antennas.rpt]
+  puts "antenna violations after round $round: $violations"
+}
+
+write_db $::env(FLOW_DIR)/5_3_eco.odb
