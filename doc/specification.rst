@@ -5,7 +5,7 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer in IHP SG13G2. Ea
 
 The chip is one flat level of about 34,000 standard cells and eight 1024x32 two-port SRAMs inside a 96-pad ring. What is seen at the pins is fixed by the Prinia-TDC interface, and this specification does not repeat its rules. It gives the units, the internal rules behind the pin behaviour, the sizes and margins, and the floorplan as placed.
 
-Figures marked (estimate) rest on scaled cell delays or on cell counts. Figures marked (STA, light load) come from OpenSTA on the kit Liberty before placement. Both are replaced by placed and routed STA as those become available.
+Figures marked (estimate) rest on scaled cell delays, on cell counts or, at the fast corner, on the SRAM's -55 C view (see Clocks and modes). Figures marked (STA, light load) come from OpenSTA on the kit Liberty before placement. Both are replaced by placed and routed STA as those become available.
 
 Units
 -----
@@ -478,6 +478,43 @@ A beat is sent in every cycle in which ``ready_q`` is high and a packet is held,
 
 ``out_clk`` is ``clk`` inverted at the port and delayed by two ``delay_cell`` instances, so its rising edge sits near the middle of the window that the port budget allows. With four cells ``out_data`` hold was 0.24 ns short at the slow corner, where the output pad rises 0.7 ns slower than it falls. Data and clock leave through the same pad type into 10 pF, so the pad delays cancel to first order. The output budget is checked in STA against ``out_clk`` at its pad.
 
+Output timing
+~~~~~~~~~~~~~
+
+``out_data`` and ``out_valid`` must be valid from 4.0 ns before to 1.0 ns after the rising edge of ``out_clk`` at the pins, with 10 pF on each of them and on ``out_clk``. The port constraints set this as an output delay of 4.0 ns (max) and -1.0 ns (min) against ``out_clk``, a clock generated on the ``out_clk`` port from ``clk`` and inverted. A beat launched at a rising edge of ``clk`` is then captured at the ``out_clk`` edge that follows the next falling edge, half a period later, and no multicycle path is needed. Setup adds the 0.3 ns uncertainty to the 4.0 ns, and hold adds 50 ps to the 1.0 ns.
+
+Both paths start at the ``clk`` pad and share the tree down to ``out_port``. The ``out_clk`` path then adds the falling delay of the input pad, the inverter and the two delay cells, and both leave through an ``sg13g2_IOPadOut30mA`` into 10 pF.
+
+.. list-table:: Output port timing, from the ``clk`` edge at its pad (run 008, ns)
+   :header-rows: 1
+
+   * - Corner
+     - Beat at its pad
+     - ``out_clk`` edge at its pad
+     - Beat ahead of the edge
+     - Setup slack
+     - Hold slack
+   * - slow
+     - 7.50
+     - 13.19
+     - 5.69
+     - 1.486
+     - 1.242
+   * - typical
+     - 4.73
+     - 10.41
+     - 5.68
+     - 1.445
+     - 1.740
+   * - fast
+     - 3.35
+     - 8.97
+     - 5.62
+     - 1.360
+     - 2.106
+
+The times are those of the worst setup path, ``out_data[13]`` at every corner, and the worst hold is at ``out_data[5]``. The setup slack is the time by which the beat is ahead, less 4.3 ns, plus the credit for the common part of the two clock paths. The edge keeps its place within 0.07 ns over the corners, because the same kinds of cells and pads lie on both paths. Note that the input pad delays the falling edge of ``clk`` by 1.21 ns and the rising edge by 0.16 ns at the slow corner (1 ns input transition), and that difference is part of the delay of ``out_clk``.
+
 SPI registers
 -------------
 
@@ -717,17 +754,24 @@ Clocks and modes
 
 Setup is judged at the slow corner with maximum RC, and hold at the fast corner with minimum RC as well, with 5% derates and 0.3 ns setup and 50 ps hold uncertainty. Capture runs at the shift clock, and the tap line is held at 0 in test, so the line is never in a 10 ns check in test. ``tap_clock`` and its inverted copy are created only once the clock tree is built. Created earlier, they are balanced against ``clk`` by the tree builder with delay buffers inside the line.
 
+The kit has no SRAM Liberty at -40 C, so the fast corner joins the cell and pad libraries at 1.32 V and -40 C with the SRAM's fast view, which is characterized at 1.32 V and -55 C. The SRAM is expected to be a little faster at -55 C, so its clock-to-output at the fast corner is a lower bound, which is pessimistic for hold at the prefetch registers. Its setup and hold requirements at -40 C are not known. Figures that rest on this view are marked (estimate) where they appear:
+
+- hold at every SRAM input at the fast corner (see Clock tree);
+- the SRAM clock-to-output at the fast corner and the read-path slack that follows from it (same table).
+
+The clock-tree figures at the fast corner use the view only for the load of the SRAM clock pins and are not marked.
+
 The crossings are the hit and ``t0`` toggles and their bank data into ``clk`` (one-period ``set_max_delay``), the taps and counts sampled by the hit clocks (``set_max_delay`` of 19.0 ns, which covers the full 16-tap line at the slow corner, its repeaters and the root's place in the tree), the SPI toggles and response register, ``spi_cs_n`` into ``clk``, ``rst_n`` and ``bist_en``. No blanket false path is used.
 
 Floorplan
 ---------
 
-The figures below are those of the first placement (the Prinia-TDC run record of runs 001 and 002).
+The figures below are those of the floorplan as built since run 008, with SRAM rows 2 and 3 one row apart (Prinia-TDC run record of run 008).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the sources of commit 601bf4a (Prinia-TDC README, section RTL freeze). Synthesis of the frozen RTL, as the flow runs it from a clean build (run 007), gives 753,087 um2 of standard cells without the synthesis buffers, the same as the first placement, so the outline below is the one that the rest of this section derives:
+The RTL is frozen at the sources of commit 601bf4a (Prinia-TDC README, section RTL freeze). Synthesis of the frozen RTL, as the flow runs it from a clean build (run 007), gives 753,087 um2 of standard cells without the synthesis buffers, the same as the first placement. The outline below is derived from that netlist under Die and core, and it has stayed fixed since the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -745,22 +789,38 @@ The RTL is frozen at the sources of commit 601bf4a (Prinia-TDC README, section R
      - 3061.80 um
      - 9.365 mm2
 
-Utilization, counted as standard cells plus SRAMs over the core, is (0.753 + 2.113) / 5.521 = 51.9% at the frozen netlist. The cells that placement, the clock tree and repair add are not counted in it.
+Later netlists are measured against the frozen core. Utilization is counted as standard cells plus SRAMs over the core, without the cells that placement, the clock tree and repair add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Standard cells
+     - SRAMs
+     - Utilization
+   * - RTL freeze
+     - 753,087 um2
+     - 2,113,338 um2
+     - 51.92%
+   * - after the last RTL change
+     - 763,632 um2
+     - 2,113,338 um2
+     - 52.11%
+
+The last RTL change (the saturation close at L + 264 cycles and both edges of a short pulse in one cycle) added 10,545 um2 of cells. The floorplan check accepts 52% +/- 1 point.
 
 Die and core
 ~~~~~~~~~~~~
 
-The core is fixed from 52% utilization, counted as standard cells plus SRAMs over the core area:
+The core is fixed from 52% utilization of the netlist at the freeze:
 
 - standard cells 0.753 mm2 (the synthesized netlist after removal of the synthesis buffers);
 - SRAMs 8 x 685.49 x 385.37 um = 2.113 mm2;
 - core side sqrt((0.753 + 2.113) / 0.52) = 2.348 mm, rounded up to the site width (0.48 um) and the row height (3.78 um), which gives 2348.16 x 2351.16 um.
 
-The floorplan check measures 51.99% once the tie cells are in.
+The pad row sits 140 um inside the die edge (70 um bond pad and 70 um seal ring offset), the pads are 180 um deep, and 35 um is left for the core ring, so the core starts 355 um from the die edge (355.2 and 355.3 um on the grid). The ring takes 29 um of the 35 um (see Power grid) and leaves 6 um to the pad cells. The die is 3058.56 x 3061.80 um. Between the 180 um corner cells each side has 3.06 - 2 x (0.14 + 0.18) = 2.42 mm for 24 pads, a pitch of about 100.8 um.
 
-The pad row sits 140 um inside the die edge (70 um bond pad and 70 um seal ring offset), the pads are 180 um deep, and 35 um is left for the core ring, so the core starts 355 um from the die edge (355.2 and 355.3 um on the grid). The die is 3058.56 x 3061.80 um. Between the 180 um corner cells each side has 3.06 - 2 x (0.14 + 0.18) = 2.42 mm for 24 pads, a pitch of about 100.8 um.
-
-After placement the cell area is 992,665 um2 (56,959 cells with ties and repair buffers), and utilization is 56.3%.
+In run 008, 56,553 cells were placed, and the final layout holds 62,092 standard-cell instances of 1,118,269 um2, which with the SRAMs gives 58.53% of the core.
 
 Pads
 ~~~~
@@ -819,35 +879,224 @@ The SRAM pins lie on one long edge on Metal2, on the south edge in R0, and the m
      - 404.94
      - channels 0 to 15 west to east under their pads, ``time_base`` and ``tap_line`` at the middle, the bundle along the band
 
-Every SRAM faces a logic channel with its pins. Rows 2 and 3 stand back to back, one row height (3.78 um) apart: the SRAM's n-well reaches to 5 nm inside its outline, so two abutted SRAMs leave a p-well sliver of 10 nm between their n-wells, which breaks NW.b1 (1.8 um). Sign-off's DRC, run on a GDS streamed from the unrouted database of the global-route stage, found eight such NW.b1 markers and 2,070 Metal2 spacing markers (M2.b) along the abutted edges. The south band is rounded up to whole rows, and the north band takes what is left of the core height. The flow stops if the north band falls below 280 um. The sixteen channels (about 0.41 mm2 from their unit synthesis) and the tap line fill about 45% of the north band's 0.96 mm2 (estimate). The bundle repeaters are placed 60 um below the top core edge. Each channel pair's write arbiter stays in the north band, so one 34-bit write stream per FIFO runs south through the central channel, which carries a soft placement blockage. Heads go east on Metal5 over the SRAMs or along the logic channels.
+Every SRAM faces a logic channel with its pins. Rows 2 and 3 stand back to back, one row height (3.78 um) apart. The SRAM's n-well reaches to 5 nm inside its outline, so two abutted SRAMs leave a p-well sliver of 10 nm between their n-wells, which breaks NW.b1 (1.8 um). Sign-off's DRC, run on a GDS streamed from the unrouted database of the global-route stage, found eight such NW.b1 markers and 2,070 Metal2 spacing markers (M2.b) along the abutted edges. A gap of 1.79 um would meet NW.b1, and one row height leaves 3.79 um between the wells.
+
+The heights are set as follows:
+
+- The south band is 120 um, rounded up to 32 rows. The ``clk`` pad stands level with the bottom of row 4, and the band carries the clock trunk and the tap-line branch from it to the central channel with the first two buffers of each, because an SRAM row has no sites for them.
+- Each logic channel is 140 um tall. It holds the control and prefetch registers of four FIFOs and tree levels 1 and 2 of eight channels, and it takes the pins of the two SRAM rows that face it.
+- The north band takes what is left of the core height, 2351.16 - (120.96 + 4 x 385.37 + 2 x 140 + 3.78) = 404.94 um. The flow stops if it falls below 280 um. At that height the channels' 0.41 mm2 (from their unit synthesis) would fill the band to about 62%, the global placement density. The bundle repeaters are placed 60 um below the top core edge.
+- The central channel is 150 um wide and is kept for north-south wiring and the clock trunk by a soft placement blockage beside each SRAM row. At the 0.48 um pitch it has 312 tracks on each of Metal2 and Metal4, 374 in all after the global router's layer adjustments (35% of Metal2 and 85% of Metal4 kept). Each channel pair's write arbiter stays in the north band, so one 34-bit write stream per FIFO runs south through the channel. Beside row 1 the eight streams (272 lines) take about 73% of those tracks (estimate), besides the trunk and the tap-line branch. Run 008 routed it without overflow.
+
+Heads go east on Metal5 over the SRAMs or along the logic channels. Global placement has no region constraints, and the table below gives the cells that run 008 placed in each region (final database, cells other than fill and decap). Placement put the registers of ``spi_regs`` and ``reset_ctrl`` in the east region and those of ``mbist`` in logic channel B and the east region, which left the south band nearly empty.
+
+.. list-table:: Placed cells by region (run 008)
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Cell area (um2)
+     - Region area (mm2)
+     - Density
+   * - north band
+     - 22,700
+     - 460,057
+     - 0.951
+     - 48.4%
+   * - logic channel A
+     - 5,697
+     - 83,530
+     - 0.213
+     - 39.2%
+   * - logic channel B
+     - 6,228
+     - 92,897
+     - 0.213
+     - 43.6%
+   * - east region
+     - 26,843
+     - 472,604
+     - 1.510
+     - 31.3%
+   * - central channel beside the SRAMs
+     - 334
+     - 5,325
+     - 0.232
+     - 2.3%
+   * - south band
+     - 290
+     - 3,856
+     - 0.284
+     - 1.4%
+
+The logic channels are 1521 um long (the width of the field), and the central channel is counted in them where it crosses them.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is not yet built. A root buffer beside the ``clk`` pad drives a trunk on a double-width, double-spacing rule along the south band to the central channel (about 0.79 mm) and up it to a tap point near the core centre at (760, 1145) um (about 1.03 mm). CTS builds the tree below that point. The tap line takes its own branch at the root. The farthest sinks (channel 15 and the north-east corner) are about 4.4 mm of Manhattan wire from the pad, which makes insertion delay the binding budget.
+Insertion delay must stay within 3.5 ns from the ``clk`` pad and skew within 0.8 ns at every corner. Our clock-tree script measures both on the final layout with extracted parasitics, over every register and SRAM clock pin on ``clk``, from the late arrival at each pin so that the 5% derate does not count as skew. The time base, which runs on ``tap_clock``, is not a ``clk`` sink. The farthest sinks (channel 15 and the north-east corner) are about 4.4 mm of Manhattan wire from the pad, which makes insertion delay the binding budget.
 
-.. list-table:: Insertion delay budget at the slow corner (estimate)
+- Trunk. A root buffer (``sg13g2_buf_16``) beside the ``clk`` pad drives a trunk on a double-width, double-spacing rule (Metal2 to Metal5) along the top row of the south band to the middle of the central channel (745 um), and up it for 1058 um to a tap point at the core centre, (760.5, 1175.6) um in core coordinates. The script spreads ``sg13g2_buf_16`` evenly along the path, at most 800 um apart, which puts the root and three buffers about 600 um apart over the 1.80 mm.
+- Tap-line branch. A second chain from the root net runs beside the trunk, up the whole channel and along the north band to ``u_root``, with six ``sg13g2_buf_16`` about 650 um apart over 3.26 mm. Its delay is set by the script, not by the tree builder.
+- Register tree. Below the tap point CTS builds the tree from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` on Metal3 to Metal5, with leaf clusters of at most 8 sinks within 60 um and at most 300 um between buffers, and one small tree behind each clock mux and clock gate.
+- Held pins. The clock pins of muxes, gates, spare flops and SRAMs are kept off the tree while it is built, then hung on a tree net within 150 um at a level that lines their sinks up with the registers.
+
+.. list-table:: Insertion delay at the slow corner
    :header-rows: 1
 
    * - Part
-     - ns
-   * - input pad
+     - Budget (estimate), ns
+     - Run 008, ns
+   * - input pad (rising edge)
      - 0.8
-   * - trunk, 1.8 mm with repeaters
+     - 0.16
+   * - root and trunk, 1.8 mm, four buffers
      - 0.9
-   * - tree below the tap point, 2.6 mm and 4 to 5 levels
+     - 0.65
+   * - tree below the tap point, ten buffers
      - 1.5
+     - 1.64
    * - total against 3.5
      - 3.2
+     - 2.45
 
-Skew must stay within 0.8 ns. Leaf clusters hold 8 sinks at most. The SRAM clock pins hang early on the register tree, to help the 7.48 ns read path. Insertion and skew are measured by our own script on the final layout.
+The run 008 column follows one path, to a register of ``reset_ctrl``. Each ``sg13g2_buf_16`` stage takes 0.14 to 0.19 ns at the slow corner.
+
+SRAM clocks. Each SRAM gets an ``sg13g2_buf_4`` of its own beside its pins, hung two levels above a leaf buffer, which puts its clock about one buffer ahead of the registers. The read path needs that time. ``B_DOUT`` goes straight into the prefetch register, and at the slow corner it leaves 7.48 ns after ``B_CLK``, 7.85 ns with the 5% late derate. The 10 ns period less 0.3 ns of setup uncertainty then leaves 1.85 ns for the wire, the load enable and the register's setup, and the early clock adds about 0.2 ns to it. In run 008 the earliest ``clk`` sink at the slow corner was an SRAM clock pin, at 2.224 ns against a register mean of 2.47 ns, and the worst read path ran from ``B_DOUT[0]`` of FIFO 5 to ``prefetch_word_odd[0]``.
+
+The early clock also counts against the 0.8 ns of skew, because the SRAM pins are sinks of the skew check. It helps hold at the SRAM inputs, but the SRAM's own hold requirement there is large, and hold repair must pad those inputs.
+
+.. list-table:: SRAM timing by corner
+   :header-rows: 1
+
+   * - Corner
+     - SRAM view
+     - Clock-to-output
+     - Hold at ``A_DIN``
+     - Read path slack, run 008
+     - Worst hold at an SRAM input, run 008
+   * - slow
+     - 1.08 V, 125 C
+     - 7.48 ns
+     - up to 1.03 ns
+     - +0.080 ns
+     - -0.145 ns
+   * - typical
+     - 1.20 V, 25 C
+     - 4.47 ns
+     - up to 0.62 ns
+     - +3.900 ns
+     - -0.146 ns
+   * - fast
+     - 1.32 V, -55 C
+     - 2.74 ns (estimate)
+     - up to 0.40 ns (estimate)
+     - +6.080 ns (estimate)
+     - -0.122 ns (estimate)
+
+Clock-to-output is the rising ``B_DOUT`` delay at 10 fF and a clock slew of 0.07 to 0.11 ns. The worst hold at every corner is at ``A_DIN[25]`` of FIFO 0 behind its write register, with 7, 13 and 21 SRAM input pins below zero at the slow, typical and fast corners (run 008 sign-off). The misses at the slow and typical corners show that they do not come from the -55 C view.
+
+.. list-table:: Clock tree on the final layout (run 008)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - Latest sink
+     - Earliest sink
+   * - slow
+     - 3.058 ns
+     - 0.833 ns, over the limit
+     - ``mbist`` register behind its clock gate
+     - ``B_CLK`` of FIFO 7
+   * - typical
+     - 2.051 ns
+     - 0.605 ns
+     - FIFO 1 register
+     - spare flop
+   * - fast
+     - 1.482 ns
+     - 0.480 ns
+     - FIFO 1 register
+     - spare flop
+
+At the slow corner both ends of the skew are held pins. The SRAM pins are early on purpose, and the memory-test registers behind the clock gate came out late. The gate has since been hung one level higher (three levels above a leaf instead of two), which is not yet measured on a routed layout. At the fast corner the -55 C view enters the tree only as the load of the SRAM clock pins, and neither extreme is an SRAM pin, so these figures are not marked.
 
 Power grid
 ~~~~~~~~~~
 
-A core ring on TopMetal1 and TopMetal2 is fed by the six ``VDD`` and six ``VSS`` pads. TopMetal1 and TopMetal2 straps cross the core, Metal1 rails feed the rows, and Metal5 straps cross every SRAM over its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal2 lines keep 5 um apart where one is wider than 5 um and they run side by side for over 50 um (TM2.bR).
+A core ring on TopMetal1 and TopMetal2 is fed by the six ``VDD`` and six ``VSS`` pads. TopMetal1 and TopMetal2 straps cross the core, Metal1 rails feed the rows, and Metal5 straps cross every SRAM over its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
 
-Static drop must stay within 2% at 1.25 times the power of the burst workload. Static drop is linear in current, so the limit at the workload's own power is 2% / 1.25 = 1.6%, 19.2 mV of 1.2 V. Current density must stay under 70% of the DC limit at 125 C.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch for each net
+   * - TopMetal1 and TopMetal2
+     - core ring, ``VDD`` and ``VSS``
+     - 10 um, 5 um apart, 4 um outside the core
+     - 
+   * - TopMetal1 (vertical)
+     - straps over the core
+     - 4.0 um
+     - 75.6 um, ``VDD`` and ``VSS`` 37.8 um apart, the first 20 um from the core edge
+   * - TopMetal2 (horizontal)
+     - straps over the core
+     - 4.0 um
+     - as TopMetal1
+   * - Metal5 (horizontal)
+     - straps over every SRAM
+     - 2.0 um
+     - 20 um, ``VDD`` and ``VSS`` 10 um apart
+   * - Metal1
+     - rails
+     - 0.44 um
+     - one per row (3.78 um)
+
+- The ring takes 4 + 10 + 5 + 10 = 29 um of the 35 um between the core and the pad cells.
+- The rails reach TopMetal1 through via stacks where they cross a strap of their own net, so no point of a rail is more than 37.8 um from one. TopMetal1 and TopMetal2 straps of one net are joined where they cross.
+- The Metal5 straps over an SRAM connect down to its Metal4 pins and up to TopMetal1. The 20 um pitch puts at least two straps of each net over the 47 um tall ``VDD!`` section at the periphery.
+- TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side for over 50 um. Of the TopMetal2 power shapes only the ring lines are wider than 5 um, and they stand exactly 5 um apart. The 4 um straps are below the width at which the rule applies. The grid stage measures the rule on every ``VDD`` and ``VSS`` shape and stops on a violation, and our check on the final layout of run 008 passed.
+
+Static drop must stay within 2% at 1.25 times the power of the burst workload. Static drop is linear in current, so the limit at the workload's own power is 2% / 1.25 = 1.6%, 19.2 mV of 1.2 V. The chip is one level, so the whole limit belongs to this grid.
+
+Run 008's sign-off analysed the grid at the workload power of 115.17 mW (typical corner, activity of ``test=workload``). The grid carries the 71.2 mW of the core cells, and the pad cells are left out.
+
+.. list-table:: Static IR drop (run 008)
+   :header-rows: 1
+
+   * - Net
+     - At the workload
+     - At 1.25 times, scaled
+     - Limit at 1.25 times
+   * - ``VDD``
+     - 0.744% (8.93 mV)
+     - 0.93%
+     - 2%
+   * - ``VSS``
+     - 0.599% (7.19 mV)
+     - 0.75%
+     - 2%
+
+Current density must stay under 70% of the technology DC limit at 125 C. Our current-density script takes the segment and via currents of the sign-off grid analysis, at the workload power above, and judges each shape against the ``DCCURRENTDENSITY AVERAGE`` of the kit's technology LEF, at its drawn width for wires and per cut for vias (1 mA per um of width on Metal1, for example). The kit's process specification states these limits for 105 C and gives no figure at 125 C, so the check applies the LEF values as the technology limit. This is an open point. A derating from 105 C to 125 C would lower the limit, and the worst figure below stays under 70% for a derating of up to 1.86 times (70 / 37.7).
+
+.. list-table:: Current density (run 008 database, corrected check)
+   :header-rows: 1
+
+   * - Shapes
+     - Worst share of the DC limit
+   * - Metal1 rails
+     - 37.7%, 0.166 mA on a 0.44 um rail of ``VDD`` in the north band
+   * - vias, Via1 to TopVia2
+     - 11.0%, a ``VSS`` TopVia2 array at the core ring
+   * - Metal2 to Metal5
+     - 6.0%
+   * - TopMetal1 and TopMetal2
+     - 4.8%
+
+The first reading of run 008, 93.6% on a 0.16 um Metal1 segment, judged rail current that passes through the pin fingers of cells at the minimum Metal1 width. The check now follows that current along the rail, and it still fails on its high-current test input.
 
 Spare cells
 ~~~~~~~~~~~
@@ -962,4 +1211,5 @@ Open points
 - The pair hold and the two-cycle refill read are not in the pipeline model. The order of the pair hold rests on the argument under Pair hold, the RTL assertions in ``fifo_pair`` and the bench.
 - The derived T0 flag is argued to equal a stored per-entry flag but is not model-checked in that form.
 - ``now_coarse`` samples a count launched at tap 2. If the tree's insertion at those flops exceeds the tap-2 offset, hold repair will delay that path. Its timing and the tap-to-count windows at the placed banks are checked only once the tree is built.
+- The current-density limit at 125 C. The kit gives its DC limits for 105 C only, and the check applies them as they stand (see Power grid).
 - A loop lost to a held head sends nothing. The 247 us bound and the full output rate assume none is lost, and the workload run (``FIGURE cycles_per_packet``) is the measure.
