@@ -267,7 +267,7 @@ Clocks and port timing
 
 The constraints take a transition time of 1 ns at the input pads.
 
-The receiver captures ``out_data`` and ``out_valid`` on the rising edge of ``out_clk``. Inside the chip ``out_clk`` is ``clk`` inverted at the output registers and delayed by two delay cells, so that its rising edge falls near the middle of the 10 ns data eye. Data and clock leave through the same pad cell into the same 10 pF, so the pad delays cancel to first order. The board should route ``out_clk`` with the data lines and match their lengths, because any skew between them comes out of the receiver's window. In run 008 the output budget was met at all three corners, with at least 0.527 ns of setup slack and 1.242 ns of hold slack at the output pins (both at the slow corner).
+The receiver captures ``out_data`` and ``out_valid`` on the rising edge of ``out_clk``. Inside the chip ``out_clk`` is ``clk`` inverted at the output registers and delayed by two delay cells, so that its rising edge falls near the middle of the 10 ns data eye. Data and clock leave through the same pad cell into the same 10 pF, so the pad delays cancel to first order. The board should route ``out_clk`` with the data lines and match their lengths, because any skew between them comes out of the receiver's window. In run 008 the output budget was met at all three corners, with at least 1.360 ns of setup slack (fast corner; 1.486 ns at the slow corner) and 1.242 ns of hold slack (slow corner) at the output pins.
 
 ``out_ready`` is sampled at the rising edge of ``clk``. How many beats the receiver must still take after it lowers ``out_ready`` is given in the Prinia-TDC interface, section Beats and ready.
 
@@ -421,6 +421,6 @@ The full list, with what has been done about each item since, is in the Prinia-T
 - Setup at 100 MHz misses by 1.826 ns at the slow corner in the functional and memory test modes, on the merger's broadcast nets (304 endpoints). The same nets carry the capacitance and slew misses. Typical and fast corners pass.
 - Input hold misses because the port budgets count from the clock pin and the layout of run 008 was not repaired for that. At the slow corner ``out_ready`` misses by 1.80 ns in the functional mode, and in the scan modes ``spi_mosi`` misses by 1.97 ns and ``spi_cs_n`` by 1.81 ns (removal by 0.45 ns). A board that holds ``out_ready`` for 2.0 ns after the rising edge of ``clk`` at the pins clears the functional miss of run 008, and a tester that drives a quarter period after the edge clears the others. ``spi_mosi`` also misses hold against ``spi_sck`` by 0.38 ns, which a mode 0 master, changing its data after the falling edge, never comes near.
 - Clock skew at the slow corner is 0.833 ns against 0.8 ns, and the clock-pin slew of nine spare flops is 191.6 ps at the typical corner against 150 ps.
-- Current density on the grid reaches 93.6% of the DC limit at 125 C, on a Metal1 segment of ``VDD``, against 70%.
+- Current density on the grid reaches 37.7% of the DC limit on a 0.44 um Metal1 rail of ``VDD`` (run 008's database, corrected check), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
 - The GDS of run 008 fails DRC on its density fill (52,424 markers). The fill has been changed since, and on the GDS of run 008 filled again one Metal2 window, (1600, 2000) to (2400, 2800) um, stays under the minimum density.
 - Run 009, with the first fixes, was stopped in detailed routing, so no layout after run 008 is complete. The views above will be written again from the next complete run.
