@@ -1205,6 +1205,27 @@ The top-level testbench is written from this specification and the Prinia-TDC in
 - ``t0`` edges before a wrap, a stall past the wrap plus 300 us, and hits between them (``test=t0``);
 - ``out_ready`` low before the words arrive, giving exactly 514 words (``test=fifo_full``).
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check (86.7% of all mutants and 95.0% of the control mutants caught, against 85% and 70%) leaves five survivors. Each was run beside the unmutated RTL in a comparison bench that drove random traffic within the input rules, close pulse pairs, about 190 ``rst_n`` pulses and 120 soft resets (swept cycle by cycle across a waiting edge and placed just before a time-base wrap) and memory tests, and compared every output at both clock edges. No output differed, and the same bench caught five other mutants. We hold all five equivalent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output can differ
+   * - ``mbist``: bit 2 of ``element`` stuck at 0 in ``element == 3'd3``
+     - The compare differs only at ``element`` = 7. ``element`` counts up only during the march, which ends after element 5, and is cleared when idle, so it never exceeds 6.
+   * - ``time_base``: ``now_coarse`` never reset
+     - The count behind it is held at 0 by its own reset, so ``now_coarse`` differs for one cycle after release (1 against 0). Its readers are then still in reset or idle (no marker, no T0 entry, no head), and a wrap needs 0xFFFF.
+   * - ``sync_2ff``: second stage never reset (channel 14, leading)
+     - The first stage is held at 0 during ``rst_core_n``, so the second clears at the first edge of the reset, while every reader is still in reset.
+   * - ``hit_channel``: ``waiting_q`` never reset (channel 6)
+     - Both edge-valid flops are held at 0 during ``rst_chan_n``, so ``waiting_q`` clears at the first edge of the reset, and its readers share that reset.
+   * - ``hit_channel``: ``!word_valid`` stuck at 1 in ``close_at_limit``
+     - A word is accepted within two cycles, since a refused word wins the next contention, while a close at the limit comes at least 272 cycles after the pulse opened. ``word_valid`` is therefore never high when the close is due.
+
 Open points
 ~~~~~~~~~~~
 
