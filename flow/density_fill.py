@@ -141,16 +141,26 @@ for name, rule in FILLS.items():
     print(f"{name}: {count} fill shapes, {area / 1e6:.3f} mm2, fillable {region.area() * dbu * dbu / 1e6:.3f} mm2")
 
     # Gaps too narrow for the squares take the smallest square that the filler width allows,
-    # each placed for its own gap.
+    # each placed for its own gap. Squares of neighbouring gaps can then come closer than MxFil.b,
+    # and those are taken out again.
     if "small" in rule:
         small, pitch = rule["small"]
-        pattern = layout.create_cell(f"FILL_{name}_small")
+        pattern = layout.create_cell(f"FILL_{name}_small_square")
         pattern.shapes(layout.layer(layer, 22)).insert(pya.Box(0, 0, um(small), um(small)))
         tile = pya.Box(0, 0, um(small), um(small))
-        top.fill_region(remaining, pattern.cell_index(), tile, pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)),
-                        None, None, pya.Vector(0, 0), None)
-        count = array_count(pattern)
-        print(f"{name}: {count} small fill shapes, {count * small * small / 1e6:.3f} mm2")
+        gap_fill = layout.create_cell(f"FILL_{name}_small")
+        gap_fill.fill_region(remaining, pattern.cell_index(), tile, pya.Vector(um(pitch), 0), pya.Vector(0, um(pitch)),
+                             None, None, pya.Vector(0, 0), None)
+        gap_fill.flatten(True)
+        fill_layer = layout.layer(layer, 22)
+        squares = pya.Region(gap_fill.shapes(fill_layer))
+        too_close = squares.space_check(spacing).polygons()
+        kept = squares.not_interacting(too_close)
+        gap_fill.shapes(fill_layer).clear()
+        gap_fill.shapes(fill_layer).insert(kept)
+        top.insert(pya.CellInstArray(gap_fill.cell_index(), pya.Trans()))
+        print(f"{name}: {kept.count()} small fill shapes ({squares.count() - kept.count()} too close left out), "
+              f"{kept.count() * small * small / 1e6:.3f} mm2")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
