@@ -201,3 +201,65 @@ reason = "its delays are its function"
 top = "tap_encoder_tb"
 files = ["rtl/prinia_pkg.sv", "rtl/tap_encoder.sv", "tb/tap_encoder_tb.sv"]
 plusargs = ["+test=all_words"]
+
+# FAULTS
+# The netlist and layout faults read the stages in $flow. Their builds overwrite the copy's netlist or
+# database with the broken one, because the command must stay the same as in the clean copy.
+
+# bist_done without its reset
+[[fault]]
+patch = "tests/cases/mbist_done_no_reset.patch"
+command = "make -f tests/tests.mk reset-x-sim"
+says = "unknown at rising clk: bist_done"
+
+# odd heads never age out
+[[fault]]
+patch = "tests/cases/merger_odd_never_drops.patch"
+fails = "bench:run/test=stall400"
+
+# stuck cell in SRAM 5
+[[fault]]
+patch = "tests/cases/stuck_sram_cell.patch"
+needs = ["$flow/3_place.odb"]
+command = "make -f tests/tests.mk bist-sim FLOW_DIR=$flow"
+says = "SRAM flags 00100000"
+
+# scan_in2 tied low
+[[fault]]
+name = "stuck_scan_input"
+needs = ["$flow/3_place.odb"]
+build = "make -f tests/tests.mk build/ownsim/placed.v FLOW_DIR=$flow && python3 tests/cases/stuck_scan_input.py build/ownsim/placed.v build/ownsim/placed.v --chain 2"
+command = "make -f tests/tests.mk scan-sim FLOW_DIR=$flow"
+says = "chain 2: pattern never arrived"
+
+# chain 1 scan inputs swapped
+[[fault]]
+name = "swapped_scan_inputs"
+needs = ["$flow/3_place.odb"]
+build = "make -f tests/tests.mk build/ownsim/placed.v FLOW_DIR=$flow && python3 tests/cases/swap_scan_inputs.py build/ownsim/placed.v build/ownsim/placed.v --chain 1"
+command = "make -f tests/tests.mk scan-sim FLOW_DIR=$flow"
+says = "shifts, stitched length"
+
+# VSS ring line near VDD
+[[fault]]
+name = "narrow_tm2"
+needs = ["$flow/5_1_grt.odb"]
+build = "CHECK_DB=$flow/5_1_grt.odb BROKEN_DB=$flow/5_1_grt.odb openroad -no_init -exit -threads 1 tests/cases/narrow_tm2.tcl"
+command = "make -f flow/checks.mk tm2-spacing LAYOUT_DB=$flow/5_1_grt.odb"
+says = "FAIL: TM2.bR"
+
+# central spare groups removed
+[[fault]]
+name = "missing_spares"
+needs = ["$flow/5_1_grt.odb"]
+build = "CHECK_DB=$flow/5_1_grt.odb BROKEN_DB=$flow/5_1_grt.odb openroad -no_init -exit -threads 1 tests/cases/missing_spares.tcl"
+command = "make -f flow/checks.mk spare-distance LAYOUT_DB=$flow/5_1_grt.odb"
+says = "FAIL: spare distance over the standard-cell area"
+
+# row gap without decap
+[[fault]]
+name = "missing_decap"
+needs = ["$flow/5_1_grt.odb"]
+build = "CHECK_DB=$flow/5_1_grt.odb BROKEN_DB=$flow/5_1_grt.odb openroad -no_init -exit -threads 1 tests/cases/missing_decap.tcl"
+command = "make -f flow/checks.mk decap-gaps LAYOUT_DB=$flow/5_1_grt.odb"
+says = "row gaps outside the spare groups hold no decap"
