@@ -79,6 +79,26 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source flow/rebuffer_chains.tcl
 remove_rebuffer_chains $block 10
+
+# SPI PORT DELAYS
+# In shift and capture the SPI shifter takes clk through its clock mux, and with both corners in
+# one session its latency is the slow one at the fast corner too, so hold repair here cannot see
+# the fast-corner misses of spi_mosi (-0.205 ns, run 010) nor the removal of spi_cs_n at the
+# shifter resets (-0.360 ns slow). Delay cells behind each pad hold them off. Both inputs have
+# 40 ns budgets against spi_sck and 10 ns against the 40 ns scan clock for setup.
+foreach {port cells} $spi_hold_delays {
+  set pad {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad"} { set pad [$iterm getInst] }
+  }
+  for {set stage 0} {$stage < $cells} {incr stage} {
+    set loads {}
+    foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [get_pins [$iterm getName]] }
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name ${port}_hold_delay -net_name ${port}_delayed
+  }
+}
 repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

@@ -99,3 +99,4 @@ set router_threads 8
 set eco_repair_margin 10               ;# percent of slew and capacitance kept free
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set spi_hold_delays {spi_mosi 2 spi_cs_n 1}   ;# delay cells behind each pad
