@@ -75,8 +75,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# REPAIR ON EXTRACTED WIRES
-global_route -start_incremental
 source flow/rebuffer_chains.tcl
 remove_rebuffer_chains $block 10
 
@@ -99,6 +97,20 @@ foreach {port cells} $spi_hold_delays {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name ${port}_hold_delay -net_name ${port}_delayed
   }
 }
+
+# Removing and inserting buffers on routed nets stops the incremental global router (GRT-0703),
+# so it is done first, and the nets whose pins it changed lose their wires before the router
+# starts.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# REPAIR ON EXTRACTED WIRES
+global_route -start_incremental
 repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
