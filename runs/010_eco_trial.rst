@@ -77,4 +77,10 @@ Metal2 and Metal3 fill adds 1 um squares in the gaps that the 1.6 um squares lea
 - the density deck found no marker: Metal2 38.11% over the die (35% at least), Metal3 52.72%, Activ 40.50%, GatPoly 18.50%, and no 800 um window under 25% (fill of commit 6866485);
 - the kit's filler rules (AFil, GFil, M1Fil to TM2Fil) then found 52 M2Fil.b and 66 M3Fil.b markers, where squares of neighbouring gaps stood 0.3 um apart; with commit 493857a, which leaves out such squares (222 and 152 of about 158,000), they find nothing. The density deck was not run again on that GDS, since the change removes 0.0004 mm2 of fill.
 
-Not checked here: the sign-off DRC on that GDS was started (``--only drc``) and had not ended when this record was written.
+Sign-off's drc check on that GDS (``signoff run signoff/prinia_tdc.toml --only drc -D flow=build/filltest -D stage=fill4``, 1 h 42 min) found nothing. It failed only on the four pending rows of run 008 (GFil.j, M2.j, M2Fil.h, M3Fil.h) under which nothing fails any more, and those rows are removed. 1,354 Pad.fR markers, where the bond pads meet their I/O cells, lie inside the I/O cells and are not counted::
+
+   FAIL  drc          3 of 7 items passed, 6102 s
+           fail pending/rule/GFil.j: nothing fails under the pending row prinia_tdc:drc:rule/GFil.j: remove the row
+           (the same for M2.j, M2Fil.h and M3Fil.h)
+
+Not checked here: the routing check on the ECO database was stopped after 50 minutes to free the machine, so whether the two split trunk nets are open is not known.

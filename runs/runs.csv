@@ -8,3 +8,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,
 007,2026-12-25,45341a5 (routing ccd2d9d; fill d6ff79c),6_final (partial sign-off),-1.434,,-1.233,0,,,clean rebuild; detailed route to 0 violations; first antenna round lost the routing (DPL-0036) and was rerun; 2 antenna violations left; sign-off without drc and lvs: setup -1.43 ns on merger broadcast nets; port budgets from the mean arrival fail sdc
 008,2026-12-25,d6ff79c (constraints 6ec95f2),6_final (complete sign-off),-1.826,,-1.970,0,52424,1118269,first complete sign-off of a final GDS: SIGNOFF FAIL with 24 passed and slack electrical clocks routing drc failed; LVS 24 of 24; IR 0.744%; 115.2 mW; all DRC markers are fill (GFil.j M2.j M2Fil.h M3Fil.h)
 009,2026-12-25,dbb6e97 (constraints 6ec95f2),5_2_route (stopped in pass 2),-0.129 (global route),,-0.082 (global route),0,16213 (pass 1),,scan delay cells on 29 time-base inputs; design repair at global route (55 buffers); stopped to free the machine for the sign-off of run 008
+010,2026-12-25,6866485 (ECO trial on run 008 routed database; fill 493857a),5_3_eco (sign-off of timing groups),-0.480,-1.7,-1.104,0,,,ECO on extracted wires: setup -1.826 to -0.480 ns (9 endpoints); hold from -1.805 to -1.104 (time-base scan inputs of the old layout); 51 capacitance and 45 slew pins left; two clock trunk nets extract in two parts; density deck and filler rules clean on the refilled GDS
