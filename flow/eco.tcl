@@ -9,7 +9,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use [get_lib_cells $dont_use_cells]
+# After run 011's ECO the worst paths ran through its own sg13g2_buf_1 repair buffers, which
+# drove 250 to 290 fF at 1.6 to 1.8 ns of slew once legalized, routed and given antenna diodes.
+set_dont_use [get_lib_cells [concat $dont_use_cells sg13g2_buf_1]]
 set_thread_count $router_threads
 
 set block [ord::get_db_block]

@@ -96,7 +96,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set router_threads 8
 
 # ECO ON EXTRACTED WIRES
-set eco_repair_margin 10               ;# percent of slew and capacitance kept free
+set eco_repair_margin 20               ;# percent of slew and capacitance kept free
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set spi_hold_delays {spi_mosi 2 spi_cs_n 1}   ;# delay cells behind each pad
