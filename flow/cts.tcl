@@ -117,9 +117,10 @@ puts [format "trunk from %.1f %.1f to %.1f %.1f, tap net %s" [expr {$pad_x / dou
   [expr {$channel_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [$tap_net getName]]
 
 # SINKS TO THE TAP
-# Register clock pins move from the root net to the tap net. SRAM clock pins, spare flops and the
-# clock inputs of gates, muxes and the forwarded clock inverter are held back. Spare flops stand
-# alone every 170 um, and the tree builder gave nine of them one net driven from up to 1 mm away. The tree builder would put them on
+# Register clock pins move from the root net to the tap net. SRAM clock pins and the clock inputs of
+# gates, muxes and the forwarded clock inverter are held back. Spare flops stay with the registers:
+# hung by hand on the input nets of leaf buffers (run 011) they became the earliest sinks and their
+# clock pins saw up to 413 ps of slew at typical. The tree builder would put them on
 # a shallow tree of their own, about 1.3 ns ahead of the registers, so they are hung on the
 # register tree once it is built.
 set held_pins {}
@@ -129,7 +130,7 @@ foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[lsearch -exact $chain_cells $inst] >= 0} { continue }
   $iterm disconnect
-  if {[[$iterm getMTerm] getName] eq "CLK" && [string match *_*df* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[[$iterm getMTerm] getName] eq "CLK" && [string match *_*df* [[$inst getMaster] getName]]} {
     $iterm connect $tap_net
     incr moved
   } else {
@@ -173,10 +174,10 @@ write_db $::env(FLOW_DIR)/4_1_tree.odb
 # the registers. A clock mux has a gate and about one buffer of its own tree behind it and joins
 # two levels above a leaf buffer. A clock gate has about two buffers behind it and joins three
 # levels above, since at two its registers were the latest sinks of the tree (0.6 ns after the
-# mean at the slow corner). A spare flop joins the input net of a leaf buffer. Each SRAM gets a
-# buffer of its own beside its pins, hung two levels above a leaf, which puts its clock about one
-# buffer ahead of the registers, so that the 7.48 ns read path gains that time. Where no net at
-# that level within reach has room under the fanout limit of 8, the pin goes one level higher.
+# mean at the slow corner). Each SRAM gets a buffer of its own beside its pins, hung two levels
+# above a leaf, which puts its clock about one buffer ahead of the registers, so that the 7.48 ns
+# read path gains that time. Where no net at that level within reach has room under the fanout
+# limit of 8, the pin goes one level higher.
 set tree_buffers {}
 set pending [list $tap_net]
 while {[llength $pending] > 0} {
@@ -241,10 +242,6 @@ set by_instance [dict create]
 foreach pin $held_pins { dict lappend by_instance [[$pin getInst] getName] $pin }
 dict for {name pins} $by_instance {
   set inst [[lindex $pins 0] getInst]
-  if {[string match spare_* $name]} {
-    puts "$name: [hang $pins 1]"
-    continue
-  }
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     puts "$name: [hang $pins 3]"
     continue
