@@ -9,3 +9,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,
 008,2026-12-25,d6ff79c (constraints 6ec95f2),6_final (complete sign-off),-1.826,,-1.970,0,52424,1118269,first complete sign-off of a final GDS: SIGNOFF FAIL with 24 passed and slack electrical clocks routing drc failed; LVS 24 of 24; IR 0.744%; 115.2 mW; all DRC markers are fill (GFil.j M2.j M2Fil.h M3Fil.h)
 009,2026-12-25,dbb6e97 (constraints 6ec95f2),5_2_route (stopped in pass 2),-0.129 (global route),,-0.082 (global route),0,16213 (pass 1),,scan delay cells on 29 time-base inputs; design repair at global route (55 buffers); stopped to free the machine for the sign-off of run 008
 010,2026-12-25,6866485 (ECO trial on run 008 routed database; fill 493857a),5_3_eco (sign-off of timing groups),-0.480,-1.7,-1.104,0,,,ECO on extracted wires: setup -1.826 to -0.480 ns (9 endpoints); hold from -1.805 to -1.104 (time-base scan inputs of the old layout); 51 capacitance and 45 slew pins left; two clock trunk nets extract in two parts; density deck and filler rules clean on the refilled GDS
+011,2026-12-26,b5efaf3 (route 493857a; floorplan to global route 6866485),6_final (sign-off of timing and logic groups),-2.192,-332.5,-0.948,0,,1133349,new RTL (eb04e5f) through the ECO stage: setup worse than before the ECO (-1.348 in the flow) through the ECO's buf_1 buffers; removal and SPI hold met; clock-pin slew 413 ps on spare flops hung by hand; three nets extract in parts; equiv structure crossings placement antenna sdc pass
