@@ -64,7 +64,7 @@ Sign-off
 - Hold: the worst in func and bist is a channel's count copy into the scan input of the time base's reset synchronizer (6 endpoints); in shift and capture, SPI registers into the SPI slave's scan inputs (-0.066 ns fast). The delay cells behind ``spi_mosi`` and ``spi_cs_n`` removed their misses and the removal.
 - Electrical: capacitance 34 pins slow (worst ``wire28887/X``, an ECO buffer, 393.5 fF), 9 typical, 2 fast; slew 94 pins slow, on scan enable pins (worst 3.64 ns against 2.507 ns).
 - Clocks: clock-pin slew 413.4 ps at typical on 37 spare flops, which this run hung by hand on the input nets of leaf buffers; they are back on the register tree since commit cb400a5.
-- Parasitics: ``clock_trunk_0_clock``, ``clock_branch_0_clock`` and ``spi_mosi_delayed28860`` extract with no or partial parasitics after the ECO route, as the trunk nets did in run 010. Whether they are open is not settled here.
+- Parasitics: ``clock_trunk_0_clock``, ``clock_branch_0_clock`` and ``spi_mosi_delayed28860`` extract with no or partial parasitics after the ECO route, as the trunk nets did in run 010. LVS (below) shows that they are open.
 
 Our own checks on the final database (extracted with sign-off's SPEF):
 
@@ -79,10 +79,14 @@ Our own checks on the final database (extracted with sign-off's SPEF):
      - 58.85% final, 52.11% at floorplan
    * - Decap, spare distance, TM2.bR
      - pass; spare distance 132.0 um over the cells, 467.5 um over the whole core
-   * - Floorplan check, current density, scan, reset and BIST simulations
+   * - Current density
+     - 45.7% of the DC limit (PASS)
+   * - Floorplan check, scan, reset and BIST simulations
      - not run on this layout
 
 .. image:: img/units_011.png
    :width: 600
 
-Not run on this layout: drc, lvs, routing, grid, macros, power, ir, gatesim, rtl, the hand-off views and the faults check; lvs and the grid group were started after this record. The first attempt of the ECO stage stopped with GRT-0703 when the rebuffer chains were removed inside the incremental global route (fixed in commit b5efaf3).
+A second run on the final database and GDS (``--only lvs,grid,macros,power,ir,goals``) passed grid (11 of 11), macros (7 of 7), power (4 of 4) and ir: 0.66% static drop on VDD (7.96 mV) and 0.60% on VSS, limit 1.6%. Our current-density check on its grid currents reads 45.7% of the DC limit, on a 0.44 um Metal1 rail of VDD, with no segment unmatched (PASS). LVS failed on one item of 24: three opens, ``clock_branch_0_clock`` and ``clock_trunk_0_clock`` (the first nets of the tap-line branch and the clock trunk, at the clock pad, both with the trunk's non-default rule) and ``spi_mosi_delayed28860``, each in two pieces, although the ECO route's own check read 0 violations. These are the nets whose parasitics were partial; the ECO route therefore breaks nets, and a routing fix or a check of opens inside the ECO stage comes before its next use. The goals check of that partial run had no bench or area figure to read and is not a finding. Power on the workload: 115.45 mW (39.7 mW clock, 43.8 mW pads, 0.15 mW leakage).
+
+Not run on this layout: drc, routing, gatesim, rtl, our own simulations, the hand-off views and the faults check. The first attempt of the ECO stage stopped with GRT-0703 when the rebuffer chains were removed inside the incremental global route (fixed in commit b5efaf3).

@@ -6,7 +6,7 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultipli
 
 ## Status
 
-The design is not signed off. The last layout is run 011: the RTL of commit eb04e5f synthesized afresh and taken through the flow to the ECO stage of commit b5efaf3 and a GDS (`runs/011_closure.rst`). It was judged by the timing and logic groups of `signoff run` only, with SIGNOFF FAIL (setup, hold, electrical, clock-pin slew and parasitics open). Its DRC, LVS, routing, power and IR checks, our own simulations on its netlist, and one whole `make signoff` from a clean checkout are still to be run. Run 008 (flow of commit d6ff79c, RTL before eb04e5f) is the last complete sign-off run of a final GDS, and run 010 tried the ECO stage and the current fill on its layout (`runs/010_eco_trial.rst`). Each row below names the run it comes from. The flow changes made after run 011 (commits e622b99 and cb400a5) have not been run. The rows of `signoff/pending` give each open item in one line.
+The design is not signed off. The last layout is run 011: the RTL of commit eb04e5f synthesized afresh and taken through the flow to the ECO stage of commit b5efaf3 and a GDS (`runs/011_closure.rst`). It was judged by the timing, logic, grid, power and IR groups of `signoff run`, with SIGNOFF FAIL (setup, hold, electrical, clock-pin slew, parasitics and LVS open). LVS found three nets that the ECO route left open. Its DRC and routing checks, our own simulations on its netlist, and one whole `make signoff` from a clean checkout are still to be run. Run 008 (flow of commit d6ff79c, RTL before eb04e5f) is the last complete sign-off run of a final GDS, and run 010 tried the ECO stage and the current fill on its layout (`runs/010_eco_trial.rst`). Each row below names the run it comes from. The flow changes made after run 011 (commits e622b99 and cb400a5) have not been run. The rows of `signoff/pending` give each open item in one line.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
@@ -22,13 +22,13 @@ The design is not signed off. The last layout is run 011: the RTL of commit eb04
 | Slew, capacitance and fanout | 34 capacitance pins (worst 393.5 fF) and 94 slew pins (scan enables) at the slow corner | run 011 | open |
 | Clock-pin slew at typical, 150 ps | 413.4 ps on 37 spare flops hung by hand (reverted since, commit cb400a5) | run 011 | open |
 | Clock insertion 3.5 ns, skew 0.8 ns, at every corner | slow 2.926 / 1.045 ns, typical 1.974 / 0.747 ns, fast 1.427 / 0.572 ns | own `clock-tree`, run 011 | skew open at slow |
-| Parasitics on every loaded net | three nets extract in parts after the ECO route (two clock trunk nets, one SPI delay net) | run 011 | open |
-| Equivalence, structure, crossings, placement, antennas, sdc, constraints, exceptions | all pass | run 011 | met |
-| Power at 100 MHz on the workload | 115.2 mW (39.2 clock, 43.8 pads, 0.15 leakage) | run 008 | figure |
-| Static IR drop, at most 1.6% | 0.744% (8.9 mV) | run 008 | met |
-| Current density under 70% of the DC limit | 37.7% on a 0.44 um Metal1 rail (corrected check) | own `current-density`, run 008's database | met, with the 105 C limits |
+| Parasitics on every loaded net; LVS | three nets are open after the ECO route (the first nets of the clock trunk and tap-line branch, one SPI delay net), so their parasitics are partial and LVS fails 1 of 24 items | run 011 | open |
+| Equivalence, structure, crossings, placement, antennas, grid, macros, power, sdc, constraints, exceptions | all pass | run 011 | met |
+| Power at 100 MHz on the workload | 115.45 mW (39.7 clock, 43.8 pads, 0.15 leakage) | run 011 | figure |
+| Static IR drop, at most 1.6% | 0.66% on VDD (7.96 mV), 0.60% on VSS | run 011 | met |
+| Current density under 70% of the DC limit | 45.7% on a 0.44 um Metal1 rail of VDD, no segment unmatched | own `current-density`, run 011 | met, with the 105 C limits |
 | DRC (the kit's deck, no waiver) | nothing on run 008's GDS with the current fill; 1,354 Pad.fR markers inside the I/O cells not counted | run 010 | met on run 008's layout; run 011 not checked |
-| LVS | 24 of 24 items | run 008 | run 011 not checked |
+| LVS before any ECO | 24 of 24 items | run 008 | met |
 | Scan shift, four-state reset, BIST on the netlist | pass | own simulations, run 008 | run 011 not checked |
 | TM2.bR, decap in every row gap, spare distance over the cells | pass; 132.0 um | own checks, run 011 | met |
 | Routing top_layer | the 55 ports are bond pads on TopMetal2 | run 008 | `tool:` row; the floorplan check's routing item stands in |
@@ -47,6 +47,7 @@ The floorplan keeps the outline of the freeze as fixed figures (core 2348.16 x 2
 
 - **Setup at 100 MHz.** Run 008: -1.826 ns at the slow corner (304 endpoints), on the merger's broadcast nets. The merger's cells lie spread over both logic channels and the east region (picture in `runs/010_eco_trial.rst`), so its cycle-2 path crosses about 2 mm of wire three times. The ECO stage repairs on extracted wires: on run 008's layout it reached -0.480 ns (run 010). In run 011 the flow's extraction read -1.348 ns before the ECO, and sign-off -2.192 ns after it: the ECO's own sg13g2_buf_1 repair buffers drive 250 to 290 fF once legalized and routed, on paths such as `bist_hold` to the FIFO level registers, which reaches every FIFO from the lower logic channel. The ECO no longer uses buf_1 (commit e622b99, not yet run); one `bist_hold` register per logic channel in the RTL is the next candidate.
 - **Hold and removal.** Port budgets count from the clock pin. The flow's two-corner sessions cannot see the fast-corner hold of paths whose clock comes through a clock mux (the SPI shifter in shift and capture), so delay cells follow the `spi_mosi` and `spi_cs_n` pads (commit 4ccc498). Run 011: removal and the SPI input hold are met; -0.948 ns slow remains in func and bist at a time-base scan input, and -0.066 ns fast in shift and capture at the SPI slave's scan inputs.
+- **Opens after the ECO route** (run 011 LVS): `clock_trunk_0_clock`, `clock_branch_0_clock` and `spi_mosi_delayed28860` are each in two pieces, though the router read 0 violations; run 010 showed the same trunk nets extracting in parts. The ECO stage needs a check of opens, or must leave the trunk nets alone, before it is used again.
 - **Electrical.** Run 011: 34 capacitance pins at the slow corner (worst 393.5 fF on an ECO buffer), 9 typical, 2 fast, and 94 slew pins on scan enables (3.64 ns against 2.507 ns).
 - **Clock tree.** Spare flops now join the input net of a leaf buffer and clock gates hang one level higher. Run 011 showed the spare flops hung that way to be the earliest sinks with 413 ps of clock-pin slew, and they are back on the register tree (commit cb400a5); slow skew 1.045 ns, insertion within 3.5 ns at every corner.
 - **DRC.** The fill of run 008 broke GFil.j, M2.j, M2Fil.h and M3Fil.h. On run 008's GDS filled again with the current script, the kit's filler rules find nothing and the density deck (one change earlier) finds no marker, with Metal2 at 38.11% over the die (run 010). Sign-off's drc check on that GDS (run 010, 1 h 42 min) finds nothing but the rule rows of run 008 that nothing fails under any more, which are now removed; 1,354 Pad.fR markers where bond pads meet their I/O cells lie inside the I/O cells and are not counted. A GDS of the current layout (run 011) has not been checked yet.
