@@ -125,6 +125,8 @@ global_route -start_incremental
 source flow/opens.tcl
 foreach net $edited_nets { mark_for_reroute $net }
 repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
+source flow/electrical_fix.tcl
+puts "electrical: [fix_electrical_violators $block sg13g2_buf_4] buffers on nets that repair_design left over a limit"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 

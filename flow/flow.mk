@@ -160,7 +160,7 @@ $(call stamp,spares,flow/spares.tcl $(SETTINGS_FILES),place)
 $(call stamp,cts,flow/cts.tcl $(SETTINGS_FILES) $(SDC_FILES),spares)
 $(call stamp,grt,flow/global_route.tcl $(SETTINGS_FILES) $(SDC_FILES),cts)
 $(call stamp,drt,flow/detail_route.tcl $(SETTINGS_FILES),grt)
-$(call stamp,eco,flow/extract.tcl flow/eco.tcl flow/opens.tcl flow/open_check.tcl flow/reroute.tcl flow/eco_report.tcl $(SETTINGS_FILES) $(SDC_FILES),drt)
+$(call stamp,eco,flow/extract.tcl flow/eco.tcl flow/electrical_fix.tcl flow/opens.tcl flow/open_check.tcl flow/reroute.tcl flow/eco_report.tcl $(SETTINGS_FILES) $(SDC_FILES),drt)
 $(call stamp,finish,flow/finish.tcl flow/density_fill.py $(SETTINGS_FILES),eco)
 
 .PHONY: spares cts global-route route eco finish gds lef lib netlist spef sdc lvs-netlist views final-image
