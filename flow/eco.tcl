@@ -145,6 +145,11 @@ set_propagated_clock [all_clocks]
 set_false_path -to [get_ports {out_data* out_valid}]
 set_false_path -from [get_clocks {tap_clock tap_clock_inverted}]
 set_false_path -to [get_clocks {tap_clock tap_clock_inverted}]
+# Run 013 (a second ECO round on run 012's layout) found 690 endpoints below this margin in this
+# pass and put 701 hold buffers in, data inputs among them, where a buffer lengthens a functional
+# path whose setup this pass does not time. Data inputs are left to the functional pass above: the
+# shift and capture hold misses of run 012 at sign-off were all scan inputs (SCD) of capture banks.
+set_false_path -hold -to [get_pins */D]
 repair_timing -hold -hold_margin $eco_shift_hold_margin
 unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from A0 -to X $clock_muxes
