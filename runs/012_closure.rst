@@ -78,7 +78,7 @@ Result of the first run: SIGNOFF FAIL, 23 passed (lock, design, size, bench 16 o
 - Parasitics: every loaded net extracted whole; routing: no open, short or rule miss (the min-area misses of run 011 were on the broken trunk nets), top_layer counts the bond pads as in run 008; LVS: all 24 items.
 - Power on the workload 115.04 mW (39.16 mW clock, 43.85 mW pads, 0.15 mW leakage); static IR drop 0.71% on VDD (8.52 mV) and 0.59% on VSS (7.09 mV), limit 1.6%.
 
-DRC: sign-off's drc on this GDS, started beside the other checks, had not finished after 2 h 17 min, when this record was committed; it is not a result, and the GDS of run 012 is not judged by the kit's deck.
+DRC: sign-off's drc on this GDS, started beside the other checks, had not finished after 2 h 17 min and was stopped. It was run again alone the next day (``signoff run signoff/prinia_tdc.toml -D flow=build/r12 --only drc``, signoff 1.6d, at commit 39c54a8, 6,304 s beside run 014's flow): PASS, 3 of 3 items, 863 KLayout rules and density, 0 violations; 0 database shapes missing from the GDS and 0 cells differing. The kit's cells (SRAM, pads, bond pads, corner and filler cells) are black boxes, and 1,354 markers inside them where a bond pad meets its I/O cell are not counted (sign-off's notes).
 
 Our own checks and simulations on the final netlist and database (SPEF from sign-off):
 

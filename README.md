@@ -29,7 +29,7 @@ The design is not signed off. The last complete layout is run 012: the RTL of co
 | Power at 100 MHz on the workload | 115.04 mW (39.16 clock, 43.85 pads, 0.15 leakage) | run 012 | figure |
 | Static IR drop, at most 1.6% | 0.71% on VDD (8.52 mV), 0.59% on VSS (7.09 mV) | run 012 | met |
 | Current density under 70% of the DC limit | 47.1% on a 0.44 um Metal1 rail of VDD, no segment unmatched | own `current-density`, run 012 | met, with the 105 C limits |
-| DRC (the kit's deck, no waiver) | run 008's GDS with the current fill: nothing (run 010); run 012's GDS: not yet judged | runs 010 and 012 | open on run 012 |
+| DRC (the kit's deck, no waiver) | 0 violations of 863 rules and density; the kit's cells are black boxes | drc check alone on run 012's GDS, at commit 39c54a8 | met |
 | Scan shift, four-state reset, BIST on the final netlist | pass (zero delay with a delay on each flop output; see Open items) | own simulations, run 012 | met |
 | TM2.bR, decap in every row gap, spare distance over the cells | pass; 132.0 um | own checks, run 012 | met |
 | Routing top_layer | the 55 ports are bond pads on TopMetal2 | run 012 | `tool:` row; the floorplan check's routing item stands in |
