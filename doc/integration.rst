@@ -422,4 +422,4 @@ The full list, with what has been done about each item since, is in the Prinia-T
 - Hold misses by 0.010 ns at the fast corner on one SRAM data input, and by up to 0.105 ns in the scan modes on scan inputs of the capture banks. The input budgets count from the clock pin: ``out_ready``, ``spi_mosi`` and ``spi_cs_n`` meet hold and removal at every corner in run 012, with delay cells behind the two SPI pads.
 - Five SRAM read-data outputs carry up to 78.5 fF against the SRAM's 64 fF, four pins have up to 2.763 ns of slew against 2.507 ns at the slow corner, and 11 spare flops have 215.4 ps of clock-pin slew at the typical corner against 150 ps. Clock insertion and skew pass at every corner (2.922 ns and 0.724 ns at the slow corner).
 - Current density on the grid reaches 47.1% of the DC limit on a 0.44 um Metal1 rail of ``VDD``, against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
-- LVS passes; the kit's DRC deck on run 008's GDS with the current fill found nothing (run 010), and its run on run 012's GDS is reported in that run's record.
+- LVS passes, and the kit's DRC deck finds nothing on run 012's GDS (863 rules and density; the kit's cells are black boxes).
