@@ -147,9 +147,12 @@ set_false_path -from [get_clocks {tap_clock tap_clock_inverted}]
 set_false_path -to [get_clocks {tap_clock tap_clock_inverted}]
 # Run 013 (a second ECO round on run 012's layout) found 690 endpoints below this margin in this
 # pass and put 701 hold buffers in, data inputs among them, where a buffer lengthens a functional
-# path whose setup this pass does not time. Data inputs are left to the functional pass above: the
-# shift and capture hold misses of run 012 at sign-off were all scan inputs (SCD) of capture banks.
-set_false_path -hold -to [get_pins */D]
+# path whose setup this pass does not time. Register-to-register paths into data inputs are left
+# to the functional pass above: the shift and capture hold misses of run 012 at sign-off were all
+# scan inputs (SCD) of capture banks. Paths from the input ports stay in this pass: run 014 cut
+# every data input here, and sign-off then read -0.220 ns at the fast corner in shift and capture
+# from spi_cs_n into its synchronizer's data input.
+set_false_path -hold -from [all_registers] -to [get_pins */D]
 repair_timing -hold -hold_margin $eco_shift_hold_margin
 unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from A0 -to X $clock_muxes
