@@ -262,34 +262,55 @@ dict for {name pins} $by_instance {
   puts "$name: [hang [list [$buffer findITerm A]] 2]"
 }
 
-# SPARE FLOPS
+# LONE FLOPS ON UPPER NETS
 # The spare flops stand alone, about one spare pitch apart, so the tree builder takes each as a
 # cluster of one and feeds it straight from a net of an upper level. Run 012 read 215.4 ps of
-# clock-pin slew at the typical corner on 11 of them in the south band (at most 150 ps). Each
-# spare flop farther than its cluster diameter from its net's driver gets a clock buffer of its
-# own beside it.
+# clock-pin slew at the typical corner on 11 of them in the south band (at most 150 ps). Run 014,
+# with the spare flops buffered, read 192.9 ps on an SRAM prefetch flop of FIFO 2 that the tree
+# builder had hung on a level-8 net beside the leaf buffers it drives, 970 um from that net's
+# driver. Such a flop gets a clock buffer of its own beside it. The tap line keeps its own clock
+# nets.
+set far_buffers 0
 set spare_buffers 0
 foreach inst [$block getInsts] {
-  if {![string match spare_*_dfrbpq_1 [$inst getName]]} { continue }
   set clock_pin [$inst findITerm CLK]
-  set driver [[$clock_pin getNet] getFirstOutput]
+  # Flops only: the clock gates are hung at their level on purpose (above).
+  if {$clock_pin eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} { continue }
+  set name [$inst getName]
+  if {[string match {u_core.u_tap_line.*} $name]} { continue }
+  set clock_net [$clock_pin getNet]
+  if {$clock_net eq "NULL" || [$clock_net isDoNotTouch]} { continue }
+  set driver [$clock_net getFirstOutput]
   if {$driver eq "NULL"} { continue }
   lassign [$inst getLocation] x y
   lassign [[$driver getInst] getLocation] dx dy
-  if {abs($dx - $x) + abs($dy - $y) <= $cts_cluster_diameter * $dbu} { continue }
-  set name [$inst getName]
+  set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+  if {$distance <= $cts_cluster_diameter * $dbu} { continue }
+  # A flop on a leaf net may lie a little beyond the diameter from the leaf buffer, and stays.
+  # Other flops that the tree builder hangs on an upper net (28 on run 014's placement, among them
+  # output-port registers, whose bit-to-bit skew a buffer would change) are moved only when they
+  # lie farther than far_flop_distance from the net's driver, and each spare flop as before.
+  if {![string match spare_*_dfrbpq_1 $name]} {
+    if {$distance <= $far_flop_distance * $dbu} { continue }
+    set upper 0
+    foreach iterm [$clock_net getITerms] {
+      if {[string match clkbuf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} { set upper 1 }
+    }
+    if {!$upper} { continue }
+  }
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${name}_clock_buffer]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$clock_pin getNet]
+  [$buffer findITerm A] connect $clock_net
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   $clock_pin disconnect
   $clock_pin connect $net
-  incr spare_buffers
+  incr far_buffers
+  if {[string match spare_*_dfrbpq_1 $name]} { incr spare_buffers }
 }
-puts "spare flops given a clock buffer of their own: $spare_buffers"
+puts "flops given a clock buffer of their own: $far_buffers, of them spare flops: $spare_buffers"
 global_connect
 detailed_placement
 global_connect
