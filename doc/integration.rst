@@ -3,7 +3,7 @@ Prinia-TDC integration notes
 
 Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer in IHP SG13G2. It times both edges of each hit pulse against a 100 MHz core clock, keeps the hit words in eight 1024x32 two-port SRAMs and sends them in time order on a 16-bit source-synchronous port with backpressure. An SPI slave configures the chip, and a March C- controller tests the SRAMs. The chip is one flat level of standard cells and SRAMs inside a ring of 96 pads. What is seen at the pins is fixed by the Prinia-TDC interface, and these notes add what the chip and board teams need to bond, supply, clock, reset and test the die.
 
-The design is not signed off. The figures below come from run 012, whose sign-off ended in SIGNOFF FAIL on small setup, hold and electrical misses (Prinia-TDC run record of run 012), unless another run is named. The misses that matter for integration are listed under Open items.
+The design is not signed off. The figures below come from run 014, whose sign-off ended in SIGNOFF FAIL on one scan-mode hold endpoint, two capacitance pins and two clock-pin slews, with only pending rows failing besides two rows to remove (Prinia-TDC run record of run 014), unless another run is named. The misses that matter for integration are listed under Open items.
 
 Die and pad ring
 ----------------
@@ -195,7 +195,7 @@ The core runs from ``VDD`` at 1.2 V (1.08 V to 1.32 V over the sign-off corners)
 
 The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2. They stand in pairs, two pairs on each of the north, south and west sides. The east side has no core supply pad, and its five I/O supply pads sit between the outputs, because eighteen outputs switch 10 pF together.
 
-.. list-table:: Core supply current from the power of run 012
+.. list-table:: Core supply current from the power of run 014
    :header-rows: 1
 
    * - Case
@@ -203,18 +203,18 @@ The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2
      - ``VDD`` current at 1.2 V
      - Per ``VDD`` pad and per ``VSS`` pad
    * - Burst workload at full output rate
-     - 115.04 mW
-     - 95.9 mA
+     - 115.18 mW
+     - 96.0 mA
      - 16.0 mA
    * - 1.25 times the workload, where the IR-drop limit is set
-     - 143.80 mW
-     - 119.8 mA
+     - 143.97 mW
+     - 120.0 mA
      - 20.0 mA
 
-- The power comes from the sign-off power analysis of run 012 at the typical corner (1.2 V, 25 C), with the activity of the bench run ``test=workload``, a sustained burst on all channels at full output rate. Glitch power is left out, because the activity comes from a simulation without cell delays.
-- Of the 115.04 mW, 39.2 mW is in the clock network, 43.8 mW in the pad cells and 0.15 mW is leakage. The analysis does not divide the pad power between ``VDD`` and ``IOVDD``, so the table charges it all to ``VDD`` and is an upper bound for the core pads. Without the pad cells the core takes 71.2 mW, or 9.9 mA per pad.
+- The power comes from the sign-off power analysis of run 014 at the typical corner (1.2 V, 25 C), with the activity of the bench run ``test=workload``, a sustained burst on all channels at full output rate. Glitch power is left out, because the activity comes from a simulation without cell delays.
+- Of the 115.18 mW, 39.3 mW is in the clock network, 43.8 mW in the pad cells and 0.15 mW is leakage. The analysis does not divide the pad power between ``VDD`` and ``IOVDD``, so the table charges it all to ``VDD`` and is an upper bound for the core pads. Without the pad cells the core takes 71.3 mW, or 9.9 mA per pad.
 - The grid analysis feeds all six pads of a net at one ideal voltage and reports no share per pad, so the table assumes equal shares.
-- At the workload's power the static drop was 0.71% (8.52 mV) on ``VDD`` and 0.59% (7.09 mV) on ``VSS``, within the 1.6% that the 2% limit at 1.25 times the power allows. The analysis leaves out the current of the pad cells. ``IOVDD`` and ``IOVSS`` feed no logic cell and were not analysed.
+- At the workload's power the static drop was 0.739% (8.87 mV) on ``VDD`` and 0.590% (7.08 mV) on ``VSS``, within the 1.6% that the 2% limit at 1.25 times the power allows. The analysis leaves out the current of the pad cells. ``IOVDD`` and ``IOVSS`` feed no logic cell and were not analysed.
 
 Clocks and port timing
 ----------------------
@@ -344,7 +344,7 @@ The memory test runs March C- on all eight SRAMs together through their BIST por
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views that go with these notes are those of run 012, written by the view script of commit ef6bd61 from the final database of the flow of commit ee5850c, a layout that is not signed off.
+``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views that go with these notes are those of run 014, written by the view script of commit ef6bd61 (unchanged since) from the final database of the flow of commit 23dadb8, a layout that is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -382,12 +382,12 @@ Hand-off views
      - ``views/prinia_tdc_lvs.v``, ``views/prinia_tdc.cdl``, ``views/bondpad_70x70.cdl``
      -
 
-- The Liberty models are timing models of the ports, written by OpenSTA with one corner loaded in each session, from the functional constraints with propagated clocks and extracted parasitics. Paths inside the chip do not show in them, so the setup misses of run 008 at the slow corner are not visible in the slow model.
+- The Liberty models are timing models of the ports, written by OpenSTA with one corner loaded in each session, from the functional constraints with propagated clocks and extracted parasitics. Paths inside the chip do not show in them, so the merger's internal paths, the closest to their setup limit, are not visible in the slow model.
 - Each model is written on its corner's parasitics: the kit's nominal OpenRCX extraction with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it, and that SPEF is kept beside the model. ``views/prinia_tdc.spef`` holds the nominal extraction.
 - The fast model uses the kit's SRAM view at -55 C, because the kit has no SRAM view at -40 C.
 - Each SDC view is written by OpenSTA from its mode file, with the tap clocks created and all clocks propagated, and it stands alone without the mode files.
-- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 008 passed all 24 items.
-- The GDS of run 012 is not signed off (Open items).
+- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 014 passed all 24 items.
+- The GDS of run 014 is not signed off (Open items).
 
 Note that ``make`` brings the flow stages up to date before it writes a view, and a stage whose scripts or settings have changed since the run is rerun with all later stages. The views of an older run must therefore come from the commit that built it, or from the view script called directly, which reads the final database and nothing else:
 
@@ -403,7 +403,7 @@ Spare cells
 
 The layout holds 152 spare groups on a grid of 170.0 um across and 152.42 um up, each group moved onto the nearest free row. Each group contains one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, with two ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The inputs are tied low, except the flop reset, which is tied high, and the flop clock is on the core clock. Each cell is named ``spare_rRR_cCC_`` and its cell name without ``sg13g2_`` (``tie_low0``, ``tie_low1`` and ``tie_high`` for the ties), with RR and CC the grid row and column.
 
-In run 008 no point of the standard-cell area lies more than 132.0 um from a group, against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
+In run 014 no point of the standard-cell area lies more than 132.3 um from a group, against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
 
 The spare-cell map is written by the command below. It holds a table of the groups with their centres, cells and nearest neighbours, as CSV (``spare_groups.csv``) and as RST (``spare_groups.rst``), and a picture of the groups over the floorplan (``spare_map.png``). Its figures follow the definitions of the spare-distance check and agree with it.
 
@@ -418,8 +418,8 @@ Open items
 
 The full list, with what has been done about each item since, is in the Prinia-TDC README, section Open items. For integration the following matter:
 
-- Setup at 100 MHz misses by 0.121 ns at the slow corner in the functional and memory test modes, on 14 merger endpoints. Typical and fast corners pass with 1.4 ns or more.
-- Hold misses by 0.010 ns at the fast corner on one SRAM data input, and by up to 0.105 ns in the scan modes on scan inputs of the capture banks. The input budgets count from the clock pin: ``out_ready``, ``spi_mosi`` and ``spi_cs_n`` meet hold and removal at every corner in run 012, with delay cells behind the two SPI pads.
-- Five SRAM read-data outputs carry up to 78.5 fF against the SRAM's 64 fF, four pins have up to 2.763 ns of slew against 2.507 ns at the slow corner, and 11 spare flops have 215.4 ps of clock-pin slew at the typical corner against 150 ps. Clock insertion and skew pass at every corner (2.922 ns and 0.724 ns at the slow corner).
+- Setup at 100 MHz passes at every corner in every mode (+0.017 ns at the slow corner in the functional and memory test modes, on a merger path).
+- Hold passes in the functional and memory test modes at every corner. In the scan modes one endpoint misses, the first synchronizer flop of ``spi_cs_n``, by up to 0.220 ns at the fast corner: in scan use, ``spi_cs_n`` should be held still. The input budgets count from the clock pin: ``out_ready``, ``spi_mosi`` and ``spi_cs_n`` meet hold and removal at every corner in the functional mode.
+- Two pins carry more than their limit at the slow corner: a merger register at 307.5 fF against 300 fF and one SRAM read-data output at 66.4 fF against 64 fF. Two flops have 192.9 ps of clock-pin slew at the typical corner against 150 ps. No slew or fanout limit is missed.
 - Current density on the grid reaches 47.1% of the DC limit on a 0.44 um Metal1 rail of ``VDD``, against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
-- LVS passes, and the kit's DRC deck finds nothing on run 012's GDS (863 rules and density; the kit's cells are black boxes).
+- LVS passes on run 014, and the kit's DRC deck finds nothing on run 012's GDS (863 rules and density; the kit's cells are black boxes); run 014's DRC is given in its record.
