@@ -422,4 +422,4 @@ The full list, with what has been done about each item since, is in the Prinia-T
 - Hold passes in the functional and memory test modes at every corner. In the scan modes one endpoint misses, the first synchronizer flop of ``spi_cs_n``, by up to 0.220 ns at the fast corner: in scan use, ``spi_cs_n`` should be held still. The input budgets count from the clock pin: ``out_ready``, ``spi_mosi`` and ``spi_cs_n`` meet hold and removal at every corner in the functional mode.
 - Two pins carry more than their limit at the slow corner: a merger register at 307.5 fF against 300 fF and one SRAM read-data output at 66.4 fF against 64 fF. Two flops have 192.9 ps of clock-pin slew at the typical corner against 150 ps. No slew or fanout limit is missed.
 - Current density on the grid reaches 47.1% of the DC limit on a 0.44 um Metal1 rail of ``VDD``, against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
-- LVS passes on run 014, and the kit's DRC deck finds nothing on run 012's GDS (863 rules and density; the kit's cells are black boxes); run 014's DRC is given in its record.
+- LVS passes on run 014, and the kit's DRC deck finds nothing on run 014's GDS (863 rules and density; the kit's cells are black boxes).

@@ -79,7 +79,7 @@ Result: SIGNOFF FAIL, 25 passed (lock, design, size, bench 16 of 16, structure, 
 - Power on the workload 115.18 mW; static IR drop 0.739% on VDD (8.87 mV) and 0.590% on VSS (7.08 mV), limit 1.6%.
 - Cells: 56,601 synthesized (sign-off's count); 43,079 cells without buffers and ties (at most 93,000). Die 9,364,700 um2 (goal 9,365,000).
 
-DRC: sign-off's drc check on this GDS, started beside the other checks, had not finished when this part of the record was committed.
+DRC: sign-off's drc check on this GDS in a run of its own beside the other checks (``--only drc``, at commit e0f187a): PASS, 3 of 3 items, 863 KLayout rules and density, 0 violations; 0 database shapes missing from the GDS and 0 cells differing; 6,597 s. The kit's cells (SRAM, pads, bond pads, corner and filler cells) are black boxes, and 1,354 markers inside them where a bond pad meets its I/O cell are not counted (sign-off's notes). With drc, 26 checks pass on run 014; slack and record failed only on the two rows that had nothing left under them.
 
 Own checks and simulations on the final netlist and database (SPEF from sign-off). The layout checks ran twice: the first time, the timestamps of the final database had been renewed after sign-off's extraction (so that ``make`` would not rebuild the run for later flow commits), the clock-tree check therefore took sign-off's SPEF for stale and fell back to the placement estimate (and failed at the slow corner on that estimate, 3.543 ns and 0.926 ns), and it was stopped; the SPEF files were then given a newer timestamp, with their content unchanged, and the checks ran again on them.
 

@@ -6,7 +6,7 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultipli
 
 ## Status
 
-The design is not signed off. The last complete layout is run 014: the RTL of commit eb04e5f taken by `make final` through the whole flow of commit 23dadb8 in an empty folder, to a GDS (`runs/014_closure.rst`). It was judged by `signoff run` with every check but drc, with `--record`, at commit e0f187a, and by the drc check in a run of its own beside it; our own simulations and layout checks ran on the same netlist and database. Setup now passes at every corner in every mode, and func and bist hold too. What is still open is small: one hold endpoint in shift and capture (`spi_cs_n` into its synchronizer, -0.220 ns fast), two capacitance pins at the slow corner (307.5 fF against 300 fF on a merger register, 66.4 fF against 64 fF on one SRAM output), and the clock-pin slew of 2 pins (192.9 ps against 150 ps). The flow changes made after run 014 for the hold and clock-slew items (commits 935501f and 19a65ce) have not been through a whole run yet. One whole `make signoff` from a clean checkout has not been run. The rows of `signoff/pending` give each open item in one line, with its figure.
+The design is not signed off. The last complete layout is run 014: the RTL of commit eb04e5f taken by `make final` through the whole flow of commit 23dadb8 in an empty folder, to a GDS (`runs/014_closure.rst`). It was judged by `signoff run` with every check but drc, with `--record`, at commit e0f187a, and by the drc check in a run of its own beside it (26 checks pass, DRC and LVS among them); our own simulations and layout checks ran on the same netlist and database, and pass. Setup now passes at every corner in every mode, and func and bist hold too. What is still open is small: one hold endpoint in shift and capture (`spi_cs_n` into its synchronizer, -0.220 ns fast), two capacitance pins at the slow corner (307.5 fF against 300 fF on a merger register, 66.4 fF against 64 fF on one SRAM output), and the clock-pin slew of 2 pins (192.9 ps against 150 ps). The flow changes made after run 014 for the hold and clock-slew items (commits 935501f and 19a65ce) have not been through a whole run yet. One whole `make signoff` from a clean checkout has not been run. The rows of `signoff/pending` give each open item in one line, with its figure.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
@@ -29,7 +29,7 @@ The design is not signed off. The last complete layout is run 014: the RTL of co
 | Power at 100 MHz on the workload | 115.18 mW | run 014 | figure |
 | Static IR drop, at most 1.6% | 0.739% on VDD (8.87 mV), 0.590% on VSS (7.08 mV) | run 014 | met |
 | Current density under 70% of the DC limit | 46.9% on a 0.44 um Metal1 rail of VDD, no segment unmatched | own `current-density`, run 014 | met, with the 105 C limits |
-| DRC (the kit's deck, no waiver) | 0 violations of 863 rules and density on run 012's GDS; run 014's GDS: see record | drc check alone, runs 012 and 014 | see record |
+| DRC (the kit's deck, no waiver) | 0 violations of 863 rules and density; the kit's cells are black boxes | drc check alone on run 014's GDS, at commit e0f187a (run 012's GDS: 0 too) | met |
 | Scan shift, four-state reset, BIST on the final netlist | pass (zero delay with a delay on each flop output; see Open items) | own simulations, run 014 | met |
 | TM2.bR, decap in every row gap, spare distance over the cells | pass; 132.3 um | own checks, run 014 | met |
 | Routing top_layer | the 55 ports are bond pads on TopMetal2 | run 014 | `tool:` row; the floorplan check's routing item stands in |
