@@ -126,7 +126,7 @@ source flow/opens.tcl
 foreach net $edited_nets { mark_for_reroute $net }
 repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 source flow/electrical_fix.tcl
-puts "electrical: [fix_electrical_violators $block sg13g2_buf_4] buffers on nets that repair_design left over a limit"
+puts "electrical: [fix_electrical_violators $block sg13g2_buf_4 $eco_electrical_margin] buffers on nets that repair_design left over or within $eco_electrical_margin% of a limit"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
@@ -158,6 +158,9 @@ unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from A0 -to X $clock_muxes
 read_sdc $functional_sdc
 set_propagated_clock [all_clocks]
+# Setup and hold repair resize cells and add loads after the electrical pass above, so the nets
+# are read once more.
+puts "electrical: [fix_electrical_violators $block sg13g2_buf_4 $eco_electrical_margin] buffers on nets over or within $eco_electrical_margin% of a limit after timing repair"
 foreach net $held_nets { $net setDoNotTouch 0 }
 
 # LEGALIZATION

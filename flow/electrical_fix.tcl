@@ -9,17 +9,25 @@
 # it helps most: a capacitance miss at the driver, so that the driver sees a short wire, and a
 # slew miss at the load, so that the load sees a short wire.
 
-# Pins that report_check_types lists as violators, as {pin kind} pairs.
-proc electrical_violators {} {
-  set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators; sta::redirect_string_end]
+# Pins over a limit, or within margin percent of it, as {pin kind} pairs. Run 014 showed that the
+# ECO's own new route adds a few percent: two pins under their limit here were over it at sign-off
+# (a merger register at 307.5 fF against 300, an SRAM read-data output at 66.4 fF against 64), so
+# nets close to a limit get the same buffer as nets over it. report_check_types lists pins by
+# slack, worst first; the list is long enough when its last pin is no longer a candidate.
+proc electrical_violators {{margin 0} {count 4000}} {
   set result {}
-  set kind ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^max slew} $line]} { set kind slew; continue }
-    if {[regexp {^max capacitance} $line]} { set kind cap; continue }
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
-      if {$kind eq ""} { error "electrical_violators: violator line outside a section: $line" }
-      lappend result [list $pin $kind]
+  foreach {kind flag} {slew -max_slew cap -max_capacitance} {
+    set text [sta::redirect_string_begin; report_check_types $flag -max_count $count -digits 5; sta::redirect_string_end]
+    set rows 0
+    set last_candidate 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> pin limit value slack state]} { continue }
+      incr rows
+      set last_candidate [expr {$value >= $limit * (1.0 - $margin / 100.0)}]
+      if {$state eq "VIOLATED" || $last_candidate} { lappend result [list $pin $kind] }
+    }
+    if {$rows == $count && $last_candidate} {
+      error "electrical_violators: all $count $kind pins listed are within $margin% of their limit; raise the count"
     }
   }
   return $result
@@ -33,10 +41,10 @@ proc pin_center {iterm} {
 
 # Inserts the buffers and returns how many. Pad pins (the pad cells' own limits on the bond
 # side, which no core buffer reaches), clock nets and dont_touch nets are left alone.
-proc fix_electrical_violators {block buffer_cell} {
+proc fix_electrical_violators {block buffer_cell {margin 0}} {
   set done [dict create]
   set inserted 0
-  foreach item [electrical_violators] {
+  foreach item [electrical_violators $margin] {
     lassign $item name kind
     if {[string match {u_pad_*} $name]} { continue }
     set iterm [$block findITerm $name]
@@ -62,7 +70,7 @@ proc fix_electrical_violators {block buffer_cell} {
       set location [pin_center $driver]
       insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location $location -buffer_name electrical
     }
-    puts "electrical: $kind miss at $name, buffer at [format {%.1f %.1f} {*}$location] um"
+    puts "electrical: $kind at $name, buffer at [format {%.1f %.1f} {*}$location] um"
     incr inserted
   }
   return $inserted

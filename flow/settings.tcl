@@ -101,6 +101,9 @@ set router_threads 12
 
 # ECO ON EXTRACTED WIRES
 set eco_repair_margin 20               ;# percent of slew and capacitance kept free
+# A net that repair_design leaves over its limit, or within this percent of it, gets one buffer
+# (flow/electrical_fix.tcl): run 014's ECO route added up to 3.8% to two such nets.
+set eco_electrical_margin 10
 # Run 012: the ECO reached +0.051 ns of setup and +0.052 ns of hold in its own view, and sign-off
 # read -0.121 ns and -0.010 ns after legalization and the new route, so the margins hold what that
 # lost.
