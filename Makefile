@@ -39,8 +39,11 @@ signoff:
 	$(MAKE) spare-map unit-image LAYOUT_DB=$(FLOW_DIR)/final.odb || failed="$$failed spare-map"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, after a change that moves its
+# figures; the default run compares them with the file.
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/prinia_tdc
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/prinia_tdc $(SIGNOFF_ARGS)
 
 check-model:
 	python3 model/prinia_model.py --self-test
