@@ -3,7 +3,7 @@ Prinia-TDC integration notes
 
 Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer in IHP SG13G2. It times both edges of each hit pulse against a 100 MHz core clock, keeps the hit words in eight 1024x32 two-port SRAMs and sends them in time order on a 16-bit source-synchronous port with backpressure. An SPI slave configures the chip, and a March C- controller tests the SRAMs. The chip is one flat level of standard cells and SRAMs inside a ring of 96 pads. What is seen at the pins is fixed by the Prinia-TDC interface, and these notes add what the chip and board teams need to bond, supply, clock, reset and test the die.
 
-The design is not signed off. The figures below come from run 014, whose sign-off ended in SIGNOFF FAIL on one scan-mode hold endpoint, two capacitance pins and two clock-pin slews, with only pending rows failing besides two rows to remove (Prinia-TDC run record of run 014), unless another run is named. The misses that matter for integration are listed under Open items.
+The design is not signed off. The figures below come from run 015, one whole ``make signoff`` from a clean checkout, whose sign-off ended in SIGNOFF OPEN with every check passed but one item that counts the bond pads of the ports as signal wires above Metal5 (Prinia-TDC run record of run 015), unless another run is named. What matters for integration is listed under Open items.
 
 Die and pad ring
 ----------------
@@ -195,7 +195,7 @@ The core runs from ``VDD`` at 1.2 V (1.08 V to 1.32 V over the sign-off corners)
 
 The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2. They stand in pairs, two pairs on each of the north, south and west sides. The east side has no core supply pad, and its five I/O supply pads sit between the outputs, because eighteen outputs switch 10 pF together.
 
-.. list-table:: Core supply current from the power of run 014
+.. list-table:: Core supply current from the power of run 015
    :header-rows: 1
 
    * - Case
@@ -203,18 +203,18 @@ The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2
      - ``VDD`` current at 1.2 V
      - Per ``VDD`` pad and per ``VSS`` pad
    * - Burst workload at full output rate
-     - 115.18 mW
+     - 115.20 mW
      - 96.0 mA
      - 16.0 mA
    * - 1.25 times the workload, where the IR-drop limit is set
-     - 143.97 mW
+     - 144.00 mW
      - 120.0 mA
      - 20.0 mA
 
-- The power comes from the sign-off power analysis of run 014 at the typical corner (1.2 V, 25 C), with the activity of the bench run ``test=workload``, a sustained burst on all channels at full output rate. Glitch power is left out, because the activity comes from a simulation without cell delays.
-- Of the 115.18 mW, 39.3 mW is in the clock network, 43.8 mW in the pad cells and 0.15 mW is leakage. The analysis does not divide the pad power between ``VDD`` and ``IOVDD``, so the table charges it all to ``VDD`` and is an upper bound for the core pads. Without the pad cells the core takes 71.3 mW, or 9.9 mA per pad.
+- The power comes from the sign-off power analysis of run 015 at the typical corner (1.2 V, 25 C), with the activity of the bench run ``test=workload``, a sustained burst on all channels at full output rate. Glitch power is left out, because the activity comes from a simulation without cell delays.
+- Of the 115.20 mW, 39.3 mW is in the clock network, 43.8 mW in the pad cells and 0.15 mW is leakage. The analysis does not divide the pad power between ``VDD`` and ``IOVDD``, so the table charges it all to ``VDD`` and is an upper bound for the core pads. Without the pad cells the core takes 71.4 mW, or 9.9 mA per pad.
 - The grid analysis feeds all six pads of a net at one ideal voltage and reports no share per pad, so the table assumes equal shares.
-- At the workload's power the static drop was 0.739% (8.87 mV) on ``VDD`` and 0.590% (7.08 mV) on ``VSS``, within the 1.6% that the 2% limit at 1.25 times the power allows. The analysis leaves out the current of the pad cells. ``IOVDD`` and ``IOVSS`` feed no logic cell and were not analysed.
+- At the workload's power the static drop was 0.738% (8.85 mV) on ``VDD`` and 0.588% (7.06 mV) on ``VSS``, within the 1.6% that the 2% limit at 1.25 times the power allows. The analysis leaves out the current of the pad cells. ``IOVDD`` and ``IOVSS`` feed no logic cell and were not analysed.
 
 Clocks and port timing
 ----------------------
@@ -344,7 +344,7 @@ The memory test runs March C- on all eight SRAMs together through their BIST por
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views that go with these notes are those of run 014, written by the view script of commit ef6bd61 (unchanged since) from the final database of the flow of commit 23dadb8, a layout that is not signed off.
+``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views that go with these notes are those of run 015, written by ``make views`` at commit afe6620 (view script of commit ef6bd61, unchanged since) from the final database of run 015, which sign-off left open on one ``tool:`` item only.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +386,8 @@ Hand-off views
 - Each model is written on its corner's parasitics: the kit's nominal OpenRCX extraction with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it, and that SPEF is kept beside the model. ``views/prinia_tdc.spef`` holds the nominal extraction.
 - The fast model uses the kit's SRAM view at -55 C, because the kit has no SRAM view at -40 C.
 - Each SDC view is written by OpenSTA from its mode file, with the tap clocks created and all clocks propagated, and it stands alone without the mode files.
-- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 014 passed all 24 items.
-- The GDS of run 014 is not signed off (Open items).
+- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 015 passed all 24 items.
+- The GDS of run 015 passes DRC and LVS; the design is not signed off (Open items).
 
 Note that ``make`` brings the flow stages up to date before it writes a view, and a stage whose scripts or settings have changed since the run is rerun with all later stages. The views of an older run must therefore come from the commit that built it, or from the view script called directly, which reads the final database and nothing else:
 
@@ -418,8 +418,9 @@ Open items
 
 The full list, with what has been done about each item since, is in the Prinia-TDC README, section Open items. For integration the following matter:
 
-- Setup at 100 MHz passes at every corner in every mode (+0.017 ns at the slow corner in the functional and memory test modes, on a merger path).
-- Hold passes in the functional and memory test modes at every corner. In the scan modes one endpoint misses, the first synchronizer flop of ``spi_cs_n``, by up to 0.220 ns at the fast corner: in scan use, ``spi_cs_n`` should be held still. The input budgets count from the clock pin: ``out_ready``, ``spi_mosi`` and ``spi_cs_n`` meet hold and removal at every corner in the functional mode.
-- Two pins carry more than their limit at the slow corner: a merger register at 307.5 fF against 300 fF and one SRAM read-data output at 66.4 fF against 64 fF. Two flops have 192.9 ps of clock-pin slew at the typical corner against 150 ps. No slew or fanout limit is missed.
+- Setup at 100 MHz passes at every corner in every mode (+0.041 ns at the slow corner in the functional and memory test modes, on a merger path).
+- Hold, removal and recovery pass at every corner in every mode (hold +0.072 ns at the fast corner). The input budgets count from the clock pin.
+- No slew, capacitance or fanout limit is missed, and no clock pin's slew is over 150 ps (81.2 ps at most at the typical corner).
+- The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so the design is not signed off and release 1.0 is not made.
 - Current density on the grid reaches 47.1% of the DC limit on a 0.44 um Metal1 rail of ``VDD``, against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
-- LVS passes on run 014, and the kit's DRC deck finds nothing on run 014's GDS (863 rules and density; the kit's cells are black boxes).
+- LVS passes on run 015, and the kit's DRC deck finds nothing on run 015's GDS (863 rules and density; the kit's cells are black boxes).
