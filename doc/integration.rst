@@ -403,7 +403,7 @@ Spare cells
 
 The layout holds 152 spare groups on a grid of 170.0 um across and 152.42 um up, each group moved onto the nearest free row. Each group contains one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, with two ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The inputs are tied low, except the flop reset, which is tied high, and the flop clock is on the core clock. Each cell is named ``spare_rRR_cCC_`` and its cell name without ``sg13g2_`` (``tie_low0``, ``tie_low1`` and ``tie_high`` for the ties), with RR and CC the grid row and column.
 
-In run 014 no point of the standard-cell area lies more than 132.3 um from a group, against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
+In run 015 no point of the standard-cell area lies more than 132.3 um from a group, against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
 
 The spare-cell map is written by the command below. It holds a table of the groups with their centres, cells and nearest neighbours, as CSV (``spare_groups.csv``) and as RST (``spare_groups.rst``), and a picture of the groups over the floorplan (``spare_map.png``). Its figures follow the definitions of the spare-distance check and agree with it.
 
@@ -422,5 +422,5 @@ The full list, with what has been done about each item since, is in the Prinia-T
 - Hold, removal and recovery pass at every corner in every mode (hold +0.072 ns at the fast corner). The input budgets count from the clock pin.
 - No slew, capacitance or fanout limit is missed, and no clock pin's slew is over 150 ps (81.2 ps at most at the typical corner).
 - The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so the design is not signed off and release 1.0 is not made.
-- Current density on the grid reaches 47.1% of the DC limit on a 0.44 um Metal1 rail of ``VDD``, against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
+- Current density on the grid reaches 52.2% of the DC limit on a 0.44 um Metal1 rail of ``VSS`` (run 015), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
 - LVS passes on run 015, and the kit's DRC deck finds nothing on run 015's GDS (863 rules and density; the kit's cells are black boxes).

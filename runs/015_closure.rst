@@ -85,3 +85,38 @@ Result: **SIGNOFF OPEN**, 29 passed; open: routing, only its ``tool:`` item top_
 - Power on the workload 115.20 mW (clock network 39.3 mW, pad cells 43.8 mW, leakage 0.15 mW); static IR drop 0.738% on VDD (8.85 mV) and 0.588% on VSS (7.06 mV), limit 1.6%.
 - Cells: 56,601 synthesized; 43,079 without buffers and ties (at most 93,000); 65,213 placed. Die 9,364,700 um2 (goal 9,365,000); utilization 59.62% final.
 - Faults: 10 of 10 broken inputs caught. Mutants, coverage, bench (16 of 16), gatesim (24 of 24), equiv, rtl, structure, crossings, corners, sdc, constrained, exceptions, grid, macros, placement, antenna, goals: pass.
+
+Own checks and simulations of ``make signoff``, on the final netlist and database with sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock tree, slow / typical / fast
+     - insertion 2.963 / 1.994 / 1.431 ns, skew 0.736 / 0.532 / 0.416 ns, all pass (run 014: 2.973 / 0.767 ns slow)
+   * - Clock-pin slew against an SDC clock-path limit
+     - nothing to check: the mode files set no ``set_max_transition -clock_path`` (sign-off's clocks check judges the 150 ps at typical, 81.2 ps); on its broken input with such a limit it fails (59 pins)
+   * - Utilization
+     - 59.62% final, 52.11% at floorplan
+   * - Current density
+     - 52.2% of the DC limit on a 0.44 um Metal1 rail of VSS, 0 of 2,711,857 segments unmatched (PASS; run 014: 46.9% on VDD)
+   * - TM2.bR, decap, spare distance
+     - pass; 132.3 um over the cells, 467.5 um over the whole core (pending row)
+   * - Scan shift at 25 MHz (four chains of 2,083 flops), four-state reset (RTL and netlist), BIST on the netlist
+     - pass; stuck and swapped scan inputs, ``bist_done`` without reset and the stuck SRAM cell each fail as expected
+   * - Falling edge to SRAM write, half-wrap assertion
+     - pass (240 writes, worst 69.856 ns); the broken copy trips the assertion
+   * - Each layout check on its broken input
+     - far clock buffer (5.499 ns, 2.884 ns skew), clock-path slew limit (59 pins), high current (178.6%), narrow TopMetal2, missing spares (182.1 um) and missing decap each fail as expected
+   * - Floorplan check on the final database
+     - pass (62,961 signal nets with wires read for their layers, none on TopMetal1 or TopMetal2): the stand-in for the routing check's top_layer item
+   * - Spare map and unit picture
+     - written (``make spare-map unit-image``)
+
+``make signoff`` at commit 741c518 ended with exit status 0 after 3 h 11 min (GDS, sign-off, own checks), peak memory 11.6 GB.
+
+.. image:: img/units_015.png
+   :width: 600
+
+The hand-off views (``make views``, with the final and floorplan databases held as they are by ``-o``) were written from this database at commit afe6620 while the sign-off ran: abstract LEF, Liberty at three corners each on its corner's scaled extraction, nominal and corner SPEF, the SDC of the four modes, LVS netlist and CDL (12 min).

@@ -2,7 +2,7 @@
 
 Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultiplier readout, in IHP SG13G2 at 100 MHz. Each hit input carries one pulse from a charge-to-time front end. Both edges are timed against a shared 16-bit Gray count and a tap line of delayed clock phases (about 0.6 ns bins at the typical corner), and each pulse becomes a 32-bit hit word of arrival time and width. The words wait in eight 1024x32 two-port SRAMs, and a sorting merger sends them in time order, with epoch and T0 markers, as 48-bit packets on a 16-bit source-synchronous port with backpressure. An SPI port configures the chip and reads its status, and a March C- BIST tests every SRAM. The chip is one flat level inside a 96-pad ring.
 
-![Final layout, run 014: pad ring, SRAM field and the routed core](runs/img/final_014.png)
+![Final layout, run 015: pad ring, SRAM field and the routed core](runs/img/final_015.png)
 
 ## Status
 
@@ -22,16 +22,16 @@ The design is not signed off: sign-off's verdict is SIGNOFF OPEN, with one item 
 | Hold and removal at every corner and mode | +0.360 / +0.214 / +0.072 ns slow / typical / fast in every mode; removal +0.374 ns or more, recovery met | run 015 | met |
 | Slew, capacitance and fanout | 0 slew, 0 capacitance and 0 fanout misses at every corner in every mode | run 015 | met |
 | Clock-pin slew at typical, 150 ps | 81.2 ps at most, 0 of 8,484 pins over | run 015 | met |
-| Clock insertion 3.5 ns, skew 0.8 ns, at every corner | slow 2.973 / 0.767 ns, typical 2.005 / 0.563 ns, fast 1.443 / 0.436 ns | own `clock-tree`, run 014 | met |
+| Clock insertion 3.5 ns, skew 0.8 ns, at every corner | slow 2.963 / 0.736 ns, typical 1.994 / 0.532 ns, fast 1.431 / 0.416 ns | own `clock-tree`, run 015 | met |
 | Parasitics on every loaded net; no open or short | every net extracted whole; 0 of 63,272 signal nets open, no short or rule miss | run 015 | met |
 | LVS | 24 of 24 items | run 015 | met |
 | Equivalence, structure, crossings, placement, antennas, grid, macros, power, sdc, constraints, exceptions, corners, rtl, faults | all pass (faults 10 of 10) | run 015 | met |
 | Power at 100 MHz on the workload | 115.20 mW | run 015 | figure |
 | Static IR drop, at most 1.6% | 0.738% on VDD (8.85 mV), 0.588% on VSS (7.06 mV) | run 015 | met |
-| Current density under 70% of the DC limit | 46.9% on a 0.44 um Metal1 rail of VDD, no segment unmatched | own `current-density`, run 014 | met, with the 105 C limits |
+| Current density under 70% of the DC limit | 52.2% on a 0.44 um Metal1 rail of VSS, 0 of 2,711,857 segments unmatched | own `current-density`, run 015 | met, with the 105 C limits |
 | DRC (the kit's deck, no waiver) | 0 violations of 863 rules and density; the kit's cells are black boxes | run 015 (runs 012 and 014: 0 too) | met |
-| Scan shift, four-state reset, BIST on the final netlist | pass (zero delay with a delay on each flop output; see Open items) | own simulations, run 014 | met |
-| TM2.bR, decap in every row gap, spare distance over the cells | pass; 132.3 um | own checks, run 014 | met |
+| Scan shift, four-state reset, BIST on the final netlist | pass, and each fails on its broken input (zero delay with a delay on each flop output; see Open items) | own simulations, run 015 | met |
+| TM2.bR, decap in every row gap, spare distance over the cells | pass; 132.3 um | own checks, run 015 | met |
 | Routing top_layer | the 55 ports are bond pads on TopMetal2 | run 015 | `tool:` row; the floorplan check's routing item stands in |
 
 ## RTL freeze
@@ -51,12 +51,12 @@ The floorplan keeps the outline of the freeze as fixed figures (core 2348.16 x 2
 - **Setup margin.** +0.041 ns at the slow corner in run 015, on a merger path (a head word of group 0 into `group_time` of group 1). The merger's cells still lie spread over both logic channels and the east region, so its paths have the least slack.
 - **Scan-enable tree with `scan_en` free.** The ECO's own report after its route (run 015) shows one capacitance miss that sign-off does not judge: `fanout29003`, an `sg13g2_buf_2` that the ECO's design repair put into the scan-enable tree, drives eight loads over 1.2 by 1.1 mm (0.675 pF against 0.6 pF at the slow corner). Sign-off holds `scan_en` in each mode, so the net is a constant there. The ECO could not see it, since the nets that it makes itself have no parasitics in its view (EST-0027).
 - **ECO route.** The detailed router's ECO route splits the first nets of the clock trunk and of the tap-line branch at their drivers, with no violation reported (runs 010 to 015). The open-net check on the extracted route finds them, and they are routed again before a second check that stops the flow (run 015: 2 nets, 20 min); the incremental global route also left one new net without guides (run 011), which now gets them.
-- **Current density.** 46.9% of the DC limit on a 0.44 um Metal1 rail of VDD (run 014). The kit states its DC limits for 105 C and none at 125 C; the check applies them as they stand, which is an open point of the specification.
+- **Current density.** 52.2% of the DC limit on a 0.44 um Metal1 rail of VSS (run 015; run 014: 46.9% on VDD). The kit states its DC limits for 105 C and none at 125 C; the check applies them as they stand, which is an open point of the specification.
 - **Clock pad duty cycle.** The `clk` input pad delays the falling edge about 1 ns more than the rising one at the slow corner (run 008's timing), against the 5.0 +/- 0.4 ns half periods that the tap-line bins and count-copy windows of the specification assume. Not examined further; sign-off's timing of the tap clocks passes.
 - **Netlist simulations** run at zero delay, with 0.1 ns on every flop and latch output, and not with an SDF: the kit's cell models use edge paths with `ifnone` in their specify blocks, which Icarus does not support.
 - **Bench time.** The twelve runs take about 62 s (run 015) against the 40 s that the bench is held to; the bench check passes and notes it.
 - **Cell count.** 56,601 synthesized with synthesis buffers (run 015); about 31,000 is the requirements' estimate, and the locked ceiling of 62,000 is a guard on growth.
-- **Spare distance over the whole core** (own check, run 014 as runs 008 to 012: 467.5 um in the 3.78 um gap between the SRAMs of FIFO 1 and FIFO 2, where there are no rows; 132.3 um over the standard-cell area).
+- **Spare distance over the whole core** (own check, run 015 as runs 008 to 014: 467.5 um in the 3.78 um gap between the SRAMs of FIFO 1 and FIFO 2, where there are no rows; 132.3 um over the standard-cell area).
 - **Mutants.** Five survivors, each argued equivalent in the specification (section Surviving mutants) and run beside the unmutated RTL without a difference at the pins.
 - **Run folders.** Flow files changed after a run's start rewrite its stamps at the next `make` in that folder (every make reads `flow/flow.mk`), which then rebuilds the stages after them; a finished run folder is to be read by scripts or by make with its targets' timestamps renewed. A new clone is newer than the GDS of a finished folder (`flow/density_fill.py` is a direct input of the GDS), so `make` in it writes the GDS again, as it did in run 015.
 
