@@ -27,16 +27,22 @@ early: place
 # The whole check from a clean checkout: the flow to GDS, the sign-off command, then our own
 # simulations and layout checks on the final netlist and database, and the floorplan check on the
 # final database, whose routing item keeps every signal wire off TopMetal1 and TopMetal2. Each part runs even when an
-# earlier one fails, and the target fails if any did.
+# earlier one fails, and the target fails if any did. The parts that read nothing of the sign-off
+# command's run go alongside it, with their output kept until it ends.
+SIDE_LOG = build/signoff_side.log
 signoff:
 	@failed=; \
 	$(MAKE) final || failed="$$failed flow"; \
+	( side=; \
+	  $(MAKE) own-sims OWNSIM_NETLIST=$(FLOW_DIR)/final.v || side="$$side own-sims"; \
+	  $(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/final.odb || side="$$side check-floorplan"; \
+	  $(MAKE) spare-map unit-image LAYOUT_DB=$(FLOW_DIR)/final.odb || side="$$side spare-map"; \
+	  echo "side parts failed:$$side"; [ -z "$$side" ] ) > $(SIDE_LOG) 2>&1 & side_job=$$!; \
 	$(MAKE) signoff-run || failed="$$failed signoff"; \
-	$(MAKE) own-sims OWNSIM_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed own-sims"; \
+	wait $$side_job || failed="$$failed $$(tail -1 $(SIDE_LOG) | sed 's/^side parts failed://')"; \
+	cat $(SIDE_LOG); \
 	$(MAKE) own-layout-checks LAYOUT_DB=$(FLOW_DIR)/final.odb SIGNOFF_RUN=$(SIGNOFF_OUT)/prinia_tdc || failed="$$failed own-layout-checks"; \
 	$(MAKE) own-layout-checks-fail || failed="$$failed own-layout-checks-fail"; \
-	$(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/final.odb || failed="$$failed check-floorplan"; \
-	$(MAKE) spare-map unit-image LAYOUT_DB=$(FLOW_DIR)/final.odb || failed="$$failed spare-map"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, after a change that moves its

@@ -29,7 +29,7 @@ if {$test_clocking} {
 }
 
 # TAP CLOCKS
-# time_base runs on tap 2 of the line. A clock created there times the
+# time_base runs on tap 1 of the line. A clock created there times the
 # count against the real tap delay, and not against the root of clk. The
 # line is held low in the test modes, which leaves it no clock.
 # Both are created only once the tree is built. Created earlier, tap_clock
@@ -37,7 +37,7 @@ if {$test_clocking} {
 # inside the line.
 set tap_clocks {}
 if {!$test_clocking && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    set tap_pin [get_pins {u_core.u_tap_line.tap_gen?2?.u_short.sd2_gen.u_delay/X}]
+    set tap_pin [get_pins {u_core.u_tap_line.tap_gen?1?.u_short.sd2_gen.u_delay/X}]
     create_generated_clock -name tap_clock -source [get_ports clk] -divide_by 1 $tap_pin
     # The half-period copy of the count is registered behind this inverter.
     create_generated_clock -name tap_clock_inverted -source $tap_pin -divide_by 1 -invert [get_pins {u_core.u_time_base.u_half_inverter.u_inverter/Y}]

@@ -12,25 +12,26 @@ CHECK_CORNERS = slow typ fast
 CHECK_MODES = func shift capture bist
 CHECK_OPENROAD = openroad -no_init -exit -threads 4
 
-.PHONY: own-layout-checks own-layout-checks-fail clock-tree clock-tree-corner clock-slew clock-slew-run \
+.PHONY: own-layout-checks own-layout-checks-fail clock-tree clock-tree-corner count-windows count-windows-corner \
+        count-windows-fails clock-slew clock-slew-run \
         utilization current-density grid-current tm2-spacing spare-distance decap-gaps \
         clock-tree-fails clock-slew-fails current-density-fails tm2-spacing-fails spare-distance-fails \
         decap-gaps-fails
 
 own-layout-checks:
-	@failed=; for check in clock-tree clock-slew utilization current-density tm2-spacing spare-distance decap-gaps; do \
+	@failed=; for check in clock-tree count-windows utilization current-density tm2-spacing spare-distance decap-gaps; do \
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own layout checks failed:$$failed"; exit 1; fi
 
-own-layout-checks-fail: clock-tree-fails clock-slew-fails current-density-fails tm2-spacing-fails \
-                        spare-distance-fails decap-gaps-fails
+own-layout-checks-fail: clock-tree-fails count-windows-fails clock-slew-fails current-density-fails \
+                        tm2-spacing-fails spare-distance-fails decap-gaps-fails
 
 # Runs one check script, keeps its log, prints its findings and returns its verdict.
 # $(1) log name, $(2) command
 define own_check
 	@mkdir -p $(OWN_DIR)/logs
 	@$(2) > $(OWN_DIR)/logs/$(1).log 2>&1; status=$$?; \
-	grep -aE "^(PASS|FAIL|over|violation|no decap|whole core|corner|worst|latest|earliest)" $(OWN_DIR)/logs/$(1).log; \
+	grep -aE "^(PASS|FAIL|over|violation|no decap|whole core|corner|worst|latest|earliest|banks|count_gray|first half|second half|duty cycle)" $(OWN_DIR)/logs/$(1).log; \
 	grep -aqE "^(PASS|FAIL)" $(OWN_DIR)/logs/$(1).log || { tail -5 $(OWN_DIR)/logs/$(1).log; status=1; }; \
 	exit $$status
 endef
@@ -44,6 +45,8 @@ clock-tree-corner:
 	$(call own_check,clock_tree_$(CORNER),CHECK_DB=$(LAYOUT_DB) CORNER=$(CORNER) SPEF_DIR=$(SPEF_DIR) \
 	  MODE_SDC=constraints/func.sdc $(CHECK_OPENROAD) flow/checks/clock_tree.tcl)
 
+# The mode files set no clock-path transition, which sign-off's clocks check judges, so this check is
+# not run on the design. It stays for SDCs that set one, with its broken case.
 clock-slew:
 	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  $(CHECKS_MAKE) clock-slew-run CORNER=$$corner MODE_SDC=constraints/$$mode.sdc || status=1; \
@@ -52,6 +55,24 @@ clock-slew:
 clock-slew-run:
 	$(call own_check,clock_slew_$(CORNER)_$(notdir $(basename $(MODE_SDC))),CHECK_DB=$(LAYOUT_DB) CORNER=$(CORNER) \
 	  SPEF_DIR=$(SPEF_DIR) MODE_SDC=$(MODE_SDC) $(CHECK_OPENROAD) flow/checks/clock_slew.tcl)
+
+# COUNT-COPY WINDOWS
+# Half periods, count-copy windows and fine bins at every capture bank, one corner a session. The
+# duty-cycle range that holds at every corner is the overlap of the three.
+count-windows:
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  $(CHECKS_MAKE) count-windows-corner CORNER=$$corner || status=1; done; \
+	grep -ah "^duty cycle at the clk pin" $(foreach corner,$(CHECK_CORNERS),$(OWN_DIR)/logs/count_windows_$(corner).log) | \
+	  tr -d '%' | awk -v corners=$(words $(CHECK_CORNERS)) '{ low = (NR == 1 || $$(NF-2) > low) ? $$(NF-2) : low; \
+	  high = (NR == 1 || $$NF < high) ? $$NF : high } END { if (NR != corners) { print "FAIL: duty-cycle range missing at " corners - NR " corners"; exit 1 } \
+	  printf "duty cycle at the clk pin for which every window holds at every corner: %.1f%% to %.1f%%\n", low, high }' || status=1; \
+	exit $$status
+
+PARASITICS ?=
+count-windows-corner:
+	$(call own_check,count_windows_$(CORNER),CHECK_DB=$(LAYOUT_DB) CORNER=$(CORNER) SPEF_DIR=$(SPEF_DIR) \
+	  MODE_SDC=constraints/func.sdc PARASITICS=$(PARASITICS) WINDOW_REPORT=$(OWN_DIR)/count_windows_$(CORNER).csv \
+	  $(CHECK_OPENROAD) flow/checks/count_windows.tcl)
 
 # AREA AND POWER GRID
 utilization:
@@ -109,6 +130,10 @@ tm2-spacing-fails: $(OWN_DIR)/tests/narrow_tm2.odb
 
 spare-distance-fails: $(OWN_DIR)/tests/missing_spares.odb
 	$(call expect_failure,spare-distance,missing_spares,spare distance over the standard-cell area)
+
+# The broken copy has no extracted parasitics of its own, so it is timed on the placement estimate.
+count-windows-fails: $(OWN_DIR)/tests/late_tap_clock.odb
+	$(call expect_failure,count-windows-corner,late_tap_clock,window short,CORNER=slow PARASITICS=estimate)
 
 decap-gaps-fails: $(OWN_DIR)/tests/missing_decap.odb
 	$(call expect_failure,decap-gaps,missing_decap,hold no decap)

@@ -10,7 +10,7 @@ package prinia_pkg;
   localparam int TIME_BITS = COARSE_BITS + FINE_BITS;  // 20-bit arrival time in bins
   localparam int WIDTH_BITS = 12;                    // pulse width in bins
   localparam int EPOCH_BITS = 16;
-  localparam int TIME_BASE_TAP = 2;                  // tap that clocks time_base
+  localparam int TIME_BASE_TAP = 1;                  // tap that clocks time_base
 
   // CHANNELS AND FIFOS
   localparam int CHANNELS = 16;

@@ -46,9 +46,10 @@ if {$pins == 0} {
   exit 1
 }
 puts [format "worst clock pin slew %.3f ns at %s" {*}$worst]
+# With no limit in the SDC there is nothing to judge, and that is no pass.
 if {[llength $clock_path_limits] == 0} {
-  puts "PASS: nothing to check at $corner in $mode, the SDC sets no set_max_transition -clock_path"
-  exit 0
+  puts "FAIL: nothing to check at $corner in $mode, the SDC sets no set_max_transition -clock_path"
+  exit 1
 }
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
   puts [format "over: %.3f ns against %.3f ns at %s" {*}$entry]
