@@ -35,8 +35,8 @@ signoff:
 	$(MAKE) final || failed="$$failed flow"; \
 	( side=; \
 	  $(MAKE) own-sims OWNSIM_NETLIST=$(FLOW_DIR)/final.v || side="$$side own-sims"; \
-	  $(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/final.odb || side="$$side check-floorplan"; \
-	  $(MAKE) spare-map unit-image LAYOUT_DB=$(FLOW_DIR)/final.odb || side="$$side spare-map"; \
+	  $(MAKE) check-floorplan CHECK_DB=$(FLOW_DIR)/final.odb EXPECT_ROUTED=1 || side="$$side check-floorplan"; \
+	  $(MAKE) spare-map unit-image floorplan-image LAYOUT_DB=$(FLOW_DIR)/final.odb || side="$$side spare-map"; \
 	  echo "side parts failed:$$side"; [ -z "$$side" ] ) > $(SIDE_LOG) 2>&1 & side_job=$$!; \
 	$(MAKE) signoff-run || failed="$$failed signoff"; \
 	wait $$side_job || failed="$$failed $$(tail -1 $(SIDE_LOG) | sed 's/^side parts failed://')"; \

@@ -313,16 +313,22 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 set supply_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set routed_nets 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] ni $supply_layers} {
-          fail "supply wire of [$net getName] on [[$box getTechLayer] getName]"
-          break
-        }
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} { continue }
+      set layer [[$box getTechLayer] getName]
+      if {$supply && $layer ni $supply_layers} {
+        fail "supply wire of [$net getName] on $layer"
+        break
+      }
+      if {!$supply && $layer in {TopMetal1 TopMetal2}} {
+        fail "special wire of signal net [$net getName] on $layer"
+        break
       }
     }
-  } elseif {[$net getWire] ne "NULL"} {
+  }
+  if {!$supply && [$net getWire] ne "NULL"} {
     # The wire decoder gives the layer of each path and of each via's end.
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
@@ -338,6 +344,9 @@ foreach net [$block getNets] {
 }
 
 puts "signal nets with wires read for their layers: $routed_nets"
+if {[info exists ::env(EXPECT_ROUTED)] && $::env(EXPECT_ROUTED) eq "1" && $routed_nets == 0} {
+  fail "the database is to be routed, but no signal net has a wire"
+}
 if {[llength $failures] > 0} {
   error "floorplan check failed with [llength $failures] findings"
 }

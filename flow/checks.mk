@@ -6,6 +6,7 @@ LAYOUT_DB ?= $(FLOW_DIR)/final.odb
 FLOORPLAN_DB ?= $(FLOW_DIR)/2_1_floorplan.odb
 SIGNOFF_RUN ?= build/signoff/prinia_tdc
 SPEF_DIR ?= $(SIGNOFF_RUN)/parasitics
+PARASITICS ?=
 CURRENT_DIR ?= $(SIGNOFF_RUN)/ir
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_CORNERS = slow typ fast
@@ -43,7 +44,7 @@ clock-tree:
 
 clock-tree-corner:
 	$(call own_check,clock_tree_$(CORNER),CHECK_DB=$(LAYOUT_DB) CORNER=$(CORNER) SPEF_DIR=$(SPEF_DIR) \
-	  MODE_SDC=constraints/func.sdc $(CHECK_OPENROAD) flow/checks/clock_tree.tcl)
+	  PARASITICS=$(PARASITICS) MODE_SDC=constraints/func.sdc $(CHECK_OPENROAD) flow/checks/clock_tree.tcl)
 
 # The mode files set no clock-path transition, which sign-off's clocks check judges, so this check is
 # not run on the design. It stays for SDCs that set one, with its broken case.
@@ -54,7 +55,7 @@ clock-slew:
 
 clock-slew-run:
 	$(call own_check,clock_slew_$(CORNER)_$(notdir $(basename $(MODE_SDC))),CHECK_DB=$(LAYOUT_DB) CORNER=$(CORNER) \
-	  SPEF_DIR=$(SPEF_DIR) MODE_SDC=$(MODE_SDC) $(CHECK_OPENROAD) flow/checks/clock_slew.tcl)
+	  SPEF_DIR=$(SPEF_DIR) PARASITICS=$(PARASITICS) MODE_SDC=$(MODE_SDC) $(CHECK_OPENROAD) flow/checks/clock_slew.tcl)
 
 # COUNT-COPY WINDOWS
 # Half periods, count-copy windows and fine bins at every capture bank, one corner a session. The
@@ -65,10 +66,10 @@ count-windows:
 	grep -ah "^duty cycle at the clk pin" $(foreach corner,$(CHECK_CORNERS),$(OWN_DIR)/logs/count_windows_$(corner).log) | \
 	  tr -d '%' | awk -v corners=$(words $(CHECK_CORNERS)) '{ low = (NR == 1 || $$(NF-2) > low) ? $$(NF-2) : low; \
 	  high = (NR == 1 || $$NF < high) ? $$NF : high } END { if (NR != corners) { print "FAIL: duty-cycle range missing at " corners - NR " corners"; exit 1 } \
+	  if (low > high) { print "FAIL: no duty cycle at the clk pin holds every window at every corner"; exit 1 } \
 	  printf "duty cycle at the clk pin for which every window holds at every corner: %.1f%% to %.1f%%\n", low, high }' || status=1; \
 	exit $$status
 
-PARASITICS ?=
 count-windows-corner:
 	$(call own_check,count_windows_$(CORNER),CHECK_DB=$(LAYOUT_DB) CORNER=$(CORNER) SPEF_DIR=$(SPEF_DIR) \
 	  MODE_SDC=constraints/func.sdc PARASITICS=$(PARASITICS) WINDOW_REPORT=$(OWN_DIR)/count_windows_$(CORNER).csv \
@@ -86,7 +87,7 @@ current-density:
 # Grid currents from an estimate of the power, for use before sign-off has written its own.
 grid-current:
 	@mkdir -p $(OWN_DIR)/logs
-	CHECK_DB=$(LAYOUT_DB) CORNER=typ SPEF_DIR=$(SPEF_DIR) MODE_SDC=constraints/func.sdc CURRENT_DIR=$(OWN_DIR)/ir_estimate \
+	CHECK_DB=$(LAYOUT_DB) CORNER=typ SPEF_DIR=$(SPEF_DIR) PARASITICS=$(PARASITICS) MODE_SDC=constraints/func.sdc CURRENT_DIR=$(OWN_DIR)/ir_estimate \
 	  $(CHECK_OPENROAD) flow/checks/grid_current.tcl > $(OWN_DIR)/logs/grid_current.log 2>&1
 
 tm2-spacing:
@@ -97,7 +98,8 @@ tm2-spacing:
 
 # ROWS
 spare-distance:
-	$(call own_check,spare_distance,CHECK_DB=$(LAYOUT_DB) $(CHECK_OPENROAD) flow/checks/spare_distance.tcl)
+	$(call own_check,spare_distance,CHECK_DB=$(LAYOUT_DB) FLOW_SETTINGS=flow/settings.tcl $(CHECK_OPENROAD) \
+	  flow/checks/spare_distance.tcl)
 
 decap-gaps:
 	$(call own_check,decap_gaps,CHECK_DB=$(LAYOUT_DB) $(CHECK_OPENROAD) flow/checks/decap_gaps.tcl)
@@ -111,6 +113,7 @@ $(OWN_DIR)/tests/%.odb: tests/cases/%.tcl $(LAYOUT_DB)
 
 # $(1) check target, $(2) broken copy, $(3) reason the failure must give, $(4) more variables
 define expect_failure
+	@rm -rf $(OWN_DIR)/tests/$(2)/logs
 	@if $(CHECKS_MAKE) $(1) LAYOUT_DB=$(OWN_DIR)/tests/$(2).odb OWN_DIR=$(OWN_DIR)/tests/$(2) $(4); then \
 	  echo "$(1) passed the broken copy $(2)"; exit 1; fi
 	@grep -aqE "^FAIL.*$(3)" $(OWN_DIR)/tests/$(2)/logs/*.log || { echo "$(1) failed $(2) for another reason"; exit 1; }
@@ -118,10 +121,10 @@ define expect_failure
 endef
 
 clock-tree-fails: $(OWN_DIR)/tests/far_clock_buffer.odb
-	$(call expect_failure,clock-tree-corner,far_clock_buffer,(insertion|skew),CORNER=slow)
+	$(call expect_failure,clock-tree-corner,far_clock_buffer,(insertion|skew) [0-9.]+ ns over,CORNER=slow PARASITICS=estimate)
 
 SLEW_REASON = clock pins over the SDC clock-path slew limit
-SLEW_CASE = CORNER=slow MODE_SDC=tests/cases/clock_slew_limit.sdc
+SLEW_CASE = CORNER=slow MODE_SDC=tests/cases/clock_slew_limit.sdc PARASITICS=estimate
 clock-slew-fails: $(OWN_DIR)/tests/far_clock_buffer.odb
 	$(call expect_failure,clock-slew-run,far_clock_buffer,$(SLEW_REASON),$(SLEW_CASE))
 
@@ -146,6 +149,7 @@ current-density-fails:
 	@mkdir -p $(OWN_DIR)/tests/high_current
 	awk -F, -v OFS=, 'NR > 1 && !done && $$1 == "TopMetal2" && $$4 == "TopMetal2" { $$7 = 2.0; done = 1 } { print }' \
 	  $(CURRENT_DIR)/VDD.current.csv > $(OWN_DIR)/tests/high_current/VDD.current.csv
+	cp $(CURRENT_DIR)/VSS.current.csv $(OWN_DIR)/tests/high_current/VSS.current.csv
 	$(call expect_failure,current-density,high_current,$(DENSITY_REASON),$(DENSITY_CASE))
 
 # SPARE MAP AND UNIT PICTURE
@@ -156,16 +160,27 @@ UNIT_IMAGE ?= $(OWN_DIR)/unit_image.png
 PATH_REPORT ?=
 PYTHON_OPENROAD = openroad -python -no_init -threads 2
 
-.PHONY: spare-map unit-image
+.PHONY: spare-map unit-image floorplan-image
 
 spare-map:
 	@mkdir -p $(OWN_DIR)/logs $(SPARE_MAP_DIR)
 	@CHECK_DB=$(LAYOUT_DB) SPARE_MAP_DIR=$(SPARE_MAP_DIR) $(PYTHON_OPENROAD) flow/checks/spare_map.py \
 	  > $(OWN_DIR)/logs/spare_map.log 2>&1 || { tail -5 $(OWN_DIR)/logs/spare_map.log; exit 1; }
 	@grep -aE "^(spare cells|nearest|worst|written)" $(OWN_DIR)/logs/spare_map.log
+	@grep -aq "^written" $(OWN_DIR)/logs/spare_map.log || { echo "spare map not written"; exit 1; }
 
+IMAGE_SETTINGS ?=
+UNIT_LOG ?= unit_image
 unit-image:
 	@mkdir -p $(OWN_DIR)/logs $(dir $(UNIT_IMAGE))
-	@CHECK_DB=$(LAYOUT_DB) IMAGE_PNG=$(UNIT_IMAGE) IMAGE_PATH_REPORT=$(PATH_REPORT) $(PYTHON_OPENROAD) flow/unit_image.py \
-	  > $(OWN_DIR)/logs/unit_image.log 2>&1 || { tail -5 $(OWN_DIR)/logs/unit_image.log; exit 1; }
-	@grep -aE "cells$$|^written|^worst path" $(OWN_DIR)/logs/unit_image.log
+	@CHECK_DB=$(LAYOUT_DB) IMAGE_PNG=$(UNIT_IMAGE) IMAGE_PATH_REPORT=$(PATH_REPORT) $(IMAGE_SETTINGS) \
+	  $(PYTHON_OPENROAD) flow/unit_image.py > $(OWN_DIR)/logs/$(UNIT_LOG).log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/logs/$(UNIT_LOG).log; exit 1; }
+	@grep -aE "cells$$|^written|^worst path" $(OWN_DIR)/logs/$(UNIT_LOG).log
+	@grep -aq "^written" $(OWN_DIR)/logs/$(UNIT_LOG).log || { echo "unit picture not written"; exit 1; }
+
+# The README's picture: the unit picture at 800 pixels with the TopMetal straps of the grid.
+FLOORPLAN_IMAGE ?= $(OWN_DIR)/floorplan_image.png
+floorplan-image:
+	@$(CHECKS_MAKE) unit-image UNIT_IMAGE=$(FLOORPLAN_IMAGE) IMAGE_SETTINGS="IMAGE_WIDTH=800 IMAGE_STRAPS=1" \
+	  UNIT_LOG=floorplan_image

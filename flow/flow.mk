@@ -108,9 +108,10 @@ ci-checks: $(FLOW_DIR)/3_3_scan.odb
 	@grep "CI checks passed" $(FLOW_DIR)/logs/ci_checks.log
 
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
+EXPECT_ROUTED ?=
 check-floorplan: $(CHECK_DB) $(FLOW_DIR)/2_1_floorplan.odb
 	@mkdir -p $(FLOW_DIR)/logs
-	CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(FLOW_DIR)/2_1_floorplan.odb \
+	CHECK_DB=$(CHECK_DB) FLOORPLAN_DB=$(FLOW_DIR)/2_1_floorplan.odb EXPECT_ROUTED=$(EXPECT_ROUTED) \
 	  $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E "FAIL|ERROR|Error" $(FLOW_DIR)/logs/check_floorplan.log | head -40; exit 1; }
 	@grep -E "utilization|band|chains|passed" $(FLOW_DIR)/logs/check_floorplan.log

@@ -9,6 +9,7 @@ import klayout.lay as klay
 database_file = os.environ["CHECK_DB"]
 png_file = os.environ["IMAGE_PNG"]
 width = int(os.environ.get("IMAGE_WIDTH", "1200"))
+straps = os.environ.get("IMAGE_STRAPS") == "1"
 
 # UNITS
 # Legend order. Synthesis keeps the hierarchy only in register and wrapper names, so the other
@@ -100,6 +101,9 @@ layout.dbu = 1 / dbu
 top = layout.create_cell("units")
 colours = {"rows": "#f2f2f2", "sram": "#e4e4e4", "outline": "#303030"}
 colours.update({f"unit{index}": colour for index, (_, colour, _) in enumerate(units)})
+strap_nets = {"VDD": "#ffb0b0", "VSS": "#b0c4ff"}
+if straps:
+    colours.update(strap_nets)
 colours["text"] = "#000000"
 colours["path"] = "#000000"
 layers = {name: layout.layer(number, 0) for number, name in enumerate(colours, 1)}
@@ -110,6 +114,11 @@ def box_of(shape):
 
 
 die = box_of(block.getDieArea())
+
+# Text is drawn at a fixed size in pixels, so the spacing around labels and in the legend keeps a
+# floor in pixels for narrow pictures.
+pixel = (die.width() * layout.dbu + 120) / width
+
 top.shapes(layers["outline"]).insert(die)
 top.shapes(layers["outline"]).insert(box_of(block.getCoreArea()))
 rows = kdb.Region()
@@ -123,11 +132,29 @@ for inst in block.getInsts():
         top.shapes(layers["outline"]).insert(box_of(inst.getBBox()))
         fifo = re.search(r"fifo_gen\\?\[(\d+)", inst.getName())
         corner = box_of(inst.getBBox()).to_dtype(layout.dbu)
-        top.shapes(layers["text"]).insert(kdb.DText(f"SRAM {fifo.group(1)}" if fifo else "SRAM", corner.left + 20, corner.top - 40))
+        title = f"SRAM {fifo.group(1)}" if fifo else "SRAM"
+        top.shapes(layers["text"]).insert(kdb.DText(title, corner.left + 20, corner.top - max(40, 15 * pixel)))
     elif kind.startswith("PAD") and kind != "PAD_SPACER":
         top.shapes(layers["outline"]).insert(box_of(inst.getBBox()))
 for inst, label in zip(cells, labels):
     top.shapes(layers[f"unit{label}"]).insert(box_of(inst.getBBox()))
+
+# POWER STRAPS
+# A strap narrower than two pixels is widened about its centre line, since it would otherwise fade
+# into the cells when the picture is scaled down.
+strap_layers = ("TopMetal1", "TopMetal2")
+strap_widths = {}
+if straps:
+    least = round(2 * pixel / layout.dbu)
+    for net_name in strap_nets:
+        for swire in block.findNet(net_name).getSWires():
+            for wire in swire.getWires():
+                if wire.isVia() or wire.getTechLayer().getName() not in strap_layers:
+                    continue
+                box = box_of(wire)
+                strap_widths.setdefault(net_name, Counter())[min(box.width(), box.height())] += 1
+                box = box.enlarged(max(0, least - box.width()) // 2, max(0, least - box.height()) // 2)
+                top.shapes(layers[net_name]).insert(box)
 
 # WORST PATH
 # A timing report in the format of report_checks may be given; the path with the least slack in it
@@ -160,20 +187,24 @@ if report_file:
     print(path_note)
 
 # LEGEND
+entries = [(f"unit{index}", f"{name} ({counts[index]:,} cells)") for index, (name, _, _) in enumerate(units)]
+if path_note:
+    entries.append(("path", path_note))
+for net_name, widths in strap_widths.items():
+    strap_width = widths.most_common(1)[0][0] * layout.dbu
+    entries.append((net_name, f"{net_name} straps, TopMetal1 and TopMetal2 ({strap_width:g} um)"))
+
 outline = die.to_dtype(layout.dbu)
 legend_top = outline.bottom - 120
 columns = 2
-for index, (name, _, _) in enumerate(units):
-    x = outline.left + 60 + (index % columns) * 1500
-    y = legend_top - (index // columns) * 110
-    top.shapes(layers[f"unit{index}"]).insert(kdb.DBox(x, y - 40, x + 80, y + 40))
-    top.shapes(layers["text"]).insert(kdb.DText(f"{name} ({counts[index]:,} cells)", x + 120, y - 20))
-if path_note:
-    index = len(units)
-    x = outline.left + 60 + (index % columns) * 1500
-    y = legend_top - (index // columns) * 110
-    top.shapes(layers["path"]).insert(kdb.DBox(x, y - 10, x + 80, y + 10))
-    top.shapes(layers["text"]).insert(kdb.DText(path_note, x + 120, y - 20))
+column_pitch = max(1500, 400 * pixel)
+row_pitch = max(110, 26 * pixel)
+for index, (layer, text) in enumerate(entries):
+    x = outline.left + 60 + (index % columns) * column_pitch
+    y = legend_top - (index // columns) * row_pitch
+    half_height = 10 if layer == "path" else 40
+    top.shapes(layers[layer]).insert(kdb.DBox(x, y - half_height, x + 80, y + half_height))
+    top.shapes(layers["text"]).insert(kdb.DText(text, x + 120, y - 20))
 
 view = klay.LayoutView()
 settings = {
@@ -196,11 +227,13 @@ while not properties.at_end():
     layer.fill_color = int(colours[name][1:], 16)
     layer.frame_color = int(colours[name][1:], 16)
     layer.dither_pattern = 1 if name == "outline" else 0
+    if name in strap_nets:
+        layer.transparent = True
     view.set_layer_properties(properties, layer)
     properties.next()
 view.max_hier()
-legend_rows = (len(units) + (1 if path_note else 0) + columns - 1) // columns
-frame = kdb.DBox(outline.left - 60, legend_top - legend_rows * 110, outline.right + 60, outline.top + 60)
+legend_rows = (len(entries) + columns - 1) // columns
+frame = kdb.DBox(outline.left - 60, legend_top - legend_rows * row_pitch, outline.right + 60, outline.top + 60)
 height = round(width * frame.height() / frame.width())
 view.zoom_box(frame)
 view.save_image_with_options(png_file, width, height, 0, 2, 0, frame, False)

@@ -48,6 +48,7 @@ puts "corner $corner_name, parasitics: $parasitics"
 puts "clk sinks [llength $sinks], of them SRAM clock pins $srams"
 set failures {}
 if {[llength $sinks] == 0} { lappend failures "no clk sink found" }
+if {[llength $sram_pins] != 16} { lappend failures "[llength $sram_pins] SRAM port clock pins found, not the 16 of eight macros" }
 if {[llength $missing_srams]} { lappend failures "[llength $missing_srams] SRAM clock pins take no clk, e.g. [lindex $missing_srams 0]" }
 if {[llength $unclocked]} { lappend failures "[llength $unclocked] sinks have no clk arrival, e.g. [lindex $unclocked 0]" }
 if {$latest ne ""} {

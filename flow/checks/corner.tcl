@@ -27,15 +27,20 @@ read_db $::env(CHECK_DB)
 
 # PARASITICS
 # Sign-off extracts one SPEF a corner. It is read only when it is newer than the database, because a
-# SPEF of an older layout would silently time the wrong wires. Otherwise the placement estimate is used.
+# SPEF of an older layout would silently time the wrong wires, and a missing or older one fails the
+# check. The placement estimate is used only when PARASITICS=estimate asks for it (broken copies).
 proc load_parasitics {} {
   global corner_name platform_dir
-  set spef [file join $::env(SPEF_DIR) $corner_name.spef]
-  if {[file exists $spef] && [file mtime $spef] >= [file mtime $::env(CHECK_DB)]} {
-    read_spef $spef
-    return "extracted ($spef)"
+  if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "estimate"} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    return "placement estimate (PARASITICS=estimate)"
   }
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  return "placement estimate"
+  set spef [file join $::env(SPEF_DIR) $corner_name.spef]
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(CHECK_DB)]} {
+    puts "FAIL: no extracted parasitics newer than the database at $spef"
+    exit 1
+  }
+  read_spef $spef
+  return "extracted ($spef)"
 }

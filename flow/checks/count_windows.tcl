@@ -18,18 +18,9 @@ foreach type {-cell_delay -net_delay} {
   set_timing_derate -early $type 1.0
   set_timing_derate -late $type 1.0
 }
-if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "estimate"} {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "placement estimate (PARASITICS=estimate)"
-} else {
-  set parasitics [load_parasitics]
-}
+set parasitics [load_parasitics]
 puts "corner $corner_name, parasitics: $parasitics"
 set failures {}
-if {$parasitics eq "placement estimate"} {
-  lappend failures "no extracted parasitics newer than the database in $::env(SPEF_DIR)"
-}
 
 # BANKS
 # Each capture bank has one flop for each line of the bundle: taps 0 to 7, count_gray and

@@ -202,15 +202,25 @@ proc count {group kind} {
 
 set over {}
 set segments 0
+# Both rails must be there and newer than the layout, or the figures would be of another layout.
+foreach net {VDD VSS} {
+  set file [file join $::env(CURRENT_DIR) $net.current.csv]
+  if {![file exists $file] || [file mtime $file] < [file mtime $::env(CHECK_DB)]} {
+    puts "FAIL: no grid currents of $net newer than the database at $file"
+    exit 1
+  }
+}
 foreach file [lsort [glob -nocomplain [file join $::env(CURRENT_DIR) *.current.csv]]] {
   set net [lindex [split [file tail $file] .] 0]
   set stream [open $file]
   gets $stream
+  set rail_segments($net) 0
   while {[gets $stream line] >= 0} {
     lassign [split $line ,] layer_a xa ya layer_b xb yb current
     if {![string is double -strict $current]} { error "current '$current' in $file" }
     set current [expr {abs($current) * 1e3}]
     incr segments
+    incr rail_segments($net)
 
     if {$layer_a ne $layer_b} {
       if {$level($layer_a) > $level($layer_b)} { set layer $cut_above($layer_b) } else { set layer $cut_above($layer_a) }
@@ -335,6 +345,12 @@ foreach id [array names array_rows] {
 if {$segments == 0} {
   puts "FAIL: no grid currents in $::env(CURRENT_DIR)"
   exit 1
+}
+foreach net {VDD VSS} {
+  if {$rail_segments($net) == 0} {
+    puts "FAIL: no grid current segment of $net in $::env(CURRENT_DIR)"
+    exit 1
+  }
 }
 set unmatched 0
 set ordered {}

@@ -9,8 +9,10 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # SPARE GROUPS
 set boxes {}
+set masters {}
 foreach inst [$block getInsts] {
   if {![string match -nocase $pattern [$inst getName]] || ![$inst isPlaced]} { continue }
+  lappend masters [[$inst getMaster] getName]
   set box [$inst getBBox]
   lappend boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }
@@ -36,6 +38,7 @@ for {set i 0} {$i < $count} {incr i} {
   if {![info exists extent($group)]} { set extent($group) [list $x1 $y1 $x2 $y2 0] }
   lassign $extent($group) gx1 gy1 gx2 gy2 cells
   set extent($group) [list [expr {min($gx1, $x1)}] [expr {min($gy1, $y1)}] [expr {max($gx2, $x2)}] [expr {max($gy2, $y2)}] [incr cells]]
+  lappend kinds($group) [lindex $masters $i]
 }
 set centres {}
 set sizes {}
@@ -47,6 +50,23 @@ foreach group [array names extent] {
 puts "spare cells $count matching $pattern, groups [llength $centres], cells per group [lindex [lsort -integer $sizes] 0] to [lindex [lsort -integer $sizes] end]"
 if {[llength $centres] == 0} {
   puts "FAIL: no spare group found"
+  exit 1
+}
+
+# Every group must hold one cell of each spare kind that the flow places, or it is no spare group.
+source $::env(FLOW_SETTINGS)
+set short_groups 0
+foreach group [array names kinds] {
+  foreach kind $spare_cells {
+    if {$kind ni $kinds($group)} {
+      incr short_groups
+      set example [format "%s missing in the group at (%.0f, %.0f) um" $kind {*}[lrange $extent($group) 0 1]]
+      break
+    }
+  }
+}
+if {$short_groups} {
+  puts "FAIL: $short_groups spare groups lack a spare kind, e.g. $example"
   exit 1
 }
 
@@ -99,6 +119,7 @@ proc samples {low high step} {
 }
 set cell_worst {-1 0 0}
 set core_worst {-1 0 0}
+set cell_samples 0
 foreach y [samples $core_y1 $core_y2 $step] {
   set spans {}
   foreach row $rows {
@@ -111,10 +132,16 @@ foreach y [samples $core_y1 $core_y2 $step] {
     foreach span $spans {
       if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
         if {$distance > [lindex $cell_worst 0]} { set cell_worst [list $distance $x $y] }
+        incr cell_samples
         break
       }
     }
   }
+}
+
+if {$cell_samples == 0} {
+  puts "FAIL: no sample point lies in a row of core sites"
+  exit 1
 }
 
 # RESULT

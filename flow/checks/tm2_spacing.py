@@ -32,6 +32,9 @@ errors = metal.separation_check(wide, round(SPACE / dbu), False, kdb.Metrics.Pro
                                 round(PARALLEL_RUN / dbu) + 1, None, False)
 
 print(f"TopMetal2 shapes {len(rows)}, merged polygons {metal.count()}, wide parts {wide.count()}")
+if not rows or wide.is_empty():
+    print("FAIL: TM2.bR has nothing to judge, no TopMetal2 shape or no wide line")
+    sys.exit(1)
 worst = None
 seen = set()
 for pair in errors.each():
