@@ -186,6 +186,8 @@ if {[array size sram_x] == 8} {
     fail [format "SRAM rows 2 and 3 stand %.3f um apart, not %.2f um (at least 1.8 um for NW.b1)" $pair_gap $sram_pair_gap]
   }
   puts [format "north band %.1f um, south band %.1f um" [expr {$core_y2 - $sram_top(0)}] [expr {$sram_y(3) - $core_y1}]]
+} else {
+  fail "[array size sram_x] SRAMs are placed under distinct FIFO numbers, not 8"
 }
 
 # KEEP-OUTS
@@ -225,6 +227,8 @@ if {$legalized} {
       }
     }
   }
+} elseif {[info exists ::env(EXPECT_ROUTED)] && $::env(EXPECT_ROUTED) eq "1"} {
+  fail "cells of the routed database are not on their rows, so the SRAM halos cannot be judged"
 } else {
   puts "note: cells are not legalized yet, so only the rows are held to the SRAM halos"
 }
