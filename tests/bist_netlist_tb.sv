@@ -7,6 +7,13 @@ module bist_netlist_tb;
   localparam int  TIMEOUT      = 20000;   // cycles, against about 10,300 for the test
   localparam int  FIFOS        = 8;
 
+  // March C- makes ten operations on each of 1024 words, one per cycle. The start takes two
+  // synchronizer cycles and one edge-detect cycle, entry and exit take five each, and the loop
+  // below sees bist_done one edge after the edge that sets it.
+  localparam int  WORDS        = 1024;
+  localparam int  MARCH_CYCLES = 10 * WORDS;
+  localparam int  MIN_CYCLES   = MARCH_CYCLES + 3 + 5 + 5 + 1;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic [15:0] hit = '0;
@@ -111,6 +118,8 @@ module bist_netlist_tb;
     end
     $display("bist_done after %0d cycles, bist_fail %b", cycles, bist_fail);
     if (bist_done !== 1'b1) fail("memory test did not finish");
+    else if (cycles < MIN_CYCLES)
+      fail($sformatf("memory test finished after %0d cycles, March C- needs %0d", cycles, MIN_CYCLES));
     bist_en = 1'b0;
     repeat (20) @(posedge clk);
 

@@ -56,6 +56,7 @@ module reset_x_tb;
   wire [24:0] controls = {out_valid, out_data, spi_miso, bist_done, bist_fail, scan_out, out_clk};
 
   bit checking = 1'b0;
+  bit running = 1'b0;
   int unknowns = 0;
   int beats = 0;
   int out_clk_edges = 0;
@@ -86,7 +87,7 @@ module reset_x_tb;
   always @(negedge clk) check_known("falling clk");
 
   always @(posedge clk) if (checking && out_valid === 1'b1) beats++;
-  always @(posedge out_clk) if (checking) out_clk_edges++;
+  always @(posedge out_clk) if (running) out_clk_edges++;
 
   // While rst_n is low the data outputs are held at 0.
   always @(negedge clk) begin
@@ -179,7 +180,11 @@ module reset_x_tb;
       $display("STATUS read unknown: %b", value);
     end
 
+    // Edges of out_clk are counted over whole clk periods, after the traffic and SPI frames.
+    @(posedge clk);
+    running = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
+    running = 1'b0;
 
     // RESULT
     $display("checked %0d cycles after reset: %0d unknown samples, %0d beats, %0d out_clk edges",

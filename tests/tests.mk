@@ -35,6 +35,9 @@ scan-sim-fails: $(OWNSIM_NETLIST)
 	@grep -q "^chain 1: pattern arrived after [0-9]* shifts, stitched length" $(OWNSIM_DIR)/scan_swapped/scan.log \
 	  || { echo "swapped scan inputs: failed for another reason"; exit 1; }
 	@grep "^chain 1:" $(OWNSIM_DIR)/scan_swapped/scan.log
+	@grep -q "^SCAN FAIL: chain 1 traced through" $(OWNSIM_DIR)/scan_swapped.out \
+	  || { echo "swapped scan inputs: structural trace passed"; exit 1; }
+	@grep "^SCAN FAIL: chain 1 traced through" $(OWNSIM_DIR)/scan_swapped.out
 	@echo "swapped scan inputs: failed as expected"
 
 # RESET TO KNOWN OUTPUTS
@@ -104,10 +107,11 @@ bench-run:
 	@tail -n 1 $(BENCH_DIR)/plain/run.log | grep -qx "BENCH PASS"
 
 # FALLING EDGE TO SRAM WRITE
-# Short pulses at every phase, each falling edge timed to the write of its word in the SRAM.
+# Pulses at every phase, each falling edge timed to the write of its word in the SRAM. The short pulse
+# test leaves SRAM pairs 0 and 2 out, so the phase sweep over all channels runs first.
 fifo-latency-sim:
 	$(call build_bench,$(BENCH_DIR)/latency,$(BENCH_RTL),tests/cases/fifo_write_probe.sv)
-	$(BENCH_DIR)/latency/obj/bench +test=short_pulses +fifo_latency +period_ns=10 > $(BENCH_DIR)/latency/run.log
+	$(BENCH_DIR)/latency/obj/bench +test=phase,short_pulses +fifo_latency +period_ns=10 > $(BENCH_DIR)/latency/run.log
 	@grep "^fifo latency:\|^FIFO LATENCY\|^BENCH" $(BENCH_DIR)/latency/run.log
 	@grep -qx "BENCH PASS" $(BENCH_DIR)/latency/run.log
 	@grep -q "^FIFO LATENCY PASS" $(BENCH_DIR)/latency/run.log

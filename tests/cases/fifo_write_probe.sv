@@ -4,7 +4,8 @@ module fifo_write_probe #(
   parameter int CHANNELS = 16,
   parameter int PAIRS = 8,
   parameter int LIMIT_CYCLES = 8,
-  parameter real HIT_PATH_NS = 2.0
+  parameter real HIT_PATH_NS = 2.0,
+  parameter int PHASE_BINS = 8
 ) (
   input logic                clk,
   input logic [CHANNELS-1:0] hit
@@ -16,6 +17,8 @@ module fifo_write_probe #(
   realtime rise_time[CHANNELS];
   realtime rise_queue[CHANNELS][$];
   realtime fall_queue[CHANNELS][$];
+  realtime phase_queue[CHANNELS][$];
+  bit      phase_seen[PAIRS][PHASE_BINS];
   realtime last_write[CHANNELS];
   realtime worst = 0.0;
   int      worst_channel = -1;
@@ -51,6 +54,7 @@ module fifo_write_probe #(
     realtime limit = LIMIT_CYCLES * period - HIT_PATH_NS;
     real     width_error;
     int      partner = channel ^ 1;
+    int      bin;
     writes++;
     if (fall_queue[channel].size() == 0) begin
       complain($sformatf("channel %0d written at %0.3f ns with no falling edge waiting", channel, write_time));
@@ -59,6 +63,8 @@ module fifo_write_probe #(
     fall = fall_queue[channel].pop_front();
     rise = rise_queue[channel].pop_front();
     latency = write_time - fall;
+    bin = int'($floor(phase_queue[channel].pop_front() / period * PHASE_BINS));
+    phase_seen[channel / 2][(bin < 0) ? 0 : (bin >= PHASE_BINS) ? PHASE_BINS - 1 : bin] = 1'b1;
 
     // A word that waited for the other channel of its SRAM is written one cycle later.
     if (write_time - last_write[partner] < 1.5 * period) begin
@@ -87,6 +93,7 @@ module fifo_write_probe #(
         end else if (hit[channel] === 1'b0) begin
           rise_queue[channel].push_back(rise_time[channel]);
           fall_queue[channel].push_back($realtime);
+          phase_queue[channel].push_back($realtime - last_clock);
         end
       end
     end
@@ -115,11 +122,22 @@ module fifo_write_probe #(
 
   final begin
     int waiting = 0;
+    int covered;
     if (armed) begin
       for (int channel = 0; channel < CHANNELS; channel++)
         waiting += fall_queue[channel].size();
       if (waiting > 0)
         complain($sformatf("%0d falling edges never reached the SRAM", waiting));
+
+      // Phase coverage per SRAM pair
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        covered = 0;
+        for (int b = 0; b < PHASE_BINS; b++)
+          covered += int'(phase_seen[pair][b]);
+        if (covered < PHASE_BINS)
+          complain($sformatf("SRAM pair %0d (channels %0d and %0d) timed from falling edges in %0d of %0d phase bins",
+                             pair, 2 * pair, 2 * pair + 1, covered, PHASE_BINS));
+      end
       $display("FIGURE fifo_write_worst_latency_ns %0.3f", worst);
       if (errors == 0 && writes > 0)
         $display("FIFO LATENCY PASS: %0d writes checked, %0d after the other channel, worst %0.3f ns on channel %0d",
