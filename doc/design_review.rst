@@ -1,7 +1,7 @@
 Prinia-TDC design review
 ========================
 
-The plan was reviewed twice before design work, each time from the requirements and the plan alone. Every finding came with a failing case and is fixed in the Prinia-TDC specification. DR-1 to DR-11 are from the first review and DR-12 to DR-17 from the second. DR-18 to DR-20 were found when the RTL was checked against the Prinia-TDC interface, and stood as open points of the specification until they were fixed.
+The plan was reviewed twice before design work, each time from the requirements and the plan alone. Every finding came with a failing case and is fixed in the Prinia-TDC specification. DR-1 to DR-11 are from the first review and DR-12 to DR-17 from the second. DR-18 to DR-20 were found when the RTL was checked against the Prinia-TDC interface, and stood as open points of the specification until they were fixed. DR-21 was found when the count-copy windows were first measured at every capture bank of a built tree.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ The plan was reviewed twice before design work, each time from the requirements 
    * - DR-3
      - With ``time_base`` as an ordinary tree sink, a -0.3 ns offset lies within the skew budget, and a hit 0.2 ns before a rising edge takes a count that has moved, 10 ns late.
      - serious
-     - ``time_base`` is clocked from the tap line, with the offset and its window stated and checked as a generated clock (now tap 2, see DR-12).
+     - ``time_base`` is clocked from the tap line, with the offset and its window stated and checked as a generated clock (tap 2 after DR-12, tap 1 since DR-21).
      - ``test=phase``, placed STA of the tap-to-count relation, slow and fast
    * - DR-4
      - A ``t0`` restart of the count at 0x3000 makes a post-T0 hit at 0x00030 compare as earlier than a pre-T0 hit at 0x2FFD0, and no marker shows the new frame.
@@ -70,7 +70,7 @@ The plan was reviewed twice before design work, each time from the requirements 
    * - DR-12
      - With ``time_base`` on a quarter-period tap, count_a changes 4.0 + 1.1 ns after tap 0 at the slow corner, inside the second half where channels trust it.
      - serious
-     - ``time_base`` is clocked from tap 2. STA checks at every corner that each count copy changes inside its own half period.
+     - ``time_base`` is clocked from tap 2 (tap 1 since DR-21). STA checks at every corner that each count copy changes inside its own half period.
      - ``test=phase``, placed STA of the tap-to-count relation at slow, typical and fast
    * - DR-13
      - After a long stall, an epoch marker with time 0 has waited 350 us, and a hit at 350 us compares as earlier because they are more than half a wrap apart.
@@ -112,3 +112,8 @@ The plan was reviewed twice before design work, each time from the requirements 
      - minor
      - No change to the merger. The interface states the hold and the odd channel's drop rate. The specification bounds the age at 31,031 cycles over 514 words, below the half wrap of 32,768, and a ``merger`` assertion fires on any valid head whose age reaches 32,768 cycles.
      - ``test=stall400``, ``test=stall700``, ``make half-wrap-sim-fails``
+   * - DR-21
+     - With a 50% clock at the pin, the ``clk`` pad's slower falling edge leaves a second half period of 3.83 ns at the banks at the slow corner, not the 4.6 ns estimated. On tap 2, ``count_gray_half`` changes up to 3.32 ns after tap 0 falls, and with the bank flop's 0.43 ns setup at its pin's slew, 0.3 ns skew and 5% variation it settles 0.415 ns too late (tree database, placement parasitics). A hit late in that half takes a moving copy and can be 10 ns off.
+     - serious
+     - ``time_base`` is clocked from tap 1. The half periods, both copies and their margins are measured at every bank and corner on the final layout with sign-off's parasitics, and the specification gives the measured figures and the duty-cycle range at the pin.
+     - ``make count-windows`` (run by ``make signoff``), ``make -f flow/checks.mk count-windows-fails``
