@@ -104,7 +104,7 @@ The RTL describes 16 taps, but the encoder reads taps 0 to 7 only. Its position 
      - 0.419 ns
      - 2.82 ns
 
-Taps 0 to 7, ``count_gray`` and ``count_gray_half`` travel together as one bundle of 40 lines to 17 destinations (channels 0 to 15, then ``t0_capture`` at index 16). Every line passes one root repeater (``sg13g2_buf_8``) beside the line and one trunk repeater (``sg13g2_buf_4``) for each group of four destinations, which is five trunks. A trunk repeater drives at most eight bank flops, so each bank sees the same relation between taps and count as the line. CTS must not buffer the bundle. ``tap_clock`` (tap ``TIME_BASE_TAP`` = 2) is returned to ``time_base``.
+Taps 0 to 7, ``count_gray`` and ``count_gray_half`` travel together as one bundle of 40 lines to 17 destinations (channels 0 to 15, then ``t0_capture`` at index 16). Every line passes one root repeater (``sg13g2_buf_8``) beside the line and one trunk repeater (``sg13g2_buf_4``) for each group of four destinations, which is five trunks. A trunk repeater drives at most eight bank flops, so each bank sees the same relation between taps and count as the line. CTS must not buffer the bundle. ``tap_clock`` (tap ``TIME_BASE_TAP`` = 1) is returned to ``time_base``.
 
 In ``shift`` and ``capture`` modes ``u_root`` holds the line at 0. Every bank is then clocked by ``clk`` and captures a constant, and no path from the line is timed at the shift clock.
 
@@ -154,8 +154,8 @@ Count copies
 
 ``time_base`` holds a binary count B clocked by the rising edge of ``tap_clock``. It drives two Gray copies into the bundle:
 
-- ``count_gray`` (count_a) is Gray(B), registered at the rising edge of tap 2.
-- ``count_gray_half`` (count_b) is Gray(B + 1), registered at the falling edge of tap 2 through ``clock_inverter`` and ``clock_mux``.
+- ``count_gray`` (count_a) is Gray(B), registered at the rising edge of tap 1.
+- ``count_gray_half`` (count_b) is Gray(B + 1), registered at the falling edge of tap 1 through ``clock_inverter`` and ``clock_mux``.
 
 Take tap 0 rising at time 0 at a capture bank, and let period N begin there. count_a moves to Gray(N) at time t_a, which lies in the first half period. count_b moves to Gray(N + 1) at time H + d_b, which lies in the second half, H being the length of the first half. So count_a holds N for the whole second half, and count_b holds N for the whole first half.
 
@@ -204,7 +204,7 @@ STA checks the relation with ``tap_clock`` as a generated clock of ``clk`` at th
 Time base outputs
 ~~~~~~~~~~~~~~~~~
 
-``now_coarse`` is B + 1 sampled at the rising edge of ``clk``. B changes at tap 2 of the previous period, so the path has nearly a full period, and ``now_coarse`` is the index of the period that the ``clk`` edge begins, which is the coarse count that a hit in that period receives. We first sampled the half-period copy here, which left half a period less the tap delay and failed by 2.09 ns after a trial tree.
+``now_coarse`` is B + 1 sampled at the rising edge of ``clk``. B changes at tap 1 of the previous period, so the path has nearly a full period, and ``now_coarse`` is the index of the period that the ``clk`` edge begins, which is the coarse count that a hit in that period receives. We first sampled the half-period copy here, which left half a period less the tap delay and failed by 2.09 ns after a trial tree.
 
 ``wrap`` is a one-cycle pulse in the cycle in which ``now_coarse`` is 0, found from ``now_coarse`` so that only a flop-to-flop path crosses from the tap clock. ``epoch`` counts wraps since ``rst_core_n``. The time base runs through the soft reset and the memory test, so the time frame never jumps.
 
@@ -740,7 +740,7 @@ Clocks and modes
      - ``clk``
      - asynchronous
    * - ``tap_clock``
-     - tap 2 of ``clk``
+     - tap 1 of ``clk``
      - generated
      - line held at 0
      - line held at 0
@@ -1231,6 +1231,6 @@ Open points
 
 - The pair hold and the two-cycle refill read are not in the pipeline model. The order of the pair hold rests on the argument under Pair hold, the RTL assertions in ``fifo_pair`` and the bench.
 - The derived T0 flag is argued to equal a stored per-entry flag but is not model-checked in that form.
-- ``now_coarse`` samples a count launched at tap 2. If the tree's insertion at those flops exceeds the tap-2 offset, hold repair will delay that path. Its timing and the tap-to-count windows at the placed banks are checked only once the tree is built.
+- ``now_coarse`` samples a count launched at tap 1. If the tree's insertion at those flops exceeds the tap-1 offset, hold repair will delay that path. Sign-off times that path, and ``make count-windows`` measures the tap-to-count windows at the banks of the final layout.
 - The current-density limit at 125 C. The kit gives its DC limits for 105 C only, and the check applies them as they stand (see Power grid).
 - A loop lost to a held head sends nothing. The 247 us bound and the full output rate assume none is lost, and the workload run (``FIGURE cycles_per_packet``) is the measure.
