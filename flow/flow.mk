@@ -162,7 +162,8 @@ $(call stamp,cts,flow/cts.tcl $(SETTINGS_FILES) $(SDC_FILES),spares)
 $(call stamp,grt,flow/global_route.tcl $(SETTINGS_FILES) $(SDC_FILES),cts)
 $(call stamp,drt,flow/detail_route.tcl $(SETTINGS_FILES),grt)
 $(call stamp,eco,flow/extract.tcl flow/eco.tcl flow/electrical_fix.tcl flow/opens.tcl flow/open_check.tcl flow/reroute.tcl flow/eco_report.tcl $(SETTINGS_FILES) $(SDC_FILES),drt)
-$(call stamp,finish,flow/finish.tcl flow/density_fill.py $(SETTINGS_FILES),eco)
+$(call stamp,setup_eco,flow/setup_eco.tcl flow/setup_report.tcl flow/extract.tcl flow/opens.tcl flow/open_check.tcl $(SETTINGS_FILES) $(SDC_FILES),eco)
+$(call stamp,finish,flow/finish.tcl flow/density_fill.py $(SETTINGS_FILES),setup_eco)
 
 .PHONY: spares cts global-route route eco finish gds lef lib netlist spef sdc lvs-netlist views final-image
 
@@ -211,6 +212,21 @@ $(FLOW_DIR)/reports/5_3_eco_after.rpt: export EXTRACT_STAGE = 5_4_reroute
 $(FLOW_DIR)/reports/5_3_eco_after.rpt: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/reports/5_4_reroute_opens.txt
 	$(call run_stage,eco_report,5_3_eco_report)
 
+# SETUP ECO
+# Resizing and pin swaps on the extracted route of the ECO, for the paths that its route left below
+# the setup margin, then the open check again, which stops the flow on any open net.
+$(FLOW_DIR)/5_5_setup.odb: $(HASH_DIR)/setup_eco.sha | $(FLOW_DIR)/reports/5_3_eco_after.rpt
+	$(call run_stage,setup_eco,5_5_setup)
+
+$(FLOW_DIR)/reports/5_5_setup_opens.txt: export EXTRACT_STAGE = 5_5_setup
+$(FLOW_DIR)/reports/5_5_setup_opens.txt: export OPENS_FATAL = 1
+$(FLOW_DIR)/reports/5_5_setup_opens.txt: $(HASH_DIR)/setup_eco.sha | $(FLOW_DIR)/5_5_setup.odb
+	$(call run_stage,open_check,5_5_open_check)
+
+$(FLOW_DIR)/reports/5_5_setup_after.rpt: export EXTRACT_STAGE = 5_5_setup
+$(FLOW_DIR)/reports/5_5_setup_after.rpt: $(HASH_DIR)/setup_eco.sha | $(FLOW_DIR)/reports/5_5_setup_opens.txt
+	$(call run_stage,setup_report,5_5_setup_report)
+
 # FINISH
 # Fill cells and the final netlist come from OpenROAD. KLayout then streams the DEF with the cell,
 # pad and SRAM layouts and the seal ring, and adds the density fill.
@@ -222,7 +238,8 @@ CELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 finish: $(FLOW_DIR)/6_final.gds
-$(FLOW_DIR)/6_final.odb: $(HASH_DIR)/finish.sha | $(FLOW_DIR)/5_4_reroute.odb $(FLOW_DIR)/reports/5_3_eco_after.rpt
+$(FLOW_DIR)/6_final.odb: export FINISH_FROM = 5_5_setup
+$(FLOW_DIR)/6_final.odb: $(HASH_DIR)/finish.sha | $(FLOW_DIR)/5_5_setup.odb $(FLOW_DIR)/reports/5_5_setup_after.rpt
 	$(call run_stage,finish,6_final)
 	ln -sf 6_final.odb $(FLOW_DIR)/final.odb
 
