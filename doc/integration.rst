@@ -3,7 +3,7 @@ Prinia-TDC integration notes
 
 Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer in IHP SG13G2. It times both edges of each hit pulse against a 100 MHz core clock, keeps the hit words in eight 1024x32 two-port SRAMs and sends them in time order on a 16-bit source-synchronous port with backpressure. An SPI slave configures the chip, and a March C- controller tests the SRAMs. The chip is one flat level of standard cells and SRAMs inside a ring of 96 pads. What is seen at the pins is fixed by the Prinia-TDC interface, and these notes add what the chip and board teams need to bond, supply, clock, reset and test the die.
 
-The design is not signed off. The figures below come from run 015, one whole ``make signoff`` from a clean checkout, whose sign-off ended in SIGNOFF OPEN with every check passed but one item that counts the bond pads of the ports as signal wires above Metal5 (Prinia-TDC run record of run 015), unless another run is named. What matters for integration is listed under Open items.
+These notes go with commit a39eb3d, the candidate for release 1.0, checked by run 016 (Prinia-TDC run record of run 016). It is not released. Sign-off's verdict on it is SIGNOFF OPEN, not SIGNOFF PASS: every check passes but the routing check's item that counts the bond pads of the ports as signal wires above Metal5, which the project holds to be a fault of the check for a padded chip. Our own clock-tree check finds a skew of 0.953 ns at the slow corner against the 0.8 ns of the plan, and the tree is to be repaired before the release. The figures below come from run 016 unless another run is named. What matters for integration is listed under Open items.
 
 Die and pad ring
 ----------------
@@ -195,7 +195,7 @@ The core runs from ``VDD`` at 1.2 V (1.08 V to 1.32 V over the sign-off corners)
 
 The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2. They stand in pairs, two pairs on each of the north, south and west sides. The east side has no core supply pad, and its five I/O supply pads sit between the outputs, because eighteen outputs switch 10 pF together.
 
-.. list-table:: Core supply current from the power of run 015
+.. list-table:: Core supply current from the power of run 016
    :header-rows: 1
 
    * - Case
@@ -203,23 +203,23 @@ The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2
      - ``VDD`` current at 1.2 V
      - Per ``VDD`` pad and per ``VSS`` pad
    * - Burst workload at full output rate
-     - 115.20 mW
-     - 96.0 mA
+     - 115.46 mW
+     - 96.2 mA
      - 16.0 mA
    * - 1.25 times the workload, where the IR-drop limit is set
-     - 144.00 mW
-     - 120.0 mA
+     - 144.33 mW
+     - 120.3 mA
      - 20.0 mA
 
-- The power comes from the sign-off power analysis of run 015 at the typical corner (1.2 V, 25 C), with the activity of the bench run ``test=workload``, a sustained burst on all channels at full output rate. Glitch power is left out, because the activity comes from a simulation without cell delays.
-- Of the 115.20 mW, 39.3 mW is in the clock network, 43.8 mW in the pad cells and 0.15 mW is leakage. The analysis does not divide the pad power between ``VDD`` and ``IOVDD``, so the table charges it all to ``VDD`` and is an upper bound for the core pads. Without the pad cells the core takes 71.4 mW, or 9.9 mA per pad.
+- The power comes from the sign-off power analysis of run 016 at the typical corner (1.2 V, 25 C), with the activity of the bench run ``test=workload``, a sustained burst on all channels at full output rate. Glitch power is left out, because the activity comes from a simulation without cell delays.
+- Of the 115.46 mW, 39.6 mW is in the clock network, 43.8 mW in the pad cells and 0.15 mW is leakage. The analysis does not divide the pad power between ``VDD`` and ``IOVDD``, so the table charges it all to ``VDD`` and is an upper bound for the core pads. Without the pad cells the core takes 71.6 mW, or 9.9 mA per pad.
 - The grid analysis feeds all six pads of a net at one ideal voltage and reports no share per pad, so the table assumes equal shares.
-- At the workload's power the static drop was 0.738% (8.85 mV) on ``VDD`` and 0.588% (7.06 mV) on ``VSS``, within the 1.6% that the 2% limit at 1.25 times the power allows. The analysis leaves out the current of the pad cells. ``IOVDD`` and ``IOVSS`` feed no logic cell and were not analysed.
+- At the workload's power the static drop was 0.79% (9.48 mV) on ``VDD`` and 0.58% (6.98 mV) on ``VSS``, within the 1.6% that the 2% limit at 1.25 times the power allows. The analysis leaves out the current of the pad cells. ``IOVDD`` and ``IOVSS`` feed no logic cell and were not analysed.
 
 Clocks and port timing
 ----------------------
 
-``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and the fine bins assume that each half lies within 5.0 +/- 0.4 ns at the chip, which includes an estimate of the duty error of the clock pad (Prinia-TDC specification, section Encoder). Code-density calibration takes out the rest.
+``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and each hit bank takes the count copy that is not changing in its half. The clock pad delays the falling edge by about 1 ns more than the rising one, so with a 50% clock at the pin the halves are about 6.1 and 3.9 ns long at the banks (slow corner). Every count-copy window holds for a duty cycle at the ``clk`` pin from 21.7% to 55.5% at every corner (run 016, ``make count-windows``), and the board must keep the clock inside that range, for example at 50% +/- 5%, with the 1 ns edges that the constraints assume. The bin widths at each corner are in the Prinia-TDC specification, section Encoder, and code-density calibration takes them out.
 
 .. list-table:: Port budgets at the pins
    :header-rows: 1
@@ -320,7 +320,7 @@ Test modes
 Scan
 ~~~~
 
-The scan flops form four chains, from ``scan_in[i]`` to ``scan_out[i]``. In run 008 each chain held 2,083 flops, 8,332 in all, as the scan stitching of that run reported them. The lengths change with the layout, so a tester takes them from the stitching report of the run that it tests. The 152 spare flops are not on the chains.
+The scan flops form four chains, from ``scan_in[i]`` to ``scan_out[i]``. In run 016 each chain held 2,083 flops, 8,332 in all, as the scan stitching of that run reported them. The lengths change with the layout, so a tester takes them from the stitching report of the run that it tests. The 152 spare flops are not on the chains.
 
 - With ``test_mode`` high, every hit bank, ``t0_capture``, the time base and the SPI shifter take ``clk`` through a clock mux, and all scan flops shift on the rising edge of ``clk``. The chains need no lockup latch. The tap line is held at 0, and ``hit``, ``t0`` and ``spi_sck`` clock nothing.
 - ``clk`` carries the 25 MHz test clock in shift and in capture. Capture runs at the shift clock, which gives a stuck-at test.
@@ -344,7 +344,7 @@ The memory test runs March C- on all eight SRAMs together through their BIST por
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views that go with these notes are those of run 015, written by ``make views`` at commit afe6620 (view script of commit ef6bd61, unchanged since) from the final database of run 015, which sign-off left open on one ``tool:`` item only.
+``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views that go with these notes are those of run 016, written by ``make views`` at commit a39eb3d from the final database of run 016, which sign-off left open on one ``tool:`` item only.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +386,8 @@ Hand-off views
 - Each model is written on its corner's parasitics: the kit's nominal OpenRCX extraction with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it, and that SPEF is kept beside the model. ``views/prinia_tdc.spef`` holds the nominal extraction.
 - The fast model uses the kit's SRAM view at -55 C, because the kit has no SRAM view at -40 C.
 - Each SDC view is written by OpenSTA from its mode file, with the tap clocks created and all clocks propagated, and it stands alone without the mode files.
-- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 015 passed all 24 items.
-- The GDS of run 015 passes DRC and LVS; the design is not signed off (Open items).
+- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 016 passed all 24 items.
+- The GDS of run 016 passes DRC and LVS; sign-off's verdict is SIGNOFF OPEN (Open items).
 
 Note that ``make`` brings the flow stages up to date before it writes a view, and a stage whose scripts or settings have changed since the run is rerun with all later stages. The views of an older run must therefore come from the commit that built it, or from the view script called directly, which reads the final database and nothing else:
 
@@ -403,7 +403,7 @@ Spare cells
 
 The layout holds 152 spare groups on a grid of 170.0 um across and 152.42 um up, each group moved onto the nearest free row. Each group contains one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, with two ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The inputs are tied low, except the flop reset, which is tied high, and the flop clock is on the core clock. Each cell is named ``spare_rRR_cCC_`` and its cell name without ``sg13g2_`` (``tie_low0``, ``tie_low1`` and ``tie_high`` for the ties), with RR and CC the grid row and column.
 
-In run 015 no point of the standard-cell area lies more than 132.3 um from a group, against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
+In run 016 no point of the standard-cell area lies more than 132.3 um from a group, against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
 
 The spare-cell map is written by the command below. It holds a table of the groups with their centres, cells and nearest neighbours, as CSV (``spare_groups.csv``) and as RST (``spare_groups.rst``), and a picture of the groups over the floorplan (``spare_map.png``). Its figures follow the definitions of the spare-distance check and agree with it.
 
@@ -418,9 +418,11 @@ Open items
 
 The full list, with what has been done about each item since, is in the Prinia-TDC README, section Open items. For integration the following matter:
 
-- Setup at 100 MHz passes at every corner in every mode (+0.041 ns at the slow corner in the functional and memory test modes, on a merger path).
-- Hold, removal and recovery pass at every corner in every mode (hold +0.072 ns at the fast corner). The input budgets count from the clock pin.
-- No slew, capacitance or fanout limit is missed, and no clock pin's slew is over 150 ps (81.2 ps at most at the typical corner).
-- The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so the design is not signed off and release 1.0 is not made.
-- Current density on the grid reaches 52.2% of the DC limit on a 0.44 um Metal1 rail of ``VSS`` (run 015), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
-- LVS passes on run 015, and the kit's DRC deck finds nothing on run 015's GDS (863 rules and density; the kit's cells are black boxes).
+- Setup at 100 MHz passes at every corner in every mode (+0.184 ns at the slow corner in the functional and memory test modes, on a merger path).
+- Hold, removal and recovery pass at every corner in every mode (hold +0.098 ns at the fast corner). The input budgets count from the clock pin.
+- The count-copy windows hold at every capture bank and corner for a duty cycle at the ``clk`` pin from 21.7% to 55.5% (see Clocks and port timing).
+- Clock insertion and skew meet the plan's 3.5 ns and 0.8 ns at the typical and fast corners, but the skew is 0.953 ns at the slow corner (insertion 3.177 ns); sign-off's setup and hold include it and pass.
+- No slew, capacitance or fanout limit is missed, and no clock pin's slew is over 150 ps (67.9 ps at most at the typical corner). Sign-off holds ``scan_en`` constant in every mode, so its tree is not judged; with it free, one buffer of the tree is 0.5% over its capacitance limit at the slow corner (README, Open items).
+- The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so its verdict on the candidate is SIGNOFF OPEN.
+- Current density on the grid reaches 48.9% of the DC limit on a 0.44 um Metal1 rail of ``VDD`` (run 016), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
+- LVS passes on run 016, and the kit's DRC deck finds nothing on run 016's GDS (863 rules and density; the kit's cells are black boxes).

@@ -115,39 +115,48 @@ The fine code is 4 bits, ``{polarity, position}``. The polarity is the inverse o
 
 With a phase p after the start of a half period and a stage delay d, the position is floor(p / d), saturated at 7. In the first half the rising edge runs down the line and d is the rising delay. In the second half it is the falling delay. The code is monotonic at every corner, and only the last reached bin of each half changes width.
 
-.. list-table:: Fine bin widths with 5.0 ns half periods (STA, light load)
+.. list-table:: Fine bins at the capture banks, ranges over the 33 banks (run 016, 50% clock at the pin)
    :header-rows: 1
 
    * - Corner
      - Half
-     - Positions below the last
+     - Length
+     - Positions below the last, one stage each
      - Last reached position
    * - slow
-     - first
-     - 0 to 4, 0.938 ns
-     - 5, 0.31 ns (6 and 7 not reached)
+     - first (tap 0 high)
+     - 6.10 to 6.14 ns
+     - 0 to 5, 0.75 to 1.29 ns
+     - 6, 0.11 to 0.28 ns (7 not reached)
    * - slow
      - second
-     - 0 to 4, 0.991 ns
-     - 5, 0.045 ns (6 and 7 not reached)
+     - 3.86 to 3.90 ns
+     - 0 to 2, 0.83 to 1.31 ns
+     - 3, 0.57 to 0.69 ns (4 to 7 not reached)
    * - typical
      - first
-     - 0 to 6, 0.594 ns
-     - 7, 0.84 ns
+     - 5.98 to 6.01 ns
+     - 0 to 6, 0.48 to 0.81 ns
+     - 7, 1.69 to 1.82 ns
    * - typical
      - second
-     - 0 to 6, 0.623 ns
-     - 7, 0.64 ns
+     - 4.00 to 4.02 ns
+     - 0 to 5, 0.52 to 0.81 ns
+     - 6, 0.10 to 0.22 ns (7 not reached)
    * - fast
      - first
-     - 0 to 6, 0.403 ns
-     - 7, 2.18 ns
+     - 5.87 to 5.88 ns
+     - 0 to 6, 0.32 to 0.54 ns
+     - 7, 2.99 to 3.09 ns
    * - fast
      - second
-     - 0 to 6, 0.419 ns
-     - 7, 2.07 ns
+     - 4.12 to 4.13 ns
+     - 0 to 6, 0.35 to 0.54 ns
+     - 7, 1.12 to 1.23 ns
 
-The clock pad and the tap line distort the duty cycle. We allow each half period to be 5.0 +/- 0.4 ns at every corner (estimate, from the pad's duty error and the rise and fall mismatch over two stages). The error goes entirely into the last reached bin of each half. At the typical corner position 7 of the first half is then 0.44 to 1.24 ns wide, and at the fast corner 1.78 to 2.58 ns. At the slow corner a 4.6 ns half ends in position 4 and a 5.4 ns half in position 5. Code-density calibration takes all of this out.
+The clock pad delays the falling edge of ``clk`` more than the rising one, by about 1.1 ns at the slow corner and 0.9 ns at the fast corner with the 1 ns input transition of the port constraints. With a 50% clock at the pin, the half period in which tap 0 is high is therefore about 6.1 ns long at the banks and the other about 3.9 ns. The estimate of 5.0 +/- 0.4 ns with which the line was sized did not hold. The stage delays also spread from tap to tap, because each tap drives its own root repeater and wire. The code stays monotonic at every corner, and only the last reached bin of each half changes with the half period. At the slow corner the second half ends in position 3, so a hit there is resolved in four bins of about 1 ns. Code-density calibration takes all of this out.
+
+The table comes from ``make count-windows`` on the final layout with sign-off's extraction, at nominal delay, with the arrivals of each tap at the D pins of every bank.
 
 Count copies
 ~~~~~~~~~~~~
@@ -157,49 +166,51 @@ Count copies
 - ``count_gray`` (count_a) is Gray(B), registered at the rising edge of tap 1.
 - ``count_gray_half`` (count_b) is Gray(B + 1), registered at the falling edge of tap 1 through ``clock_inverter`` and ``clock_mux``.
 
-Take tap 0 rising at time 0 at a capture bank, and let period N begin there. count_a moves to Gray(N) at time t_a, which lies in the first half period. count_b moves to Gray(N + 1) at time H + d_b, which lies in the second half, H being the length of the first half. So count_a holds N for the whole second half, and count_b holds N for the whole first half.
+Take tap 0 rising at time 0 at a capture bank, and let period N begin there. count_a moves to Gray(N) at time t_a, which lies in the first half period. count_b moves to Gray(N + 1) at time H + t_b, which lies in the second half, H being the length of the first half. So count_a holds N for the whole second half, and count_b holds N for the whole first half.
 
 A bank that sees tap 0 high (polarity 0) takes count_b, and one that sees tap 0 low takes count_a. The chosen copy is always the one that is not changing. A sample on the edge of tap 0 resolves to either side, and both give adjacent bins (period N - 1 with fine 15, or period N with fine 0). The coarse time is the Gray-to-binary value of the chosen copy, decoded in ``clk`` after the bank is copied.
 
-t_a is two rising stages plus the clock mux and clock-to-Q, and d_b is two falling stages plus the inverter, the mux and clock-to-Q. Each copy must change at least a hold time plus skew after the start of its half period, and settle a setup time plus skew before its end. We budget 0.3 ns of skew for the spread of the hit net across a bank and the residual mismatch of the bundle, and take the short half as 4.6 ns and the long one as 5.4 ns.
+t_a is one rising stage plus the clock mux, the time base's clock buffers and clock-to-Q, and t_b is one falling stage plus the inverter, the mux, the buffers and clock-to-Q. Both are measured at each bank from tap 0 at that bank, over every bit of the copy and both directions. Each copy must change at least a hold time plus skew after the start of its half period, and settle a setup time plus skew before its end. We take 0.05 ns for hold, the bank flop's setup at its pin's slew as the library gives it (up to 0.43 ns at the slow corner), 0.3 ns of skew for the spread of the hit net across a bank, and 5% of the copy's delay on each side for on-chip variation.
 
-.. list-table:: Count-copy windows (STA, light load, ns)
+.. list-table:: Count-copy windows, worst over the 33 banks (run 016, 50% clock at the pin, ns)
    :header-rows: 1
 
    * - Corner
      - t_a
      - count_a margin after tap 0 rises
      - count_a margin before tap 0 falls
-     - d_b
+     - t_b
      - count_b margin after tap 0 falls
      - count_b margin before tap 0 rises
    * - slow
-     - 2.46
-     - 2.11
-     - 1.64
-     - 2.55
-     - 2.20
-     - 1.55
+     - 1.83 to 2.38
+     - 1.38
+     - 2.83
+     - 1.96 to 2.47
+     - 1.51
+     - 0.55
    * - typical
-     - 1.56
-     - 1.21
-     - 2.62
-     - 1.61
-     - 1.26
-     - 2.57
+     - 1.11 to 1.49
+     - 0.71
+     - 3.84
+     - 1.18 to 1.53
+     - 0.77
+     - 1.86
    * - fast
-     - 1.05
-     - 0.70
-     - 3.17
-     - 1.08
-     - 0.73
-     - 3.14
+     - 0.72 to 0.99
+     - 0.33
+     - 4.36
+     - 0.76 to 1.00
+     - 0.37
+     - 2.62
 
-The margins after an edge are t_a (or d_b) less 0.05 ns hold and 0.3 ns skew. The margins before an edge are 4.6 ns less t_a (or d_b), setup (0.2, 0.12 and 0.08 ns) and 0.3 ns skew. The smallest are 0.70 ns for count_a at the fast corner and 1.55 ns for count_b at the slow corner.
+The smallest margins are 0.33 ns for count_a after the start of its half at the fast corner and 0.55 ns for count_b before the end of the short half at the slow corner.
 
-Tap 2 is the choice that balances the slow and fast ends. Tap 3 would leave 0.56 ns for count_b at the slow corner, and a quarter-period tap (tap 4) leaves no margin before the end of a short half for either copy at the slow corner. Tap 1 would leave 0.30 ns for count_a at the fast corner.
+Tap 1 is the tap that balances these two ends with the measured half periods. On tap 2, the tree database of the first layout gave count_b 0.415 ns too little before the end of the 3.83 ns half at the slow corner (DR-21 in the Prinia-TDC design review), which would put a hit late in that half a whole period off. Tap 1 moves both copies one stage earlier, which leaves the slow end 0.55 ns and costs the fast end about 0.4 ns.
 
-STA checks the relation with ``tap_clock`` as a generated clock of ``clk`` at the output of tap 2. At every corner, and at every capture bank measured against tap 0 at that bank, each copy must change between 0.35 ns and 4.1 ns after the start of its own half period of the 50% waveform. The 4.1 ns keeps 0.4 ns for the duty error, 0.3 ns for skew and 0.2 ns for setup.
+STA checks the count against the taps with ``tap_clock`` as a generated clock of ``clk`` at the output of tap 1. ``make count-windows``, run by ``make signoff`` on the final layout, measures both half periods, both copies and their four margins at every bank and corner, and fails when a margin is negative or no duty cycle holds every window.
+
+A duty cycle D at the ``clk`` pin moves the falling edge, and with it count_b, by (D - 50%) of 10 ns. count_a then gains that time before the end of its half and count_b loses it, while the margins after the start stay as they are. Every window holds for a duty cycle at the pin from 21.7% to 55.5% (run 016, the slow corner bounds both ends), so a board clock of 50% +/- 5% keeps at least 0.05 ns before the end of the short half.
 
 Time base outputs
 ~~~~~~~~~~~~~~~~~
