@@ -133,7 +133,7 @@ Clock-tree skew
    earliest 2.224 ns at spare_r08_c13_dfrbpq_1/CLK
    FAIL: clock tree at slow, insertion 3.177 ns (limit 3.5), skew 0.953 ns (limit 0.8)
 
-1,101 of the 7,036 ``clk`` sinks arrive before 2.40 ns and 40 after 3.0 ns. The late ones hang on thirteen leaf nets of one part of the tree (leaves 1, 4, 32 to 37 and 369 to 380 of ``clock_trunk_3``). On the latest path ``clkbuf_8_19__f_clock_trunk_3_clock`` drives five leaf buffers over 0.53 pF of wire, and the leaf stage ``clkbuf_leaf_378`` takes 0.68 ns, while the earliest functional sinks (the output-port flops) sit directly on a level-8 net. Sign-off's setup and hold pass with this tree, so the miss is one of the plan's skew budget. It was not repaired in this run.
+1,101 of the 7,036 ``clk`` sinks arrive before 2.40 ns and 40 after 3.0 ns. The late ones hang on thirteen leaf nets of one part of the tree (leaves 1, 4, 32 to 37 and 369 to 380 of ``clock_trunk_3``). On the latest path ``clkbuf_8_19__f_clock_trunk_3_clock`` at (1654, 873) um drives five leaf buffers over 0.53 pF of wire, two beside it and three (leaves 371, 378 and 379) about 1 mm north at y = 1811 to 1871 um, and the leaf stage ``clkbuf_leaf_378`` takes 0.68 ns, while the earliest functional sinks (the output-port flops) sit directly on a level-8 net. Sign-off's setup and hold pass with this tree, so the miss is one of the plan's skew budget. It was not repaired in this run.
 
 Not done
 --------

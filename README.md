@@ -55,7 +55,7 @@ The floorplan keeps the outline of the freeze as fixed figures (core 2348.16 x 2
 
 ## Open items
 
-- **Clock-tree skew at the slow corner** (own check; `make signoff` fails on it). 0.953 ns in run 016 against the 0.8 ns of the plan (run 015: 0.736 ns). The 40 sinks later than 3.0 ns (at most 3.177 ns) are flops of FIFOs 0 and 4 and of the merger on thirteen leaf nets of one part of the tree (leaves 1, 4, 32 to 37 and 369 to 380 of `clock_trunk_3`). On the latest path the leaf buffer hangs on a net of 0.53 pF from its driver, `clkbuf_8_19__f_clock_trunk_3_clock`, and the leaf stage takes 0.68 ns. The earliest sinks (2.224 ns) are spare flops and the output-port flops. Setup and hold are met with this tree at every corner. The tree must be rebuilt or repaired before release 1.0.
+- **Clock-tree skew at the slow corner** (own check; `make signoff` fails on it). 0.953 ns in run 016 against the 0.8 ns of the plan (run 015: 0.736 ns). The 40 sinks later than 3.0 ns (at most 3.177 ns) are flops of FIFOs 0 and 4 and of the merger on thirteen leaf nets of one part of the tree (leaves 1, 4, 32 to 37 and 369 to 380 of `clock_trunk_3`). On the latest path the level-8 buffer `clkbuf_8_19__f_clock_trunk_3_clock` at (1654, 873) um drives two leaf buffers beside it and three (leaves 371, 378 and 379) about 1 mm north at y = 1811 to 1871 um, over 0.53 pF of wire, so that the leaf stage takes 0.68 ns. The tree's rule that gives a far flop a buffer of its own (400 um) does not cover a far leaf buffer. The earliest sinks (2.224 ns) are spare flops and the output-port flops. Setup and hold are met with this tree at every corner. The tree must be rebuilt or repaired before release 1.0.
 - **Routing layer of the ports** (the one item open at sign-off). The routing check counts the 55 signal ports, which are the bond pads on TopMetal2, as nets above Metal5 (runs 008 to 016; signoff 1.6d since run 011); this is a `tool:` row of `signoff/pending`. The floorplan check's routing-layer item stands in for it, run by `make signoff` on the final database: it reads every signal wire and fails when one lies on TopMetal1 or TopMetal2, or when a routed database has no signal wire (a broken copy with one signal wire on TopMetal1 fails, also as a fault entry).
 - **Spare distance over the whole core** (own check, runs 008 to 016): 467.5 um at (520, 1390) um, in the 3.78 um gap between the SRAMs of FIFO 1 and FIFO 2, where there are no rows, and up to that inside the SRAMs, against 150 um; over the standard-cell area it is 132.3 um.
 - **Setup margin.** +0.184 ns at the slow corner in run 016, on a merger path (`now_q` into a head word). The ECO's route had left -0.059 ns on `bist_hold` into FIFO 4's level counters, which the setup ECO stage (`flow/setup_eco.tcl`) cleared by resizing one buffer and swapping two pins. The merger's cells still lie spread over both logic channels and the east region.
