@@ -10,7 +10,7 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultipli
 
 Sign-off's verdict on run 016 is **SIGNOFF OPEN**, not SIGNOFF PASS: 29 checks pass, DRC (0 violations), LVS (24 of 24), slack, clocks and electrical among them, and one item is open. It is the routing check's top_layer item, which counts the 55 signal ports, whose bond pads lie on TopMetal2 as a padded chip needs, as signal nets above Metal5. The item is a fault of the check for a pad ring (a `tool:` row of `signoff/pending`); the floorplan check's routing-layer item stands in for it and passes on the final database. `signoff run --release` allows no open item, so it was not run.
 
-`make signoff` itself fails on run 016, on one of our own checks: the clock tree's skew at the slow corner is 0.953 ns against the 0.8 ns of the plan (insertion 3.177 ns; typical 2.185 / 0.743 ns and fast 1.594 / 0.594 ns pass). The 40 latest sinks sit behind leaf buffers of one subtree that hang on long nets (0.53 pF on one driver), and the earliest are the output-port flops and spare flops. Setup and hold are met with this tree at every corner, but the candidate is not released until the tree meets its skew. Our own spare-distance figure over the whole core, inside and between the SRAMs, also stays over its limit (a row of its own).
+`make signoff` itself fails on run 016, on one of our own checks: the clock tree's skew at the slow corner is 0.953 ns against the 0.8 ns of the plan (insertion 3.177 ns; typical 2.185 / 0.743 ns and fast 1.594 / 0.594 ns pass). The 40 latest sinks sit behind leaf buffers of one subtree that hang on long nets (0.53 pF on one driver), and the earliest are the output-port flops and spare flops. Setup and hold are met with this tree at every corner, but the candidate is not released until the tree meets its skew. Our own spare-distance figure over the whole core, inside and between the SRAMs, also stays over its limit (a row of its own); the clock-tree skew has a row of its own too.
 
 The candidate changes the design of run 015 in one place: `time_base` and both count copies are clocked from tap 1 of the line instead of tap 2. The count-copy windows, first measured at every capture bank for this release, were 0.415 ns short at the slow corner on tap 2, because the clock pad leaves a second half period of only 3.86 ns (design review DR-21). Run 016's figures therefore differ from run 015's, and `runs/signoff.csv` was renewed from run 016 (`--record`).
 
