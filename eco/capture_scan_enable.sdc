@@ -4,7 +4,9 @@
 # its tree has a real delay, slew and load that the other modes, which hold it constant, never
 # judge. Here it is timed from its pad like the other tester inputs: driven a quarter of the
 # 40 ns shift period after the clk edge at the pin, it must settle at every scan-enable pin before
-# the next rising edge of clk, and its slew, capacitance and fanout are judged.
+# the next rising edge of clk, and its slew, capacitance and fanout are judged. Its earliest change
+# is taken at the clk edge itself, as for scan_in, so hold asks that it reach no flop before that
+# edge has clocked it.
 set clk_period 40.0
 set test_clocking 1
 set here [file join [file dirname [info script]] .. constraints]

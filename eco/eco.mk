@@ -39,7 +39,7 @@ define eco_misses
 	  CORNER=$$corner CHECK_DB=$(ECO_DIR)/$(1).odb SPEF_DIR=$(ECO_DIR)/spef_$(1) MODE_SDC=$(ECO_SDC) \
 	    MISS_FILE=$(ECO_DIR)/reports/$(1)_misses_$$corner.tsv $(if $(2),MISSES_FATAL=1) \
 	    $(OPENROAD) eco/misses.tcl > $(ECO_DIR)/reports/$(1)_misses_$$corner.log 2>&1 || status=1; \
-	  grep -aE "^(corner|tree|worst|latest|over|misses|PASS|FAIL)" $(ECO_DIR)/reports/$(1)_misses_$$corner.log; \
+	  grep -aE "^(corner|tree|worst|latest|hold|over|misses|PASS|FAIL)" $(ECO_DIR)/reports/$(1)_misses_$$corner.log; \
 	  grep -aqE "^(PASS|FAIL)" $(ECO_DIR)/reports/$(1)_misses_$$corner.log || { tail -5 $(ECO_DIR)/reports/$(1)_misses_$$corner.log; status=1; }; \
 	done; exit $$status
 endef
@@ -56,7 +56,7 @@ $(ECO_DIR)/6_1_eco.odb: $(ECO_DIR)/reports/6_final_misses.done
 	ECO_DIR=$(ECO_DIR) MISS_FILES="$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/reports/6_final_misses_$(corner).tsv)" \
 	  $(OPENROAD) eco/scan_enable.tcl > $(ECO_DIR)/logs/6_1_eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/6_1_eco.log; exit 1; }; \
 	echo "6_1_eco $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/logs/stage_times.txt
-	@grep -aE "^(nets with|split|spare buffers|nets routed|antenna)" $(ECO_DIR)/logs/6_1_eco.log
+	@grep -aE "^(nets with|hold|split|spare cells|nets routed|antenna)" $(ECO_DIR)/logs/6_1_eco.log
 
 $(ECO_DIR)/6_1_eco_slow.spef: $(ECO_DIR)/6_1_eco.odb
 	$(call eco_extract,6_1_eco,fatal)

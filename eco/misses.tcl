@@ -5,7 +5,10 @@
 # slew or capacitance limit (Liberty and SDC, as the timer reports them) or a fanout of
 # max_fanout loads (antenna diodes aside). It also gives the tree's size, the slew and arrival at
 # the scan-enable pins and how many of the design's scan-enable pins it reaches.
-# MISS_FILE names a list written for the ECO (kind, pin, value, limit; one a line).
+# It also times hold from scan_en at the scan-enable pins: with its earliest change at the clk edge
+# of the pin, the enable must not reach a flop before that edge has clocked it.
+# MISS_FILE names a list written for the ECO (kind, pin, value, limit; one a line; a hold miss
+# gives the endpoint and its slack against 0).
 # MISSES_FATAL=1 makes any miss, or a scan-enable pin the tree does not reach, fail the run.
 source [file join [file dirname [info script]] .. flow checks corner.tcl]
 
@@ -22,7 +25,28 @@ set dbu [$block getDbUnitsPerMicron]
 
 # TREE
 # From the scan_en port through its input pad to every net that a buffer or inverter behind it
-# drives.
+# drives, or a gate whose other inputs all sit on tie cells (a spare cell that an ECO has taken
+# into the tree as a delay stage).
+proc tree_output {inst iterm} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master]} { return [$inst findITerm X] }
+  if {[string match sg13g2_inv_* $master]} { return [$inst findITerm Y] }
+  if {[string match sg13g2_*df* $master] || [string match sg13g2_*lgcp* $master] || [string match sg13g2_IOPad* $master]} {
+    return NULL
+  }
+  set outputs {}
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal]} { lappend outputs $other; continue }
+    if {![$other isInputSignal] || [$other getMTerm] eq [$iterm getMTerm]} { continue }
+    set net [$other getNet]
+    if {$net eq "NULL"} { return NULL }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} { return NULL }
+  }
+  if {[llength $outputs] != 1} { return NULL }
+  return [lindex $outputs 0]
+}
+
 set port [$block findBTerm scan_en]
 if {$port eq "NULL"} { puts "FAIL: no port scan_en"; exit 1 }
 set pad {}
@@ -42,8 +66,8 @@ while {[llength $pending] > 0} {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-      set out [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+    set out [tree_output $inst $iterm]
+    if {$out ne "NULL"} {
       set next [$out getNet]
       lappend tree_cells $inst
       if {$next ne "NULL"} {
@@ -88,7 +112,7 @@ foreach iterm $loads {
   }
 }
 set unreached [expr {[llength $all_sce] - [llength $reached_sce]}]
-puts [format "tree: %d buffers and inverters, %d nets spanning %.1f mm (half perimeters of pin boxes); scan-enable pins reached %d of %d; other loads %d" \
+puts [format "tree: %d buffers, inverters and tied gates, %d nets spanning %.1f mm (half perimeters of pin boxes); scan-enable pins reached %d of %d; other loads %d" \
   [llength $tree_cells] [llength $tree_nets] [expr {$wire_length / 1000.0}] [llength $reached_sce] [llength $all_sce] \
   [llength $other_loads]]
 foreach name [lrange $other_loads 0 9] { puts "  other load $name" }
@@ -149,6 +173,20 @@ foreach net $tree_nets {
   }
 }
 puts "violators in the whole design (slew and capacitance): $parsed"
+
+# HOLD FROM THE PIN
+# The worst hold path from scan_en, and how many endpoints miss. A path that the timer cannot
+# find, with the enable free in this mode, is a fault of the run and fails it.
+set hold_paths [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max 0.0]
+set worst_hold [find_timing_paths -from [get_ports scan_en] -path_delay min]
+if {[llength $worst_hold] == 0} { puts "FAIL: no hold path from scan_en"; exit 1 }
+set worst_hold [lindex $worst_hold 0]
+set hold_slack [get_property $worst_hold slack]
+set hold_pin [get_full_name [get_property $worst_hold endpoint]]
+if {![string is double -strict $hold_slack]} { puts "FAIL: unparsed hold slack '$hold_slack'"; exit 1 }
+puts [format "hold from scan_en: worst slack %.4f ns at %s; %d endpoints below 0" $hold_slack $hold_pin [llength $hold_paths]]
+if {$hold_slack < 0} { lappend misses [list hold $hold_pin [format %.4f $hold_slack] 0] }
 foreach miss $misses { puts [format "over: %s %s %s against %s" {*}$miss] }
 puts "misses on the scan-enable tree at $corner_name: [llength $misses]"
 if {[info exists ::env(MISS_FILE)]} {
