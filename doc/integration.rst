@@ -3,7 +3,7 @@ Prinia-TDC integration notes
 
 Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer in IHP SG13G2. It times both edges of each hit pulse against a 100 MHz core clock, keeps the hit words in eight 1024x32 two-port SRAMs and sends them in time order on a 16-bit source-synchronous port with backpressure. An SPI slave configures the chip, and a March C- controller tests the SRAMs. The chip is one flat level of standard cells and SRAMs inside a ring of 96 pads. What is seen at the pins is fixed by the Prinia-TDC interface, and these notes add what the chip and board teams need to bond, supply, clock, reset and test the die.
 
-These notes go with commit 49350ea, the candidate for release 1.0, checked by run 019 (Prinia-TDC run record of run 019). It is not released. Its clock tree meets the plan's skew at every corner (0.656 ns at the slow corner), but sign-off's electrical check fails at the slow corner on three pins of the FIFO data paths, each a few percent over its slew or capacitance limit, and the repair comes before the release. Run 016, the previous candidate (commit a39eb3d), ended in SIGNOFF OPEN, not SIGNOFF PASS: every check passed but the routing check's item that counts the bond pads of the ports as signal wires above Metal5, which the project holds to be a fault of the check for a padded chip. Release 1.1, a metal-only ECO of the scan-enable tree on the spare cells, follows release 1.0. The figures below come from run 016 unless another run is named. Run 019's GDS passes DRC (0 violations) and LVS (24 of 24); its routing check had not finished. What matters for integration is listed under Open items.
+These notes go with release 1.0, commit 2cc1aa4, checked by run 020 (Prinia-TDC run record of run 020). Sign-off's verdict on it is SIGNOFF OPEN, not SIGNOFF PASS: 29 checks passed, DRC (0 violations), LVS (24 of 24), slack and electrical among them, and only the routing check's item that counts the bond pads of the ports as signal wires above Metal5 is open, which the project holds to be a fault of the check for a padded chip. Release 1.1, a metal-only ECO of the scan-enable tree on the spare cells, is built but not released (README, section Status). The figures below come from run 020 unless another run is named. What matters for integration is listed under Open items.
 
 Die and pad ring
 ----------------
@@ -219,7 +219,7 @@ The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2
 Clocks and port timing
 ----------------------
 
-``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and each hit bank takes the count copy that is not changing in its half. The clock pad delays the falling edge by about 1 ns more than the rising one, so with a 50% clock at the pin the halves are about 6.1 and 3.9 ns long at the banks (slow corner). Every count-copy window holds for a duty cycle at the ``clk`` pin from 21.7% to 55.5% at every corner (run 016, ``make count-windows``), and the board must keep the clock inside that range, for example at 50% +/- 5%, with the 1 ns edges that the constraints assume. The bin widths at each corner are in the Prinia-TDC specification, section Encoder, and code-density calibration takes them out.
+``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and each hit bank takes the count copy that is not changing in its half. The clock pad delays the falling edge by about 1 ns more than the rising one, so with a 50% clock at the pin the halves are about 6.1 and 3.9 ns long at the banks (slow corner). Every count-copy window holds for a duty cycle at the ``clk`` pin from 20.9% to 55.7% at every corner (run 020, ``make count-windows``; run 016: 21.7% to 55.5%), and the board must keep the clock inside that range, for example at 50% +/- 5%, with the 1 ns edges that the constraints assume. The bin widths at each corner are in the Prinia-TDC specification, section Encoder, and code-density calibration takes them out.
 
 .. list-table:: Port budgets at the pins
    :header-rows: 1
@@ -320,7 +320,7 @@ Test modes
 Scan
 ~~~~
 
-The scan flops form four chains, from ``scan_in[i]`` to ``scan_out[i]``. In run 016 each chain held 2,083 flops, 8,332 in all, as the scan stitching of that run reported them. The lengths change with the layout, so a tester takes them from the stitching report of the run that it tests. The 152 spare flops are not on the chains.
+The scan flops form four chains, from ``scan_in[i]`` to ``scan_out[i]``. In runs 016 and 020 each chain held 2,083 flops, 8,332 in all, as the scan stitching of that run reported them. The lengths change with the layout, so a tester takes them from the stitching report of the run that it tests. The 152 spare flops are not on the chains.
 
 - With ``test_mode`` high, every hit bank, ``t0_capture``, the time base and the SPI shifter take ``clk`` through a clock mux, and all scan flops shift on the rising edge of ``clk``. The chains need no lockup latch. The tap line is held at 0, and ``hit``, ``t0`` and ``spi_sck`` clock nothing.
 - ``clk`` carries the 25 MHz test clock in shift and in capture. Capture runs at the shift clock, which gives a stuck-at test.
@@ -344,7 +344,7 @@ The memory test runs March C- on all eight SRAMs together through their BIST por
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views that go with these notes are those of run 016, written by ``make views`` at commit a39eb3d from the final database of run 016, which sign-off left open on one ``tool:`` item only.
+``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views that go with these notes are those of run 020, written by ``make views`` at commit 2cc1aa4 from the final database of run 020, which sign-off left open on one ``tool:`` item only.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +386,8 @@ Hand-off views
 - Each model is written on its corner's parasitics: the kit's nominal OpenRCX extraction with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it, and that SPEF is kept beside the model. ``views/prinia_tdc.spef`` holds the nominal extraction.
 - The fast model uses the kit's SRAM view at -55 C, because the kit has no SRAM view at -40 C.
 - Each SDC view is written by OpenSTA from its mode file, with the tap clocks created and all clocks propagated, and it stands alone without the mode files.
-- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 016 passed all 24 items.
-- The GDS of run 016 passes DRC and LVS; sign-off's verdict is SIGNOFF OPEN (Open items).
+- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 020 passed all 24 items.
+- The GDS of run 020 passes DRC and LVS; sign-off's verdict is SIGNOFF OPEN (Open items).
 
 Note that ``make`` brings the flow stages up to date before it writes a view, and a stage whose scripts or settings have changed since the run is rerun with all later stages. The views of an older run must therefore come from the commit that built it, or from the view script called directly, which reads the final database and nothing else:
 
@@ -403,11 +403,11 @@ Spare cells
 
 The layout holds 152 spare groups on a grid of 170.0 um across and 152.42 um up, each group moved onto the nearest free row. Each group contains one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, with two ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The inputs are tied low, except the flop reset, which is tied high, and the flop clock is on the core clock. Each cell is named ``spare_rRR_cCC_`` and its cell name without ``sg13g2_`` (``tie_low0``, ``tie_low1`` and ``tie_high`` for the ties), with RR and CC the grid row and column.
 
-In run 016 no point of the standard-cell area lies more than 132.3 um from a group, against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
+In run 020 no point of the standard-cell area lies more than 132.3 um from a group, against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
 
 The spare-cell map is written by the command below. It holds a table of the groups with their centres, cells and nearest neighbours, as CSV (``spare_groups.csv``) and as RST (``spare_groups.rst``), and a picture of the groups over the floorplan (``spare_map.png``). Its figures follow the definitions of the spare-distance check and agree with it.
 
-A spare cell counts as taken once a metal change has wired it in: an input other than the clock is off the tie nets, or its output drives a load. The map lists taken cells with the nets on their pins and marks them in the picture, and both the map and the spare-distance check measure from the free cells only. A group with no free cell left is no group. The ECO of release 1.1 takes spare buffers for the scan-enable tree (README, section Status).
+A spare cell counts as taken once a metal change has wired it in: an input other than the clock is off the tie nets, or its output drives a load. The map lists taken cells with the nets on their pins and marks them in the picture, and both the map and the spare-distance check measure from the free cells only. A group with no free cell left is no group. The ECO of release 1.1 takes spare cells for the scan-enable tree (README, section Status): in its trial on run 020's database, the six gates of each of the four groups nearest the ``scan_en`` pad (rows 0 and 1, columns 1 and 2) as a delay for hold, which leaves those groups with their spare flop only.
 
 ::
 
@@ -420,11 +420,11 @@ Open items
 
 The full list, with what has been done about each item since, is in the Prinia-TDC README, section Open items. For integration the following matter:
 
-- Setup at 100 MHz passes at every corner in every mode (+0.105 ns at the slow corner in the functional and memory test modes in run 019, on a merger path; run 016: +0.184 ns).
-- Hold, removal and recovery pass at every corner in every mode (hold +0.022 ns at the typical corner in run 019; run 016: +0.098 ns at fast). The input budgets count from the clock pin.
-- The count-copy windows hold at every capture bank and corner for a duty cycle at the ``clk`` pin from 21.7% to 55.5% in run 016 and from 20.9% to 55.7% in run 019 (see Clocks and port timing).
-- Clock insertion and skew meet the plan's 3.5 ns and 0.8 ns at every corner in run 019 (slow 2.872 and 0.656 ns; run 016 read 0.953 ns of skew at the slow corner).
-- In run 019 three pins miss a limit at the slow corner: an SRAM data input (0.604 ns of slew against 0.595 ns), a write-arbiter register output (310.2 fF against 300 fF) and an SRAM data output (69.8 fF against 64 fF). No clock pin's slew is over 150 ps (67.9 ps at most at the typical corner in run 016). Sign-off holds ``scan_en`` constant in every mode of release 1.0, so its tree is not judged there; on run 019's database it has no miss with the hold lifted, and release 1.1 judges it.
-- The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so its verdict on the candidate is SIGNOFF OPEN.
-- Current density on the grid reaches 48.9% of the DC limit on a 0.44 um Metal1 rail of ``VDD`` (run 016), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
-- LVS passes on run 016, and the kit's DRC deck finds nothing on run 016's GDS (863 rules and density; the kit's cells are black boxes).
+- Setup at 100 MHz passes at every corner in every mode (+0.046 ns at the slow corner in the functional and memory test modes in run 020, from the memory test's hold register into a FIFO write pointer; run 019: +0.105 ns).
+- Hold, removal and recovery pass at every corner in every mode (hold +0.022 ns at the typical corner in runs 019 and 020; run 016: +0.098 ns at fast). The input budgets count from the clock pin.
+- The count-copy windows hold at every capture bank and corner for a duty cycle at the ``clk`` pin from 20.9% to 55.7% in runs 019 and 020 (run 016: 21.7% to 55.5%; see Clocks and port timing).
+- Clock insertion and skew meet the plan's 3.5 ns and 0.8 ns at every corner in runs 019 and 020 (slow 2.872 and 0.656 ns; run 016 read 0.953 ns of skew at the slow corner).
+- No pin misses a slew, capacitance or fanout limit at any corner in run 020 (run 019 had three pins a few percent over at the slow corner, which the setup ECO stage now buffers). No clock pin's slew is over 150 ps (66.8 ps at most at the typical corner). Sign-off holds ``scan_en`` constant in every mode of release 1.0, so its tree is not judged there. With it free and moving as early as the ``clk`` edge at the pin, its tree has no slew, capacitance or fanout miss on run 020's database, but hold into the scan-enable pins fails by up to 1.63 ns at the slow corner: on release 1.0 the tester must move ``scan_en`` no earlier than 1.63 ns after the ``clk`` edge at the pin (the worst miss, with the 0.05 ns of hold uncertainty in it), so 2 ns or later, for example at the quarter period of the scan clock as for the other test pins. Release 1.1 adds a delay at the pad that removes this condition (+0.181 ns or more at every corner in its trial).
+- The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so its verdict on release 1.0 is SIGNOFF OPEN.
+- Current density on the grid reaches 48.7% of the DC limit on a 0.44 um Metal1 rail of ``VDD`` (run 020), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
+- LVS passes on run 020, and the kit's DRC deck finds nothing on run 020's GDS (863 rules and density; the kit's cells are black boxes).

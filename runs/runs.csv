@@ -18,3 +18,5 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,
 017,2026-12-27,041caf3 (continued at 886b7f6 from the first open check),5_4_reroute (stopped: open nets),,,,0,,,clock tree with far loads moved to nearer nets (15) and the trunk rule on 61 far clock nets (global-route skew 0.606 ns at slow on run 016's placement); 28 nets in pieces after the ECO route and 14 others after the reroute; found two flow.mk faults (inherited OPENS_FATAL; unescaped bus names in the open list); trunk rule on far nets withdrawn
 018,2026-12-27,bf85b96 (scripts; steps by hand on a copy of run 016's final database),6_1_eco (trial),,,,,0 (router),,scan-enable ECO trial: 1 miss (fanout28681 0.6031 pF at slow); 3 of 5 loads behind spare_r08_c09_buf_2; 0 route and antenna violations; 0 open nets; 0 misses after at every corner; frozen 8 of 8 (cells added/removed/resized/moved 0; 8 nets rerouted); sdc/constrained/exceptions pass in the ECO's capture mode
 019,2026-12-27,49350ea,6_final (make signoff-1.0 from a clean checkout; sign-off unfinished at the end of the session),0.105,0,0.022,0,,1177553,clock tree: far loads moved to nearer nets of their level (15) and every flop on an upper net buffered (103); own clock-tree check on sign-off's parasitics 0.656 ns skew at slow (run 016: 0.953); count windows 0.325 ns fast / 0.575 ns slow; electrical FAIL at slow (SRAM 4 A_DIN[18] slew 0.604/0.595 ns; write_word[18] 310.2/300 fF; SRAM 0 B_DOUT[21] 69.8/64 fF); 28 sign-off checks finished (27 pass incl. drc 0 and lvs 24/24); routing faults record unfinished; 1 trunk net rerouted
+020,2026-12-27,f092d65 (flow; sign-off and own checks at 2cc1aa4 on a copy of the flow folder),6_final (release 1.0; make signoff-1.0 from a clean checkout),0.046,0,0.022,0,0,1179800,release 1.0: SIGNOFF OPEN with 29 checks passed and only the routing top_layer tool: row open; setup ECO stage's electrical pass buffered the 3 pins of run 019 and one scan-enable net (electrical 37/37); drc 0 (3793 s); lvs 24/24; faults 10/10; own checks pass (skew 0.656 ns slow; windows 0.325 ns fast); first sign-off stopped by the machine running out of memory; Makefile include order fixed at 2cc1aa4
+021,2026-12-27,f092d65 then c4922d4 (ECO scripts; steps by hand on copies of run 020's final database),6_1_eco (trial),,,,,0 (router),,release 1.1 configuration on run 020: only slack failed (hold from scan_en in capture -1.630/-1.073/-0.758 ns); delay of 2 spare groups beside the tree's first buffer broke an antenna ratio (797/200); 2 groups at the pad left -0.365/-0.302/-0.268 ns; 4 groups at the pad: 24 spare gates; 37 nets; 0 route and antenna violations; hold +0.770/+0.397/+0.181 ns; slack 84/84; electrical 37/37; frozen 8/8

@@ -2,46 +2,44 @@
 
 Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultiplier readout, in IHP SG13G2 at 100 MHz. Each hit input carries one pulse from a charge-to-time front end. Both edges are timed against a shared 16-bit Gray count and a tap line of delayed clock phases (about 0.6 ns bins at the typical corner), and each pulse becomes a 32-bit hit word of arrival time and width. The words wait in eight 1024x32 two-port SRAMs, and a sorting merger sends them in time order, with epoch and T0 markers, as 48-bit packets on a 16-bit source-synchronous port with backpressure. An SPI port configures the chip and reads its status, and a March C- BIST tests every SRAM. The chip is one flat level inside a 96-pad ring.
 
-![Floorplan of run 019: pad ring, the eight SRAMs, the standard cells by unit and the TopMetal straps of the grid](runs/img/floorplan_019.png)
+![Floorplan of run 020: pad ring, the eight SRAMs, the standard cells by unit and the TopMetal straps of the grid](runs/img/floorplan_020.png)
 
 ## Status
 
-**Release 1.0 is not made.** Its candidate is commit 49350ea, checked by run 019 with one whole `make signoff-1.0` in a clean clone and an empty build folder (`runs/019_release.rst`). The candidate repairs the clock tree of run 016, whose skew at the slow corner was 0.953 ns against the 0.8 ns of the plan, and the tree now meets it: our own clock-tree check on sign-off's parasitics of run 019 reads 0.656 ns at the slow corner (insertion 2.872 ns), 0.477 ns at typical and 0.376 ns at fast. But sign-off's electrical check fails at the slow corner on three pins of the FIFO data paths, which the flow's ECO left just over their limits (a write-arbiter register output at 310.2 fF against 300 fF, an SRAM data output at 69.8 fF against 64 fF and an SRAM data input at 0.604 ns of slew against 0.595 ns). The verdict of run 019 is therefore SIGNOFF FAIL, and the candidate is not released. Setup and hold are met at every corner in every mode, DRC finds 0 violations and LVS passes (24 of 24). The routing check, faults and record had not finished when the session that started the run ended, so run 019 gives no figure for them.
+**Release 1.0 is commit 2cc1aa4**, checked by run 020 (`runs/020_release.rst`). Its flow ran from an empty build folder in a clean clone of commit f092d65; 2cc1aa4 changes only the include order of the top-level `Makefile`, and `make signoff-1.0` ran again at 2cc1aa4 in a clean clone on a copy of that flow folder (the flow's stamps matched, so make rewrote only the GDS), because the run's first sign-off had been stopped by the machine running out of memory. **Sign-off's verdict is SIGNOFF OPEN, not SIGNOFF PASS**: 29 checks passed, among them electrical (37 of 37), slack (84 of 84), DRC (0 violations), LVS (24 of 24) and faults (10 of 10), and only the routing check's `top_layer` item is open. That item counts the 55 signal ports, whose bond pads lie on TopMetal2 as a padded chip needs, as signal nets above Metal5; it is a fault of the check for a pad ring (a `tool:` row of `signoff/pending`, tried again in run 020), and the floorplan check's routing-layer item stands in for it and passed. `signoff run --release` allows no open item, so it was not run. Every own check of `make signoff-1.0` passed, and each failed its broken input. Our own spare-distance figure over the whole core, inside and between the SRAMs, stays over its limit (a row of its own).
 
-The tree change is in `flow/cts.tcl`: a tree buffer farther than 400 um from the buffer that drives it moves to a nearer net of its level (15 of them, among them the late leaves of run 016), and every flop that the tree builder hangs on an upper net gets a clock buffer of its own (103, 62 of them spare flops). Wider wires on the far nets, tried in run 017, gave less skew at global route but left clock nets in pieces after the ECO route (`runs/017_tree_trial.rst`). Run 017 also found two faults of `flow/flow.mk` that an empty build folder had not met since the setup ECO stage was added; both are fixed in the candidate. The repair is written: the setup ECO stage now runs the ECO's electrical pass again on the extracted route (commit decc3e3). On a copy of run 019's rerouted database it put a buffer beside each of the three pins and one more, and sign-off's electrical check then passed (37 of 37, with slack 84 of 84 at +0.046 ns of setup); it has not yet been through a whole run.
+Release 1.0 differs from run 019's candidate in one flow change: the setup ECO stage runs the ECO's electrical pass again on its extracted route (commit decc3e3). It buffered the three pins that had failed sign-off's electrical check in run 019 (an SRAM data input and output and a write-arbiter register output, each a few percent over its limit at the slow corner) and one net of the scan-enable tree. The clock tree is that of run 019 (`flow/cts.tcl`: far tree buffers moved to a nearer net of their level, and every flop on an upper net given a clock buffer of its own), which met the plan's skew at every corner (0.656 ns at the slow corner against 0.8 ns).
 
-Sign-off's verdict on run 016, the previous candidate (commit a39eb3d), was **SIGNOFF OPEN**: 29 checks passed, DRC (0 violations) and LVS (24 of 24) among them, and only the routing check's top_layer item was open. That item counts the 55 signal ports, whose bond pads lie on TopMetal2 as a padded chip needs, as signal nets above Metal5. It is a fault of the check for a pad ring (a `tool:` row of `signoff/pending`); the floorplan check's routing-layer item stands in for it. `signoff run --release` allows no open item, so it is not run. Our own spare-distance figure over the whole core, inside and between the SRAMs, stays over its limit (a row of its own).
+**Release 1.1**, a metal-only ECO of the scan-enable tree on the release 1.0 database, is built but not released: no whole `make signoff` of it has been made. Every mode file of 1.0 holds `scan_en` constant, so sign-off never judges its tree; the ECO's capture mode leaves it free, timed from its pin at the 40 ns scan clock with the tester's window of 0 to 10 ns (`eco/capture_scan_enable.sdc`). Sign-off of that configuration on run 020's database failed only in slack: hold from `scan_en` into the scan-enable pins by -1.630, -1.073 and -0.758 ns at the slow, typical and fast corners, since the enable's tree reaches the nearest flops in under 1 ns and the clock tree takes up to 2.9 ns. `eco/misses.tcl` now times that hold besides the tree's slew, capacitance and fanout, and `eco/scan_enable.tcl` puts a delay of four whole spare groups beside the `scan_en` pad between the pad and the tree (commit c4922d4), besides moving loads of any overloaded net behind a spare buffer. On a copy of run 020's database (`runs/021_eco_hold_trial.rst`) the ECO took 24 spare gates, routed 37 nets with 0 route and antenna violations, and left no miss at any corner (hold +0.770, +0.397 and +0.181 ns); sign-off's slack (84 of 84), electrical (37 of 37), frozen (8 of 8, no cell added, removed, resized or moved), antenna, equivalence and structure checks passed on it. DRC, LVS and the rest of sign-off on the ECO's GDS come with the whole run.
 
-**Release 1.1**, a metal-only ECO of the scan-enable tree on the release 1.0 database, is built but not released, since release 1.0 is not: `make signoff` rebuilds the release 1.0 database and runs the ECO (`eco/`) and the sign-off command on its configuration (`signoff/prinia_tdc_eco.toml`), and no whole run of it has been made. Every mode file of 1.0 holds `scan_en` constant, so sign-off never judges its tree; the ECO's capture mode leaves it free, timed from its pin at the 40 ns scan clock (`eco/capture_scan_enable.sdc`). `eco/misses.tcl` lists every pin of the tree over a slew, capacitance or fanout limit at each corner, and `eco/scan_enable.tcl` moves the far half of the loads of each such net behind the nearest free spare buffer and routes only the changed nets. Run 018 tried it on a copy of run 016's database (`runs/018_eco_trial.rst`): the one miss (0.6031 pF against 0.6 pF at the slow corner) went with one spare buffer, with 0 route and antenna violations, 0 misses after at every corner, and sign-off's frozen check passing as a metal-only change (no cell added, moved or resized). On run 019's database, with the flow's own extraction, the tree has no miss at any corner (worst scan-enable slew 1.79 ns at the slow corner, latest arrival 6.9 ns after the pad).
-
-The figures below come from run 016 unless run 019 is named; `runs/signoff.csv` holds run 016's figures (run 019 did not reach its record check).
+The figures below come from run 020 unless another run is named; `runs/signoff.csv` holds run 020's figures.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
-| Output rate one packet every 3 cycles | 3.00 cycles per packet (`FIGURE cycles_per_packet`) | bench `test=workload`, run 016 sign-off | met |
-| Bench runs (12) and encoder bench | 16 of 16 items pass | run 016 sign-off | met |
-| Coverage 90% of lines and branches | 100% of lines (574 of 574), 98.1% of branches (303 of 309) | run 016 sign-off | met |
-| Mutants (85% of 30, 70% of 20 in control) | 26 of 30 caught (86.7%), 19 of 20 in control (95%); the survivors are argued equivalent in the specification | run 016 sign-off | met |
-| Bench on the synthesized and final netlists | 24 of 24 items | `gatesim`, run 016 | met |
-| Cell count (the requirements estimate about 31,000; ceiling 62,000) | 56,601 synthesized with synthesis buffers, 43,079 without buffers and ties, 65,241 placed with ties, scan, spares and repair | run 016 | the design's measured size |
-| Core utilization 52% on the frozen core | 52.11% at floorplan, 59.65% final (sign-off's figure) | run 016 | met |
-| Die area at most 9,365,000 um2 | 3058.56 x 3061.80 um (9,364,699 um2) | `goals`, run 016 | met |
-| 100 MHz, setup at every corner and mode | worst path per mode in sign-off's timing reports, ports included, slow / typical / fast: func and bist +0.105 / +1.485 / +1.394 ns; shift and capture +16.537 / +16.485 / +16.394 ns (run 016: +0.184 / +1.494 / +1.393 and +16.559 / +16.494 / +16.393 ns) | run 019 sign-off | met |
-| Hold at every corner and mode | func and bist +0.032 / +0.022 / +0.028 ns; shift and capture +0.032 / +0.022 / +0.028 ns; recovery and removal met (run 016: +0.341 / +0.230 / +0.104 and +0.341 / +0.202 / +0.098 ns) | run 019 sign-off | met |
-| Slew, capacitance and fanout | at the slow corner in every mode 1 slew miss (SRAM 4 `A_DIN[18]`, 0.604 ns against 0.595 ns) and 2 capacitance misses (`write_word[18]` of FIFO 1's write arbiter, 310.2 fF against 300 fF; SRAM 0 `B_DOUT[21]`, 69.8 fF against 64 fF); none at typical and fast; no fanout miss (run 016: none) | run 019 sign-off | **missed at the slow corner** |
-| Clock-pin slew at typical, 150 ps | 67.9 ps at most, 0 of 8,484 pins over | run 016 | met |
-| Clock insertion 3.5 ns, skew 0.8 ns, at every corner | slow 2.872 / 0.656 ns, typical 1.942 / 0.477 ns, fast 1.405 / 0.376 ns (run 016: slow 3.177 / 0.953 ns) | own `clock-tree` on sign-off's parasitics, run 019 | met |
-| Count-copy windows at every capture bank and corner | smallest margins 0.33 ns (count_gray after its half starts, fast) and 0.55 ns (count_gray_half before the end of the 3.86 ns half, slow); the windows hold for a duty cycle at the `clk` pin from 21.7% to 55.5% | own `count-windows`, run 016 | met |
-| Parasitics on every loaded net; no open or short | every one of 62,995 loaded nets extracted whole; 0 of 63,306 signal nets open, no short or rule miss | run 016 | met |
-| LVS | 24 of 24 items | run 019 (run 016: 24 of 24) | met |
-| Equivalence, structure, crossings, placement, antennas, grid, macros, power, sdc, constraints, exceptions, corners, rtl, faults | all pass (faults 10 of 10) | run 016 | met |
-| Power at 100 MHz on the workload | 115.46 mW (clock network 39.6 mW, pad cells 43.8 mW, leakage 0.15 mW) | run 016 | figure |
-| Static IR drop, at most 1.6% | 0.79% on VDD (9.48 mV), 0.58% on VSS (6.98 mV) | run 016 | met |
-| Current density under 70% of the DC limit | 48.9% on a 0.44 um Metal1 rail of VDD, 0 of 2,741,357 segments unmatched | own `current-density`, run 016 | met, with the 105 C limits |
-| DRC (the kit's deck, no waiver) | 0 violations of 863 rules and density; the kit's cells are black boxes | run 019 (run 016: 0) | met |
-| Scan shift, four-state reset, BIST on the final netlist | pass (scan chains traced and shifted, BIST 10,254 cycles), and each fails on its broken input (zero delay with a delay on each flop output; see Open items) | own simulations, run 016 | met |
-| TM2.bR, decap in every row gap, spare distance over the cells | pass; 132.3 um over the cells | own checks, run 016 | met |
-| Routing top_layer | the 55 ports are bond pads on TopMetal2 | run 016 | `tool:` row; the floorplan check's routing item stands in |
+| Output rate one packet every 3 cycles | 3.00 cycles per packet (`FIGURE cycles_per_packet`) | bench `test=workload`, run 020 sign-off | met |
+| Bench runs (12) and encoder bench | 16 of 16 items pass | run 020 sign-off | met |
+| Coverage 90% of lines and branches | 100% of lines (574 of 574), 98.1% of branches (303 of 309) | run 020 sign-off | met |
+| Mutants (85% of 30, 70% of 20 in control) | 26 of 30 caught (86.7%), 19 of 20 in control (95%); the survivors are argued equivalent in the specification | run 020 sign-off | met |
+| Bench on the synthesized and final netlists | 24 of 24 items | `gatesim`, run 020 | met |
+| Cell count (the requirements estimate about 31,000; ceiling 62,000) | 56,601 synthesized with synthesis buffers, 43,079 without buffers and ties (run 016), 64,837 placed with ties, scan, spares and repair (run 019; run 020 adds 4 electrical buffers) | runs 016, 019, 020 | the design's measured size |
+| Core utilization 52% on the frozen core | 52.11% at floorplan, 59.65% final | own `utilization`, run 020 | met |
+| Die area at most 9,365,000 um2 | 3058.56 x 3061.80 um (9,364,699 um2) | `goals`, run 020 | met |
+| 100 MHz, setup at every corner and mode | worst per mode in sign-off's slack items, port paths included, slow / typical / fast: func and bist +0.046 / +1.485 / +1.394 ns; shift and capture +16.537 / +16.485 / +16.394 ns (run 019: +0.105 / +1.485 / +1.394 and the same in shift and capture) | run 020 sign-off | met |
+| Hold at every corner and mode | +0.032 / +0.022 / +0.028 ns in every mode; recovery and removal met | run 020 sign-off | met |
+| Slew, capacitance and fanout | no miss at any corner in any mode (37 of 37 items; run 019: 3 pins over at the slow corner) | run 020 sign-off | met |
+| Clock-pin slew at typical, 150 ps | 66.8 ps at most, 0 of 8,484 pins over | run 020 sign-off | met |
+| Clock insertion 3.5 ns, skew 0.8 ns, at every corner | slow 2.872 / 0.656 ns, typical 1.942 / 0.477 ns, fast 1.405 / 0.376 ns (run 016: slow 3.177 / 0.953 ns) | own `clock-tree` on sign-off's parasitics, run 020 | met |
+| Count-copy windows at every capture bank and corner | smallest margins 0.325 ns (count_gray after its half starts, fast) and 0.575 ns (count_gray_half before the end of the 3.86 ns half, slow); the windows hold for a duty cycle at the `clk` pin from 20.9% to 55.7% | own `count-windows`, run 020 | met |
+| Parasitics on every loaded net; no open or short | every one of 63,018 loaded nets extracted whole; 0 of 63,329 signal nets open, no short or rule miss | run 020 sign-off | met |
+| LVS | 24 of 24 items | run 020 | met |
+| Equivalence, structure, crossings, placement, antennas, grid, macros, power, sdc, constraints, exceptions, corners, rtl, faults | all pass (faults 10 of 10) | run 020 | met |
+| Power at 100 MHz on the workload | 115.4 mW (run 016: 115.46 mW, of it clock network 39.6 mW, pad cells 43.8 mW, leakage 0.15 mW) | run 020 | figure |
+| Static IR drop, at most 1.6% | 0.79% on VDD (9.47 mV), 0.58% on VSS (6.98 mV) | run 020 sign-off | met |
+| Current density under 70% of the DC limit | 48.7% on a 0.44 um Metal1 rail of VDD | own `current-density`, run 020 | met, with the 105 C limits |
+| DRC (the kit's deck, no waiver) | 0 violations of 863 rules and density; the kit's cells are black boxes | run 020 (3,793 s) | met |
+| Scan shift, four-state reset, BIST on the final netlist | pass, and each fails on its broken input (zero delay with a delay on each flop output; see Open items) | own simulations, run 020 | met |
+| TM2.bR, decap in every row gap, spare distance over the cells | pass; 132.3 um over the cells | own checks, run 020 | met |
+| Routing top_layer | the 55 ports are bond pads on TopMetal2 | run 020 | `tool:` row; the floorplan check's routing item stands in |
 
 The cell count is the design's measured size. The requirements' figure of about 31,000 was an estimate made before the units were written (the specification, section Size, gives where the design exceeds it), and `TAPS` moves the count by about 1%.
 
@@ -57,15 +55,14 @@ The floorplan keeps the outline of the freeze as fixed figures (core 2348.16 x 2
 
 ## Open items
 
-- **Electrical misses of run 019** (sign-off's electrical check; release 1.0 fails on them). At the slow corner, in every mode: SRAM 4 `A_DIN[18]` at 0.604 ns of slew against the SRAM's 0.595 ns, the output of `write_word[18]` in FIFO 1's write arbiter at 310.2 fF against 300 fF, and SRAM 0 `B_DOUT[21]` at 69.8 fF against 64 fF. The ECO stage repairs nets over or within 10% of a limit on the flow's own extraction before its route, and the route and the setup ECO that follow do not look again; run 016 had none. The setup ECO stage now buffers every net over or within 10% of a limit on its extracted route (commit decc3e3), which cleared the three pins on a copy of run 019's database; a whole run with it is still to come. The eight failing items (slew and capacitance at the slow corner in each mode) stand in `signoff/pending` with their figures, to be removed once a whole run clears them.
-- **Clock-tree skew** (own check), repaired in run 019: 0.656 ns at the slow corner against 0.8 ns (run 016: 0.953 ns). The latest sinks are now FIFO 1's read pointer (2.872 ns) and the earliest the SRAM clock pins of FIFO 6 (2.216 ns), which the tree puts one buffer ahead of the registers on purpose. Five leaf buffers of the south band still hang about 1 mm from their driver (leaves 33 to 37), since no nearer net of their level exists; wider wires on such nets left them in pieces after the ECO route (run 017).
-- **Routing layer of the ports** (the one item open at sign-off). The routing check counts the 55 signal ports, which are the bond pads on TopMetal2, as nets above Metal5 (runs 008 to 016; signoff 1.6d since run 011); this is a `tool:` row of `signoff/pending`. The floorplan check's routing-layer item stands in for it, run by `make signoff` on the final database: it reads every signal wire and fails when one lies on TopMetal1 or TopMetal2, or when a routed database has no signal wire (a broken copy with one signal wire on TopMetal1 fails, also as a fault entry).
-- **Spare distance over the whole core** (own check, runs 008 to 016): 467.5 um at (520, 1390) um, in the 3.78 um gap between the SRAMs of FIFO 1 and FIFO 2, where there are no rows, and up to that inside the SRAMs, against 150 um; over the standard-cell area it is 132.3 um.
-- **Setup and hold margins.** Setup +0.105 ns at the slow corner in run 019 (run 016: +0.184 ns), on a merger head word; the ECO's route had left -0.371 ns on `bist_hold` of the memory test into FIFO 5's write pointer, through two `sg13g2_buf_2` of the ECO's own repair, which the setup ECO stage cleared by upsizing two cells. Hold is +0.022 ns at the typical corner (run 016: +0.098 ns at fast), against the ECO's hold margin of 0.1 ns on the flow's own extraction. The merger's cells still lie spread over both logic channels and the east region.
-- **Scan-enable tree, which sign-off does not judge in release 1.0.** Every mode file of 1.0 holds `scan_en` constant. Release 1.1's configuration judges it in a capture mode with `scan_en` free, and its ECO repairs what that finds on spare buffers; no whole run of it has been made yet (see Status). On run 016's database one pin was over a limit (`fanout28681`, 0.603 pF against 0.6 pF at the slow corner), removed in the trial of run 018; on run 019's database, with the flow's own extraction, none is.
-- **ECO route.** The detailed router's ECO route splits the first nets of the clock trunk and of the tap-line branch at their drivers, with no violation reported (runs 010 to 019; run 019: `clock_trunk_0_clock`). The open-net check on the extracted route finds them, and they are routed again before a second check that stops the flow (10 min in run 019); the cause is not known. Nets with twice the default width and spacing are the ones split: with the rule on 61 more clock nets (run 017), 28 nets were in pieces after the ECO route and 14 others after the reroute.
-- **Current density.** 48.9% of the DC limit on a 0.44 um Metal1 rail of VDD (run 016; run 015: 52.2% on VSS). The kit states its DC limits for 105 C and none at 125 C; the check applies them as they stand, which is an open point of the specification.
-- **Clock duty cycle at the board.** The windows of the count copies hold for a duty cycle at the `clk` pin from 21.7% to 55.5% (run 016), with the 1 ns input edges that the constraints assume; the integration notes ask the board for 50% +/- 5%, which leaves 0.05 ns at the slow corner's upper end.
+- **Clock-tree skew** (own check), repaired in run 019 and the same in run 020: 0.656 ns at the slow corner against 0.8 ns (run 016: 0.953 ns). The latest sinks are now FIFO 1's read pointer (2.872 ns) and the earliest the SRAM clock pins of FIFO 6 (2.216 ns), which the tree puts one buffer ahead of the registers on purpose. Five leaf buffers of the south band still hang about 1 mm from their driver (leaves 33 to 37), since no nearer net of their level exists; wider wires on such nets left them in pieces after the ECO route (run 017).
+- **Routing layer of the ports** (the one item open at sign-off). The routing check counts the 55 signal ports, which are the bond pads on TopMetal2, as nets above Metal5 (runs 008 to 020; signoff 1.6d since run 011); this is a `tool:` row of `signoff/pending`. The floorplan check's routing-layer item stands in for it, run by `make signoff` on the final database: it reads every signal wire and fails when one lies on TopMetal1 or TopMetal2, or when a routed database has no signal wire (a broken copy with one signal wire on TopMetal1 fails, also as a fault entry).
+- **Spare distance over the whole core** (own check, runs 008 to 020): 467.5 um at (520, 1390) um, in the 3.78 um gap between the SRAMs of FIFO 1 and FIFO 2, where there are no rows, and up to that inside the SRAMs, against 150 um; over the standard-cell area it is 132.3 um.
+- **Setup and hold margins.** Setup +0.046 ns at the slow corner in run 020 (run 019: +0.105 ns; run 016: +0.184 ns), from `bist_hold` of the memory test into FIFO 5's write pointer: the ECO's route leaves -0.371 ns there, through two `sg13g2_buf_2` of the ECO's own repair, and the setup ECO stage's sizing and electrical pass end at +0.046 ns. Hold is +0.022 ns at the typical corner (run 016: +0.098 ns at fast), against the ECO's hold margin of 0.1 ns on the flow's own extraction. The merger's cells still lie spread over both logic channels and the east region.
+- **Scan-enable tree, which sign-off does not judge in release 1.0.** Every mode file of 1.0 holds `scan_en` constant. Release 1.1's configuration judges it in a capture mode with `scan_en` free; on run 020's database its slew, capacitance and fanout have no miss, but hold from the pin fails by up to 1.630 ns (slow corner), since the tester may move the enable at the clk edge and the enable reaches the nearest flops well before the clock. The ECO's delay of four spare groups at the pad repairs it on a trial copy (see Status); no whole run of release 1.1 has been made. The four groups near the `scan_en` pad (rows 0 and 1, columns 1 and 2) then keep only their spare flop, so the nearest free spare inverter, buffer or gate lies farther from that corner of the core; our spare-distance check measures groups with any free cell and prints these per-kind distances without judging them.
+- **ECO route.** The detailed router's ECO route splits the first nets of the clock trunk and of the tap-line branch at their drivers, with no violation reported (runs 010 to 020; runs 019 and 020: `clock_trunk_0_clock`). The open-net check on the extracted route finds them, and they are routed again before a second check that stops the flow (10 min in run 019); the cause is not known. Nets with twice the default width and spacing are the ones split: with the rule on 61 more clock nets (run 017), 28 nets were in pieces after the ECO route and 14 others after the reroute.
+- **Current density.** 48.7% of the DC limit on a 0.44 um Metal1 rail of VDD (run 020; run 016: 48.9%). The kit states its DC limits for 105 C and none at 125 C; the check applies them as they stand, which is an open point of the specification.
+- **Clock duty cycle at the board.** The windows of the count copies hold for a duty cycle at the `clk` pin from 20.9% to 55.7% (run 020), with the 1 ns input edges that the constraints assume; the integration notes ask the board for 50% +/- 5%, which leaves 0.7 points at the upper end.
 - **Netlist simulations** run at zero delay, with 0.1 ns on every flop and latch output, and not with an SDF: the kit's cell models use edge paths with `ifnone` in their specify blocks, which Icarus does not support.
 - **Mutants.** The survivors are each argued equivalent in the specification (section Surviving mutants) and run beside the unmutated RTL without a difference at the pins.
 - **Run folders.** Flow files changed after a run's start rewrite its stamps at the next `make` in that folder (every make reads `flow/flow.mk`), which then rebuilds the stages after them; a finished run folder is to be read by scripts or by make with its targets' timestamps renewed. A new clone is newer than the GDS of a finished folder (`flow/density_fill.py` is a direct input of the GDS), so `make` in it writes the GDS again.
@@ -88,7 +85,7 @@ The floorplan keeps the outline of the freeze as fixed figures (core 2348.16 x 2
 
 ## Tools
 
-The project needs the installed `signoff` command (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen (both called by `signoff`), the IHP SG13G2 kit in `$PDK_ROOT`, `jq`, and `rumur` for `make model`. No check of `signoff` is wrapped or replaced here; our own scripts check what it does not (clock insertion and skew, the count-copy windows, current density, TM2.bR, spare distance without taken spares, decap, scan shift, four-state reset and BIST on the netlist, and the scan-enable tree's miss list of the ECO), and the floorplan check stands in for the routing check's top_layer item, which counts the bond pads of the ports (a `tool:` row of `signoff/pending`). Eight broken inputs of these checks are `[[fault]]` entries that sign-off's faults check plants.
+The project needs the installed `signoff` command (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Magic and Netgen (both called by `signoff`), the IHP SG13G2 kit in `$PDK_ROOT`, `jq`, and `rumur` for `make model`. No check of `signoff` is wrapped or replaced here; our own scripts check what it does not (clock insertion and skew, the count-copy windows, current density, TM2.bR, spare distance without taken spares, decap, scan shift, four-state reset and BIST on the netlist, and the scan-enable tree's miss list of the ECO, with hold from its pin), and the floorplan check stands in for the routing check's top_layer item, which counts the bond pads of the ports (a `tool:` row of `signoff/pending`). Eight broken inputs of these checks are `[[fault]]` entries that sign-off's faults check plants.
 
 ## Commands
 
@@ -101,7 +98,7 @@ The test command is `make ci`. It reads both sign-off configurations (`signoff v
 | `make model` | both Murphi models (outside CI; about five minutes) |
 | `make -f flow/flow.mk place-timing` | the flow through placed timing; stages rerun when their inputs change |
 | `make final` | the flow through detailed routing, the ECO stage on extracted wires (`flow/extract.tcl`, `flow/eco.tcl`), the open-net check on the extracted ECO route with a new route of any open net and a second check that stops the flow (`flow/opens.tcl`, `flow/open_check.tcl`, `flow/reroute.tcl`), the ECO timing report (`flow/eco_report.tcl`), the setup ECO on the extracted route (resizing and pin swaps only, `flow/setup_eco.tcl`) with a last fatal open check and its timing report, fill, seal ring and GDS |
-| `make signoff` | release 1.1: the flow to GDS, the scan-enable ECO on its final database (`make eco-final`: extraction, miss list at every corner, splits on spare buffers, route of the changed nets, extraction and open check, miss list again, which must be empty, and GDS, in `build/eco/`), the sign-off command on `signoff/prinia_tdc_eco.toml`, and our own simulations and layout checks on the ECO's netlist and database (the simulations, the floorplan check and the pictures run beside the sign-off command, which they do not read); each part runs even when an earlier one fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the run after a change that moves its figures (the record check then compares the run with itself) |
+| `make signoff` | release 1.1: the flow to GDS, the scan-enable ECO on its final database (`make eco-final`: extraction, miss list at every corner with hold from `scan_en`, splits on spare buffers and a delay of whole spare groups at the pad for hold, route of the changed nets, extraction and open check, miss list again, which must be empty, and GDS, in `build/eco/`), the sign-off command on `signoff/prinia_tdc_eco.toml`, and our own simulations and layout checks on the ECO's netlist and database (the simulations, the floorplan check and the pictures run beside the sign-off command, which they do not read); each part runs even when an earlier one fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the run after a change that moves its figures (the record check then compares the run with itself) |
 | `make signoff-1.0` | the same for release 1.0: the flow to GDS, the sign-off command on `signoff/prinia_tdc.toml`, and our own checks on the flow's final database |
 | `make eco-views` | the hand-off views of release 1.1 from the ECO's database into `build/eco/views/`, with the ECO's capture mode |
 | `make own-sims`, `make own-layout-checks`, `make own-layout-checks-fail` | scan shift, four-state reset and BIST on the netlist, the falling-edge latency and half-wrap simulations; clock tree, count-copy windows, utilization, current density, TM2.bR, spare distance and decap on the layout, each on sign-off's parasitics and grid currents, which must be newer than the database; each check on its broken input, and the clock-pin slew check, which judges only an SDC clock-path limit and fails without one, on its own |
