@@ -12,7 +12,7 @@ Release 1.0 differs from run 019's candidate in one flow change: the setup ECO s
 
 **Release 1.1**, a metal-only ECO of the scan-enable tree on the release 1.0 database, is built but not released: no whole `make signoff` of it has been made. Every mode file of 1.0 holds `scan_en` constant, so sign-off never judges its tree; the ECO's capture mode leaves it free, timed from its pin at the 40 ns scan clock with the tester's window of 0 to 10 ns (`eco/capture_scan_enable.sdc`). Sign-off of that configuration on run 020's database failed only in slack: hold from `scan_en` into the scan-enable pins by -1.630, -1.073 and -0.758 ns at the slow, typical and fast corners, since the enable's tree reaches the nearest flops in under 1 ns and the clock tree takes up to 2.9 ns. `eco/misses.tcl` now times that hold besides the tree's slew, capacitance and fanout, and `eco/scan_enable.tcl` puts a delay of four whole spare groups beside the `scan_en` pad between the pad and the tree (commit c4922d4), besides moving loads of any overloaded net behind a spare buffer. On a copy of run 020's database (`runs/021_eco_hold_trial.rst`) the ECO took 24 spare gates, routed 37 nets with 0 route and antenna violations, and left no miss at any corner (hold +0.770, +0.397 and +0.181 ns); sign-off's slack (84 of 84), electrical (37 of 37), frozen (8 of 8, no cell added, removed, resized or moved), antenna, equivalence and structure checks passed on it. DRC, LVS and the rest of sign-off on the ECO's GDS come with the whole run.
 
-Since 2cc1aa4 only the ECO of release 1.1 (`eco/`), records and documents have changed: the RTL, constraints, flow and the 1.0 sign-off configuration are those of release 1.0, so `make signoff-1.0` at a later commit rebuilds and checks release 1.0. The figures below come from run 020 unless another run is named; `runs/signoff.csv` holds run 020's figures.
+Since 2cc1aa4 only the ECO of release 1.1 (`eco/`), records, documents, the text of the pending rows and the removal of three committed Python caches have changed: the RTL, constraints, flow and the 1.0 sign-off configuration are those of release 1.0, so `make signoff-1.0` at a later commit rebuilds and checks release 1.0. The figures below come from run 020 unless another run is named; `runs/signoff.csv` holds run 020's figures.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
