@@ -50,7 +50,7 @@ define release_signoff
 	wait $$side_job || failed="$$failed $$(tail -1 $(SIDE_LOG) | sed 's/^side parts failed://')"; \
 	cat $(SIDE_LOG); \
 	$(MAKE) own-layout-checks LAYOUT_DB=$(3)/final.odb SIGNOFF_RUN=$(2) || failed="$$failed own-layout-checks"; \
-	$(MAKE) own-layout-checks-fail || failed="$$failed own-layout-checks-fail"; \
+	$(MAKE) own-layout-checks-fail LAYOUT_DB=$(3)/final.odb SIGNOFF_RUN=$(2) || failed="$$failed own-layout-checks-fail"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 endef
 

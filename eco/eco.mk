@@ -71,6 +71,18 @@ $(ECO_DIR)/6_1_eco.gds: $(ECO_DIR)/reports/6_1_eco_misses.done flow/density_fill
 eco-misses-before: $(ECO_DIR)/reports/6_final_misses.done
 eco-misses-after: $(ECO_DIR)/reports/6_1_eco_misses.done
 
+# Slew and capacitance of the tree against their limits before and after the ECO, at every corner,
+# for the run record (eco/tree_margins.tcl; a report that judges nothing, and fails when it
+# cannot read the tree).
+.PHONY: eco-margins
+eco-margins: $(ECO_DIR)/reports/6_1_eco_misses.done
+	@status=0; for stage in 6_final 6_1_eco; do for corner in $(ECO_CORNERS); do \
+	  CORNER=$$corner CHECK_DB=$(ECO_DIR)/$$stage.odb SPEF_DIR=$(ECO_DIR)/spef_$$stage MODE_SDC=$(ECO_SDC) \
+	    $(OPENROAD) eco/tree_margins.tcl > $(ECO_DIR)/reports/$${stage}_margins_$$corner.log 2>&1 || status=1; \
+	  echo "$$stage:"; grep -aE "^(tree (slew|capacitance)|FAIL)" $(ECO_DIR)/reports/$${stage}_margins_$$corner.log; \
+	  grep -aq "^PASS: margins" $(ECO_DIR)/reports/$${stage}_margins_$$corner.log || status=1; \
+	done; done; exit $$status
+
 # The names that our own checks read, as for the flow's final stage.
 eco-final: $(ECO_DIR)/6_1_eco.gds
 	ln -sf 6_1_eco.odb $(ECO_DIR)/final.odb
