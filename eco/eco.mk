@@ -96,10 +96,12 @@ ECO_VIEW_RUN = env -u SCAN_EN_FREE FLOW_DIR=$(ECO_DIR) VIEW_STAGE=6_1_eco $$extr
 .PHONY: eco-views
 eco-views: | $(ECO_DIR)/6_1_eco.gds
 	VIEW=lef $(ECO_VIEW_RUN) > $(ECO_DIR)/logs/view_lef.log 2>&1 || { tail -20 $(ECO_DIR)/logs/view_lef.log; exit 1; }
-	@for corner in slow typ fast; do \
+	@for corner in slow typ fast; do for attempt in 1 2; do \
 	  VIEW=lib CORNER=$$corner $(ECO_VIEW_RUN) > $(ECO_DIR)/logs/view_lib_$$corner.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/logs/view_lib_$$corner.log; exit 1; }; \
-	done
+	  python3 flow/check_lib.py $(ECO_DIR)/views/prinia_tdc_$$corner.lib && break; \
+	  if [ $$attempt = 2 ]; then exit 1; fi; echo "writing the $$corner model again"; \
+	done; done
 	VIEW=spef $(ECO_VIEW_RUN) > $(ECO_DIR)/logs/view_spef.log 2>&1 || { tail -20 $(ECO_DIR)/logs/view_spef.log; exit 1; }
 	@for mode in func shift capture bist; do \
 	  extra=; if [ $$mode = capture ]; then extra=VIEW_SDC=$(ECO_SDC); fi; \

@@ -297,10 +297,21 @@ lef: | $(FLOW_DIR)/6_final.odb
 
 lib: | $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(FLOW_DIR)/logs
-	@for corner in slow typ fast; do \
+	@for corner in slow typ fast; do for attempt in 1 2; do \
 	  VIEW=lib CORNER=$$corner $(VIEW_RUN) > $(FLOW_DIR)/logs/view_lib_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/view_lib_$$corner.log; exit 1; }; \
-	done
+	  python3 flow/check_lib.py $(FLOW_DIR)/views/prinia_tdc_$$corner.lib && break; \
+	  if [ $$attempt = 2 ]; then exit 1; fi; echo "writing the $$corner model again"; \
+	done; done
+
+# The model check must fail a model with one table of 6.2e25 (tests/cases/garbage_model.lib).
+.PHONY: check-lib-fails
+check-lib-fails:
+	@python3 flow/check_lib.py tests/cases/garbage_model.lib > build/check_lib_fails.log 2>&1; status=$$?; \
+	cat build/check_lib_fails.log; \
+	if [ $$status -eq 0 ] || ! grep -q "not finite or over" build/check_lib_fails.log; then \
+	  echo "the model check did not fail garbage_model as it should"; exit 1; fi; \
+	echo "the model check failed garbage_model as expected"
 
 spef: | $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(FLOW_DIR)/logs
