@@ -83,6 +83,20 @@ eco-margins: $(ECO_DIR)/reports/6_1_eco_misses.done
 	  grep -aq "^PASS: margins" $(ECO_DIR)/reports/$${stage}_margins_$$corner.log || status=1; \
 	done; done; exit $$status
 
+# Picture of the ECO for the run record (eco/eco_image.py): wires added (red) and removed (blue)
+# against the release 1.0 database, over the cell outlines, and the spare cells that the ECO's log
+# names as taken in orange. The window holds the four spare groups at the scan_en pad and the
+# tree's first buffer; differences elsewhere (nets that the router changed) are printed with
+# their box. When the ECO took no cell, no cell is drawn in orange.
+ECO_IMAGE_WINDOW ?= 520 250 1220 600
+.PHONY: eco-image
+eco-image: $(ECO_DIR)/6_1_eco.gds
+	taken=$$(grep -a "^spare cells taken:" $(ECO_DIR)/logs/6_1_eco.log | cut -d" " -f5- | tr " " "|"); \
+	IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_PNG=$(abspath $(ECO_DIR))/eco.png ECO_WINDOW="$(ECO_IMAGE_WINDOW)" \
+	  ECO_START_DEF=$(FLOW_DIR)/6_final.def ECO_FINAL_DEF=$(ECO_DIR)/6_1_eco.def ECO_TAKEN="^($$taken)$$" \
+	  klayout -zz -r eco/eco_image.py > $(ECO_DIR)/logs/eco_image.log 2>&1 || { tail -5 $(ECO_DIR)/logs/eco_image.log; exit 1; }
+	@grep -aE "^(differences|taken|window|written)" $(ECO_DIR)/logs/eco_image.log
+
 # The names that our own checks read, as for the flow's final stage.
 eco-final: $(ECO_DIR)/6_1_eco.gds
 	ln -sf 6_1_eco.odb $(ECO_DIR)/final.odb

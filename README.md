@@ -6,40 +6,42 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultipli
 
 ## Status
 
-**Release 1.0 is commit 2cc1aa4**, checked by run 020 (`runs/020_release.rst`). Its flow ran from an empty build folder in a clean clone of commit f092d65; 2cc1aa4 changes only the include order of the top-level `Makefile`, and `make signoff-1.0` ran again at 2cc1aa4 in a clean clone on a copy of that flow folder (the flow's stamps matched, so make rewrote only the GDS), because the run's first sign-off had been stopped by the machine running out of memory. **Sign-off's verdict is SIGNOFF OPEN, not SIGNOFF PASS**: 29 checks passed, among them electrical (37 of 37), slack (84 of 84), DRC (0 violations), LVS (24 of 24) and faults (10 of 10), and only the routing check's `top_layer` item is open. That item counts the 55 signal ports, whose bond pads lie on TopMetal2 as a padded chip needs, as signal nets above Metal5; it is a fault of the check for a pad ring (a `tool:` row of `signoff/pending`, tried again in run 020), and the floorplan check's routing-layer item stands in for it and passed. `signoff run --release` allows no open item, so it was not run. Every own check of `make signoff-1.0` passed, and each failed its broken input. Our own spare-distance figure over the whole core, inside and between the SRAMs, stays over its limit (a row of its own).
+**Release 1.1 is commit 9d7e88d**, checked by run 022 (`runs/022_release.rst`): the metal-only ECO of the scan-enable tree on the spare cells, on the final database of release 1.0. `make signoff` ran in a clean clone of commit 0b5e6ac from an empty build folder (flow to GDS 1 h 50 min, ECO 15 min, sign-off 1 h 18 min); its sign-off and own checks passed, but the target failed at its last step, because the broken current-density input was made from the release 1.0 sign-off folder, which a release 1.1 run does not make. 9d7e88d gives the broken-input checks the checked release's database and sign-off folder, and `make signoff` ran again at 9d7e88d in the same folder (the flow's and the ECO's stamps matched; sign-off, simulations and own checks ran again in full). **Sign-off's verdict on the ECO configuration (`signoff/prinia_tdc_eco.toml`) is SIGNOFF OPEN, not SIGNOFF PASS**: 30 checks passed, among them frozen (8 of 8: no cell added, removed, resized or moved; 40 nets rerouted), electrical (37 of 37, with `scan_en` free in capture), slack (84 of 84), DRC (0 violations), LVS (24 of 24) and faults (10 of 10), and only the routing check's `top_layer` item is open, the row that release 1.0 carried. That item counts the 55 signal ports, whose bond pads lie on TopMetal2 as a padded chip needs, as signal nets above Metal5; it is a fault of the check for a pad ring (a `tool:` row of `signoff/pending`, tried again in run 022), and the floorplan check's routing-layer item stands in for it and passed. `signoff run --release` allows no open item, so it was not run. Every own check of `make signoff` passed on the ECO's database and netlist, and each failed its broken input. Our own spare-distance figure over the whole core, inside and between the SRAMs, stays over its limit (a row of its own).
 
-Release 1.0 differs from run 019's candidate in one flow change: the setup ECO stage runs the ECO's electrical pass again on its extracted route (commit decc3e3). It buffered the three pins that had failed sign-off's electrical check in run 019 (an SRAM data input and output and a write-arbiter register output, each a few percent over its limit at the slow corner) and one net of the scan-enable tree. The clock tree is that of run 019 (`flow/cts.tcl`: far tree buffers moved to a nearer net of their level, and every flop on an upper net given a clock buffer of its own), which met the plan's skew at every corner (0.656 ns at the slow corner against 0.8 ns).
+Every mode file of release 1.0 holds `scan_en` constant, so sign-off never judged its tree. The ECO's capture mode leaves it free, timed from its pin at the 40 ns scan clock with the tester's window of 0 to 10 ns (`eco/capture_scan_enable.sdc`). On the release 1.0 database the tree had no slew, capacitance or fanout miss, but hold from `scan_en` into the scan-enable pins failed by 1.630, 1.073 and 0.758 ns at the slow, typical and fast corners (run 021), since the tree reaches the nearest flops in under 1 ns and the clock tree takes up to 2.9 ns. The ECO (`eco/scan_enable.tcl`) put a delay of four whole spare groups beside the `scan_en` pad between the pad and the tree (24 spare gates: mux, inverter, NAND, NOR, AOI and buffer of each group, `spare_r00_c01`, `r00_c02`, `r01_c01` and `r01_c02`), and routed 37 nets on Metal1 to Metal5 with 0 route and 0 antenna violations. Hold from `scan_en` is then +0.770, +0.397 and +0.181 ns, and the tree's worst slew and capacitance are 70.8% and 88.1% of their limits at the slow corner (`make eco-margins`, the same as before the ECO).
 
-**Release 1.1**, a metal-only ECO of the scan-enable tree on the release 1.0 database, is built but not released: no whole `make signoff` of it has been made. Every mode file of 1.0 holds `scan_en` constant, so sign-off never judges its tree; the ECO's capture mode leaves it free, timed from its pin at the 40 ns scan clock with the tester's window of 0 to 10 ns (`eco/capture_scan_enable.sdc`). Sign-off of that configuration on run 020's database failed only in slack: hold from `scan_en` into the scan-enable pins by -1.630, -1.073 and -0.758 ns at the slow, typical and fast corners, since the enable's tree reaches the nearest flops in under 1 ns and the clock tree takes up to 2.9 ns. `eco/misses.tcl` now times that hold besides the tree's slew, capacitance and fanout, and `eco/scan_enable.tcl` puts a delay of four whole spare groups beside the `scan_en` pad between the pad and the tree (commit c4922d4), besides moving loads of any overloaded net behind a spare buffer. On a copy of run 020's database (`runs/021_eco_hold_trial.rst`) the ECO took 24 spare gates, routed 37 nets with 0 route and antenna violations, and left no miss at any corner (hold +0.770, +0.397 and +0.181 ns); sign-off's slack (84 of 84), electrical (37 of 37), frozen (8 of 8, no cell added, removed, resized or moved), antenna, equivalence and structure checks passed on it. DRC, LVS and the rest of sign-off on the ECO's GDS come with the whole run.
+**Release 1.0 is commit 2cc1aa4**, checked by run 020 (`runs/020_release.rst`), with the same verdict (29 checks passed, only the routing `top_layer` item open). Its database is the start of the ECO, and `make signoff-1.0` keeps its own target. Since 2cc1aa4 only `eco/`, the top-level `Makefile` (include order kept; the broken-input checks' arguments), records, documents and the text of the pending rows have changed: the RTL, constraints, flow and the 1.0 sign-off configuration are those of release 1.0. `runs/signoff.csv` now holds run 022's figures; the 1.0 configuration times 8,332 fewer endpoints (`scan_en` held) and one more exception, so `make signoff-1.0` needs `SIGNOFF_ARGS=--record` (which rewrites the file) or a checkout of 2cc1aa4 for its record check to compare its own figures.
 
-Since 2cc1aa4 only the ECO of release 1.1 (`eco/`), records, documents, the text of the pending rows and the removal of three committed Python caches have changed: the RTL, constraints, flow and the 1.0 sign-off configuration are those of release 1.0, so `make signoff-1.0` at a later commit rebuilds and checks release 1.0. The figures below come from run 020 unless another run is named; `runs/signoff.csv` holds run 020's figures.
+The figures below come from run 022 on the ECO's database unless another run is named.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
-| Output rate one packet every 3 cycles | 3.00 cycles per packet (`FIGURE cycles_per_packet`) | bench `test=workload`, run 020 sign-off | met |
-| Bench runs (12) and encoder bench | 16 of 16 items pass | run 020 sign-off | met |
-| Coverage 90% of lines and branches | 100% of lines (574 of 574), 98.1% of branches (303 of 309) | run 020 sign-off | met |
-| Mutants (85% of 30, 70% of 20 in control) | 26 of 30 caught (86.7%), 19 of 20 in control (95%); the survivors are argued equivalent in the specification | run 020 sign-off | met |
-| Bench on the synthesized and final netlists | 24 of 24 items | `gatesim`, run 020 | met |
-| Cell count (the requirements estimate about 31,000; ceiling 62,000) | 56,601 synthesized with synthesis buffers, 43,079 without buffers and ties (run 016), 64,837 placed with ties, scan, spares and repair (run 019; run 020 adds 4 electrical buffers) | runs 016, 019, 020 | the design's measured size |
-| Core utilization 52% on the frozen core | 52.11% at floorplan, 59.65% final | own `utilization`, run 020 | met |
-| Die area at most 9,365,000 um2 | 3058.56 x 3061.80 um (9,364,699 um2) | `goals`, run 020 | met |
-| 100 MHz, setup at every corner and mode | worst per mode in sign-off's slack items, port paths included, slow / typical / fast: func and bist +0.046 / +1.485 / +1.394 ns; shift and capture +16.537 / +16.485 / +16.394 ns (run 019: +0.105 / +1.485 / +1.394 and the same in shift and capture) | run 020 sign-off | met |
-| Hold at every corner and mode | +0.032 / +0.022 / +0.028 ns in every mode; recovery and removal met | run 020 sign-off | met |
-| Slew, capacitance and fanout | no miss at any corner in any mode (37 of 37 items; run 019: 3 pins over at the slow corner) | run 020 sign-off | met |
-| Clock-pin slew at typical, 150 ps | 66.8 ps at most, 0 of 8,484 pins over | run 020 sign-off | met |
-| Clock insertion 3.5 ns, skew 0.8 ns, at every corner | slow 2.872 / 0.656 ns, typical 1.942 / 0.477 ns, fast 1.405 / 0.376 ns (run 016: slow 3.177 / 0.953 ns) | own `clock-tree` on sign-off's parasitics, run 020 | met |
-| Count-copy windows at every capture bank and corner | smallest margins 0.325 ns (count_gray after its half starts, fast) and 0.575 ns (count_gray_half before the end of the 3.86 ns half, slow); the windows hold for a duty cycle at the `clk` pin from 20.9% to 55.7% | own `count-windows`, run 020 | met |
-| Parasitics on every loaded net; no open or short | every one of 63,018 loaded nets extracted whole; 0 of 63,329 signal nets open, no short or rule miss | run 020 sign-off | met |
-| LVS | 24 of 24 items | run 020 | met |
-| Equivalence, structure, crossings, placement, antennas, grid, macros, power, sdc, constraints, exceptions, corners, rtl, faults | all pass (faults 10 of 10) | run 020 | met |
-| Power at 100 MHz on the workload | 115.4 mW (run 016: 115.46 mW, of it clock network 39.6 mW, pad cells 43.8 mW, leakage 0.15 mW) | run 020 | figure |
-| Static IR drop, at most 1.6% | 0.79% on VDD (9.47 mV), 0.58% on VSS (6.98 mV) | run 020 sign-off | met |
-| Current density under 70% of the DC limit | 48.7% on a 0.44 um Metal1 rail of VDD | own `current-density`, run 020 | met, with the 105 C limits |
-| DRC (the kit's deck, no waiver) | 0 violations of 863 rules and density; the kit's cells are black boxes | run 020 (3,793 s) | met |
-| Scan shift, four-state reset, BIST on the final netlist | pass, and each fails on its broken input (zero delay with a delay on each flop output; see Open items) | own simulations, run 020 | met |
-| TM2.bR, decap in every row gap, spare distance over the cells | pass; 132.3 um over the cells | own checks, run 020 | met |
-| Routing top_layer | the 55 ports are bond pads on TopMetal2 | run 020 | `tool:` row; the floorplan check's routing item stands in |
+| Output rate one packet every 3 cycles | 3.00 cycles per packet (`FIGURE cycles_per_packet`) | bench `test=workload`, run 022 sign-off | met |
+| Bench runs (12) and encoder bench | 16 of 16 items pass | run 022 sign-off | met |
+| Coverage 90% of lines and branches | 100% of lines (574 of 574), 98.1% of branches (303 of 309) | run 022 sign-off | met |
+| Mutants (85% of 30, 70% of 20 in control) | 26 of 30 caught (86.7%), 19 of 20 in control (95%); the survivors are argued equivalent in the specification | run 022 sign-off | met |
+| Bench on the synthesized and final netlists | 24 of 24 items | `gatesim`, run 022 | met |
+| Cell count (the requirements estimate about 31,000; ceiling 62,000) | 56,601 synthesized with synthesis buffers, 43,079 without buffers and ties, 65,244 placed with ties, scan, spares and repair | run 022 sign-off | the design's measured size |
+| Core utilization 52% on the frozen core | 52.11% at floorplan, 59.65% final | own `utilization`, run 022 | met |
+| Die area at most 9,365,000 um2 | 3058.56 x 3061.80 um (9,364,699 um2) | `goals`, run 022 | met |
+| Metal-only ECO (release 1.1) | no cell added, removed, resized or moved against the release 1.0 final database; logic, base layers, pins, outline and the TopMetal layers unchanged; 40 nets rerouted; 24 spare gates taken | `frozen` and `goals`, run 022 | met |
+| 100 MHz, setup at every corner and mode | worst per mode in sign-off's slack items, port paths included, slow / typical / fast: func and bist +0.046 / +1.485 / +1.394 ns; shift and capture +16.537 / +16.485 / +16.394 ns (the same as release 1.0) | run 022 sign-off | met |
+| Hold at every corner and mode | +0.032 / +0.022 / +0.028 ns in every mode; recovery and removal met | run 022 sign-off | met |
+| Scan-enable tree: no slew, capacitance or fanout miss; settled at every scan-enable pin; hold from the pin | no miss at any corner (electrical 37 of 37 with `scan_en` free); setup from `scan_en` +21.850 / +24.509 / +25.988 ns; hold from `scan_en` +0.770 / +0.397 / +0.181 ns (release 1.0: -1.630 / -1.073 / -0.758 ns); worst slew 70.8%, capacitance 88.1% of the limit at slow | run 022 sign-off; ECO miss list and `make eco-margins` on the flow's extraction | met |
+| Slew, capacitance and fanout | no miss at any corner in any mode (37 of 37 items) | run 022 sign-off | met |
+| Clock-pin slew at typical, 150 ps | 67.3 ps at most, 0 of 8,484 pins over | run 022 sign-off | met |
+| Clock insertion 3.5 ns, skew 0.8 ns, at every corner | slow 2.874 / 0.656 ns, typical 1.943 / 0.477 ns, fast 1.406 / 0.376 ns (run 016: slow 3.177 / 0.953 ns) | own `clock-tree` on sign-off's parasitics, run 022 | met |
+| Count-copy windows at every capture bank and corner | smallest margins 0.325 ns (count_gray after its half starts, fast) and 0.575 ns (count_gray_half before the end of the 3.86 ns half, slow); the windows hold for a duty cycle at the `clk` pin from 20.9% to 55.7% | own `count-windows`, run 022 | met |
+| Parasitics on every loaded net; no open or short | every one of 63,042 loaded nets extracted whole; 0 of 63,353 signal nets open, no short or rule miss | run 022 sign-off | met |
+| LVS | 24 of 24 items | run 022 | met |
+| Equivalence, structure, crossings, placement, antennas, grid, macros, power, sdc, constraints, exceptions, corners, rtl, faults | all pass (faults 10 of 10) | run 022 | met |
+| Power at 100 MHz on the workload | 115.4 mW (of it clock network 39.5 mW, pad cells 43.8 mW, leakage 0.15 mW) | run 022 | figure |
+| Static IR drop, at most 1.6% | 0.79% on VDD (9.47 mV), 0.58% on VSS (6.98 mV) | run 022 sign-off | met |
+| Current density under 70% of the DC limit | 48.7% on a 0.44 um Metal1 rail of VDD | own `current-density`, run 022 | met, with the 105 C limits |
+| DRC (the kit's deck, no waiver) | 0 violations of 863 rules and density; the kit's cells are black boxes | run 022 (3,872 s) | met |
+| Scan shift, four-state reset, BIST on the final netlist | pass on the ECO's netlist, and each fails on its broken input (zero delay with a delay on each flop output; see Open items) | own simulations, run 022 | met |
+| TM2.bR, decap in every row gap, spare distance over the cells | pass; 132.3 um over the cells without the 24 taken spare gates | own checks, run 022 | met |
+| Routing top_layer | the 55 ports are bond pads on TopMetal2 | run 022 | `tool:` row; the floorplan check's routing item stands in |
 
 The cell count is the design's measured size. The requirements' figure of about 31,000 was an estimate made before the units were written (the specification, section Size, gives where the design exceeds it), and `TAPS` moves the count by about 1%.
 
@@ -55,14 +57,15 @@ The floorplan keeps the outline of the freeze as fixed figures (core 2348.16 x 2
 
 ## Open items
 
-- **Clock-tree skew** (own check), repaired in run 019 and the same in run 020: 0.656 ns at the slow corner against 0.8 ns (run 016: 0.953 ns). The latest sinks are now FIFO 1's read pointer (2.872 ns) and the earliest the SRAM clock pins of FIFO 6 (2.216 ns), which the tree puts one buffer ahead of the registers on purpose. Five leaf buffers of the south band still hang about 1 mm from their driver (leaves 33 to 37), since no nearer net of their level exists; wider wires on such nets left them in pieces after the ECO route (run 017).
-- **Routing layer of the ports** (the one item open at sign-off). The routing check counts the 55 signal ports, which are the bond pads on TopMetal2, as nets above Metal5 (runs 008 to 020; signoff 1.6d since run 011); this is a `tool:` row of `signoff/pending`. The floorplan check's routing-layer item stands in for it, run by `make signoff` on the final database: it reads every signal wire and fails when one lies on TopMetal1 or TopMetal2, or when a routed database has no signal wire (a broken copy with one signal wire on TopMetal1 fails, also as a fault entry).
-- **Spare distance over the whole core** (own check, runs 008 to 020): 467.5 um at (520, 1390) um, in the 3.78 um gap between the SRAMs of FIFO 1 and FIFO 2, where there are no rows, and up to that inside the SRAMs, against 150 um; over the standard-cell area it is 132.3 um.
-- **Setup and hold margins.** Setup +0.046 ns at the slow corner in run 020 (run 019: +0.105 ns; run 016: +0.184 ns), from `bist_hold` of the memory test into FIFO 5's write pointer: the ECO's route leaves -0.371 ns there, through two `sg13g2_buf_2` of the ECO's own repair, and the setup ECO stage's sizing and electrical pass end at +0.046 ns. Hold is +0.022 ns at the typical corner (run 016: +0.098 ns at fast), against the ECO's hold margin of 0.1 ns on the flow's own extraction. The merger's cells still lie spread over both logic channels and the east region.
-- **Scan-enable tree, which sign-off does not judge in release 1.0.** Every mode file of 1.0 holds `scan_en` constant. Release 1.1's configuration judges it in a capture mode with `scan_en` free; on run 020's database its slew, capacitance and fanout have no miss, but hold from the pin fails by up to 1.630 ns (slow corner), since the tester may move the enable at the clk edge and the enable reaches the nearest flops well before the clock. The ECO's delay of four spare groups at the pad repairs it on a trial copy (see Status); no whole run of release 1.1 has been made. The four groups near the `scan_en` pad (rows 0 and 1, columns 1 and 2) then keep only their spare flop, so the nearest free spare inverter, buffer or gate lies farther from that corner of the core; our spare-distance check measures groups with any free cell and prints these per-kind distances without judging them.
-- **ECO route.** The detailed router's ECO route splits the first nets of the clock trunk and of the tap-line branch at their drivers, with no violation reported (runs 010 to 020; runs 019 and 020: `clock_trunk_0_clock`). The open-net check on the extracted route finds them, and they are routed again before a second check that stops the flow (10 min in run 019); the cause is not known. Nets with twice the default width and spacing are the ones split: with the rule on 61 more clock nets (run 017), 28 nets were in pieces after the ECO route and 14 others after the reroute.
-- **Current density.** 48.7% of the DC limit on a 0.44 um Metal1 rail of VDD (run 020; run 016: 48.9%). The kit states its DC limits for 105 C and none at 125 C; the check applies them as they stand, which is an open point of the specification.
-- **Clock duty cycle at the board.** The windows of the count copies hold for a duty cycle at the `clk` pin from 20.9% to 55.7% (run 020), with the 1 ns input edges that the constraints assume; the integration notes ask the board for 50% +/- 5%, which leaves 0.7 points at the upper end.
+- **Clock-tree skew** (own check), repaired in run 019 and the same in runs 020 and 022: 0.656 ns at the slow corner against 0.8 ns (run 016: 0.953 ns). The latest sinks are now FIFO 1's read pointer (2.872 ns) and the earliest the SRAM clock pins of FIFO 6 (2.216 ns), which the tree puts one buffer ahead of the registers on purpose. Five leaf buffers of the south band still hang about 1 mm from their driver (leaves 33 to 37), since no nearer net of their level exists; wider wires on such nets left them in pieces after the ECO route (run 017).
+- **Routing layer of the ports** (the one item open at sign-off). The routing check counts the 55 signal ports, which are the bond pads on TopMetal2, as nets above Metal5 (runs 008 to 022; signoff 1.6d since run 011); this is a `tool:` row of `signoff/pending`. The floorplan check's routing-layer item stands in for it, run by `make signoff` on the final database: it reads every signal wire and fails when one lies on TopMetal1 or TopMetal2, or when a routed database has no signal wire (a broken copy with one signal wire on TopMetal1 fails, also as a fault entry).
+- **Spare distance over the whole core** (own check, runs 008 to 022): 467.5 um at (520, 1390) um, in the 3.78 um gap between the SRAMs of FIFO 1 and FIFO 2, where there are no rows, and up to that inside the SRAMs, against 150 um; over the standard-cell area it is 132.3 um.
+- **Setup and hold margins.** Setup +0.046 ns at the slow corner in runs 020 and 022 (run 019: +0.105 ns; run 016: +0.184 ns), from `bist_hold` of the memory test into FIFO 5's write pointer: the ECO's route leaves -0.371 ns there, through two `sg13g2_buf_2` of the ECO's own repair, and the setup ECO stage's sizing and electrical pass end at +0.046 ns. Hold is +0.022 ns at the typical corner (run 016: +0.098 ns at fast), against the ECO's hold margin of 0.1 ns on the flow's own extraction. The merger's cells still lie spread over both logic channels and the east region.
+- **Scan-enable tree in release 1.0.** Every mode file of 1.0 holds `scan_en` constant, so release 1.0's sign-off does not judge its tree, and on the release 1.0 database hold from the pin fails by up to 1.630 ns at the slow corner: a tester of release 1.0 must move `scan_en` 2 ns or more after the `clk` edge (integration notes). Release 1.1 removes that condition. Its delay takes the six gates of each of the four spare groups nearest the `scan_en` pad (rows 0 and 1, columns 1 and 2), which keep only their spare flop, so the nearest free spare cell of each taken kind lies up to 263.2 um from a standard-cell point near (700, 410) um (run 022); our spare-distance check measures groups with any free cell (132.3 um) and prints these per-kind distances without judging them. The slew and capacitance margins of the tree (`make eco-margins`) are measured on the flow's extraction, not sign-off's.
+- **The 1.0 and 1.1 configurations share one record.** Both are the level `prinia_tdc`, so `runs/signoff.csv` holds the figures of one of them (run 022's now); see Status.
+- **ECO route.** The detailed router's ECO route splits the first nets of the clock trunk and of the tap-line branch at their drivers, with no violation reported (runs 010 to 022; runs 019, 020 and 022: `clock_trunk_0_clock`). The open-net check on the extracted route finds them, and they are routed again before a second check that stops the flow (10 min in run 019); the cause is not known. Nets with twice the default width and spacing are the ones split: with the rule on 61 more clock nets (run 017), 28 nets were in pieces after the ECO route and 14 others after the reroute.
+- **Current density.** 48.7% of the DC limit on a 0.44 um Metal1 rail of VDD (runs 020 and 022; run 016: 48.9%). The kit states its DC limits for 105 C and none at 125 C; the check applies them as they stand, which is an open point of the specification.
+- **Clock duty cycle at the board.** The windows of the count copies hold for a duty cycle at the `clk` pin from 20.9% to 55.7% (runs 020 and 022), with the 1 ns input edges that the constraints assume; the integration notes ask the board for 50% +/- 5%, which leaves 0.7 points at the upper end.
 - **Netlist simulations** run at zero delay, with 0.1 ns on every flop and latch output, and not with an SDF: the kit's cell models use edge paths with `ifnone` in their specify blocks, which Icarus does not support.
 - **Mutants.** The survivors are each argued equivalent in the specification (section Surviving mutants) and run beside the unmutated RTL without a difference at the pins.
 - **Run folders.** Flow files changed after a run's start rewrite its stamps at the next `make` in that folder (every make reads `flow/flow.mk`), which then rebuilds the stages after them; a finished run folder is to be read by scripts or by make with its targets' timestamps renewed. A new clone is newer than the GDS of a finished folder (`flow/density_fill.py` is a direct input of the GDS), so `make` in it writes the GDS again.
@@ -78,7 +81,7 @@ The floorplan keeps the outline of the freeze as fixed figures (core 2348.16 x 2
 | `constraints/` | SDC of the modes `func`, `shift`, `capture` and `bist` |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
 | `signoff/` | Sign-off configurations of release 1.0 (`prinia_tdc.toml`) and of the ECO of release 1.1 (`prinia_tdc_eco.toml`), their common part, and `prinia_tdc.limits.toml`, the locked part |
-| `eco/` | The metal-only ECO of release 1.1 on the scan-enable tree: its mode file, miss list, ECO script and make rules |
+| `eco/` | The metal-only ECO of release 1.1 on the scan-enable tree: its mode file, miss list, ECO script, margin report and make rules |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/` | Own test benches and the broken inputs that the checks must reject |
@@ -89,7 +92,7 @@ The project needs the installed `signoff` command (only SIGNOFF PASS is signed o
 
 ## Commands
 
-The test command is `make ci`. It reads both sign-off configurations (`signoff validate`), and runs the reference model's self-test, `signoff run signoff/prinia_tdc.toml --only lock,design,bench,coverage,mutants`, the falling-edge-to-SRAM latency simulation and the half-wrap assertion on its broken copy, the flow through global placement and scan stitching with its checks, `signoff run --early` on that database, and the floorplan check on four broken inputs. It prints `N passed, N failed` and fails if any step fails.
+The test command is `make ci`. It reads both sign-off configurations (`signoff validate`), and runs the reference model's self-test, `signoff run signoff/prinia_tdc.toml --only lock,design,bench,coverage,mutants`, the falling-edge-to-SRAM latency simulation and the half-wrap assertion on its broken copy, the timing-model check on its broken model (`make check-lib-fails`), the flow through global placement and scan stitching with its checks, `signoff run --early` on that database, and the floorplan check on four broken inputs. It prints `N passed, N failed` and fails if any step fails.
 
 | Target | What it does |
 |---|---|
@@ -101,11 +104,13 @@ The test command is `make ci`. It reads both sign-off configurations (`signoff v
 | `make signoff` | release 1.1: the flow to GDS, the scan-enable ECO on its final database (`make eco-final`: extraction, miss list at every corner with hold from `scan_en`, splits on spare buffers and a delay of whole spare groups at the pad for hold, route of the changed nets, extraction and open check, miss list again, which must be empty, and GDS, in `build/eco/`), the sign-off command on `signoff/prinia_tdc_eco.toml`, and our own simulations and layout checks on the ECO's netlist and database (the simulations, the floorplan check and the pictures run beside the sign-off command, which they do not read); each part runs even when an earlier one fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the run after a change that moves its figures (the record check then compares the run with itself) |
 | `make signoff-1.0` | the same for release 1.0: the flow to GDS, the sign-off command on `signoff/prinia_tdc.toml`, and our own checks on the flow's final database |
 | `make eco-views` | the hand-off views of release 1.1 from the ECO's database into `build/eco/views/`, with the ECO's capture mode |
+| `make eco-image` | the picture of the ECO: wires added and removed against the release 1.0 database over the cell outlines, with the taken spare cells, in the window of the four groups at the `scan_en` pad (`eco/eco_image.py`; fails when the layouts do not differ) |
+| `make eco-margins` | the scan-enable tree's worst slew and capacitance against their limits at every corner, before and after the ECO (`eco/tree_margins.tcl`; a report for the run record that judges nothing and fails when it cannot read the tree) |
 | `make own-sims`, `make own-layout-checks`, `make own-layout-checks-fail` | scan shift, four-state reset and BIST on the netlist, the falling-edge latency and half-wrap simulations; clock tree, count-copy windows, utilization, current density, TM2.bR, spare distance and decap on the layout, each on sign-off's parasitics and grid currents, which must be newer than the database; each check on its broken input, and the clock-pin slew check, which judges only an SDC clock-path limit and fails without one, on its own |
 | `make spare-map`, `make unit-image`, `make floorplan-image` | the spare-cell table and picture, the picture of the cells by unit (with `PATH_REPORT` a timing report whose worst path is drawn), and the same at 800 pixels with the TopMetal straps (the picture above) |
 | `make count-windows` | half periods, count-copy windows and fine bins at every capture bank and corner, and the duty-cycle range at the `clk` pin |
 | `make fifo-latency-sim`, `make half-wrap-sim-fails`, `make bench-run` | the bench with an SRAM write probe, on a broken copy, or on any copy of `rtl/` |
-| `make gds lef lib netlist spef sdc lvs-netlist` (`make views`) | hand-off views from `6_final.odb` into `build/flow/views/`: GDS, abstract LEF, Liberty timing models (slow, typical and fast, each in a session of its own), netlist, SPEF, the SDC of each mode and the LVS netlist with CDL |
+| `make gds lef lib netlist spef sdc lvs-netlist` (`make views`) | hand-off views from `6_final.odb` into `build/flow/views/`: GDS, abstract LEF, Liberty timing models (slow, typical and fast, each in a session of its own), each read back by `flow/check_lib.py` and written once more if a table entry is not finite or over 1000, netlist, SPEF, the SDC of each mode and the LVS netlist with CDL |
 | `make check-floorplan` | floorplan, pad, macro, scan and layer targets on a database |
 | `make image`, `make final-image` | the layout picture of the placed and of the routed database |
 
