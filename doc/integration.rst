@@ -3,7 +3,7 @@ Prinia-TDC integration notes
 
 Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer in IHP SG13G2. It times both edges of each hit pulse against a 100 MHz core clock, keeps the hit words in eight 1024x32 two-port SRAMs and sends them in time order on a 16-bit source-synchronous port with backpressure. An SPI slave configures the chip, and a March C- controller tests the SRAMs. The chip is one flat level of standard cells and SRAMs inside a ring of 96 pads. What is seen at the pins is fixed by the Prinia-TDC interface, and these notes add what the chip and board teams need to bond, supply, clock, reset and test the die.
 
-These notes go with release 1.0, commit 2cc1aa4, checked by run 020 (Prinia-TDC run record of run 020). Sign-off's verdict on it is SIGNOFF OPEN, not SIGNOFF PASS: 29 checks passed, DRC (0 violations), LVS (24 of 24), slack and electrical among them, and only the routing check's item that counts the bond pads of the ports as signal wires above Metal5 is open, which the project holds to be a fault of the check for a padded chip. Release 1.1, a metal-only ECO of the scan-enable tree on the spare cells, is built but not released (README, section Status). The figures below come from run 020 unless another run is named. What matters for integration is listed under Open items.
+These notes go with release 1.1, commit 9d7e88d, checked by run 022 (Prinia-TDC run record of run 022). Release 1.1 is a metal-only ECO of release 1.0 (commit 2cc1aa4, run 020): 24 spare gates near the ``scan_en`` pad are wired in as a delay between the pad and the scan-enable tree, and no cell is added, removed, resized or moved. Sign-off's verdict on it is SIGNOFF OPEN, not SIGNOFF PASS: 30 checks passed, DRC (0 violations), LVS (24 of 24), slack, electrical and the frozen check of the metal-only change among them, and only the routing check's item that counts the bond pads of the ports as signal wires above Metal5 is open, which the project holds to be a fault of the check for a padded chip; release 1.0 has the same verdict. The figures below come from run 022 unless another run is named; where they are those of release 1.0 too, run 020 gave the same. What matters for integration is listed under Open items.
 
 Die and pad ring
 ----------------
@@ -219,7 +219,7 @@ The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2
 Clocks and port timing
 ----------------------
 
-``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and each hit bank takes the count copy that is not changing in its half. The clock pad delays the falling edge by about 1 ns more than the rising one, so with a 50% clock at the pin the halves are about 6.1 and 3.9 ns long at the banks (slow corner). Every count-copy window holds for a duty cycle at the ``clk`` pin from 20.9% to 55.7% at every corner (run 020, ``make count-windows``; run 016: 21.7% to 55.5%), and the board must keep the clock inside that range, for example at 50% +/- 5%, with the 1 ns edges that the constraints assume. The bin widths at each corner are in the Prinia-TDC specification, section Encoder, and code-density calibration takes them out.
+``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and each hit bank takes the count copy that is not changing in its half. The clock pad delays the falling edge by about 1 ns more than the rising one, so with a 50% clock at the pin the halves are about 6.1 and 3.9 ns long at the banks (slow corner). Every count-copy window holds for a duty cycle at the ``clk`` pin from 20.9% to 55.7% at every corner (runs 020 and 022, ``make count-windows``; run 016: 21.7% to 55.5%), and the board must keep the clock inside that range, for example at 50% +/- 5%, with the 1 ns edges that the constraints assume. The bin widths at each corner are in the Prinia-TDC specification, section Encoder, and code-density calibration takes them out.
 
 .. list-table:: Port budgets at the pins
    :header-rows: 1
@@ -252,9 +252,13 @@ Clocks and port timing
      - asynchronous
      -
      -
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - static
      -
+     -
+   * - ``scan_en``
+     - rising edge of ``clk`` at its pad, in the scan modes; static otherwise
+     - moved by the tester between shift and capture, 0 to 10 ns after the edge (release 1.1; on release 1.0 no earlier than 2 ns after it, see Open items)
      -
    * - ``bist_done``, ``bist_fail``
      - levels
@@ -344,7 +348,7 @@ The memory test runs March C- on all eight SRAMs together through their BIST por
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views that go with these notes are those of run 020, written by ``make views`` at commit 2cc1aa4 from the final database of run 020, which sign-off left open on one ``tool:`` item only.
+``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). ``make eco-views`` writes the same views of release 1.1 from the ECO's database into ``build/eco/views``, with ``6_1_eco.gds`` and ``6_1_eco.v`` in ``build/eco``, and its capture SDC is the ECO's capture mode, in which ``scan_en`` is free. The views that go with these notes are those of release 1.1, written by ``make eco-views`` at commit 6bb934a (which differs from release 1.1, commit 9d7e88d, in the models' read-back check, the picture of the ECO and documents only) from the ECO's database of run 022, which sign-off left open on one ``tool:`` item only. The views of release 1.0 come from ``make views`` at commit 2cc1aa4 (run 020).
 
 .. list-table::
    :header-rows: 1
@@ -385,9 +389,10 @@ Hand-off views
 - The Liberty models are timing models of the ports, written by OpenSTA with one corner loaded in each session, from the functional constraints with propagated clocks and extracted parasitics. Paths inside the chip do not show in them, so the merger's internal paths, the closest to their setup limit, are not visible in the slow model.
 - Each model is written on its corner's parasitics: the kit's nominal OpenRCX extraction with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it, and that SPEF is kept beside the model. ``views/prinia_tdc.spef`` holds the nominal extraction.
 - The fast model uses the kit's SRAM view at -55 C, because the kit has no SRAM view at -40 C.
+- Each model is read back before hand-off (``flow/check_lib.py``): every table entry must be finite and at most 1000 in size, and a model that fails is written once more. In run 022 a first write of the fast model, before this check, gave the falling-edge table of ``out_clk`` as 6.2e25 ns; the views that go with these notes were written again with the check, and every model passed it at its first write.
 - Each SDC view is written by OpenSTA from its mode file, with the tap clocks created and all clocks propagated, and it stands alone without the mode files.
-- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 020 passed all 24 items.
-- The GDS of run 020 passes DRC and LVS; sign-off's verdict is SIGNOFF OPEN (Open items).
+- The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 022 passed all 24 items.
+- The GDS of run 022 (``6_1_eco.gds``) passes DRC and LVS; sign-off's verdict is SIGNOFF OPEN (Open items).
 
 Note that ``make`` brings the flow stages up to date before it writes a view, and a stage whose scripts or settings have changed since the run is rerun with all later stages. The views of an older run must therefore come from the commit that built it, or from the view script called directly, which reads the final database and nothing else:
 
@@ -403,28 +408,28 @@ Spare cells
 
 The layout holds 152 spare groups on a grid of 170.0 um across and 152.42 um up, each group moved onto the nearest free row. Each group contains one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, with two ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The inputs are tied low, except the flop reset, which is tied high, and the flop clock is on the core clock. Each cell is named ``spare_rRR_cCC_`` and its cell name without ``sg13g2_`` (``tie_low0``, ``tie_low1`` and ``tie_high`` for the ties), with RR and CC the grid row and column.
 
-In run 020 no point of the standard-cell area lies more than 132.3 um from a group, against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
+In runs 020 and 022 no point of the standard-cell area lies more than 132.3 um from a group (in run 022 without the cells that the ECO took), against the limit of 150 um. Over the whole core the worst point is 467.5 um from a group, at (520, 1390) um in the gap between the SRAMs of FIFO 1 and FIFO 2. Points inside or between SRAMs cannot meet the limit.
 
 The spare-cell map is written by the command below. It holds a table of the groups with their centres, cells and nearest neighbours, as CSV (``spare_groups.csv``) and as RST (``spare_groups.rst``), and a picture of the groups over the floorplan (``spare_map.png``). Its figures follow the definitions of the spare-distance check and agree with it.
 
-A spare cell counts as taken once a metal change has wired it in: an input other than the clock is off the tie nets, or its output drives a load. The map lists taken cells with the nets on their pins and marks them in the picture, and both the map and the spare-distance check measure from the free cells only. A group with no free cell left is no group. The ECO of release 1.1 takes spare cells for the scan-enable tree (README, section Status): in its trial on run 020's database, the six gates of each of the four groups nearest the ``scan_en`` pad (rows 0 and 1, columns 1 and 2) as a delay for hold, which leaves those groups with their spare flop only.
+A spare cell counts as taken once a metal change has wired it in: an input other than the clock is off the tie nets, or its output drives a load. The map lists taken cells with the nets on their pins and marks them in the picture, and both the map and the spare-distance check measure from the free cells only. A group with no free cell left is no group. The ECO of release 1.1 takes spare cells for the scan-enable tree (README, section Status): the six gates of each of the four groups nearest the ``scan_en`` pad (``spare_r00_c01``, ``spare_r00_c02``, ``spare_r01_c01`` and ``spare_r01_c02``) as a delay for hold, which leaves those groups with their spare flop only. In run 022 the nearest free cell of each taken kind then lies within 261.7 to 263.2 um of every standard-cell point, the worst near (700, 410) um beside those groups; the check prints these figures and does not judge them.
 
 ::
 
-   make -f flow/checks.mk spare-map LAYOUT_DB=build/flow/final.odb SPARE_MAP_DIR=build/ownlayout/spare_map
+   make -f flow/checks.mk spare-map LAYOUT_DB=build/eco/final.odb SPARE_MAP_DIR=build/ownlayout/spare_map
 
-A picture of the placed cells coloured by unit, with the SRAMs and pads outlined, comes from ``make -f flow/checks.mk unit-image`` with the same ``LAYOUT_DB``.
+``LAYOUT_DB=build/flow/final.odb`` gives the map of release 1.0. A picture of the placed cells coloured by unit, with the SRAMs and pads outlined, comes from ``make -f flow/checks.mk unit-image`` with the same ``LAYOUT_DB``.
 
 Open items
 ----------
 
 The full list, with what has been done about each item since, is in the Prinia-TDC README, section Open items. For integration the following matter:
 
-- Setup at 100 MHz passes at every corner in every mode (+0.046 ns at the slow corner in the functional and memory test modes in run 020, from the memory test's hold register into a FIFO write pointer; run 019: +0.105 ns).
-- Hold, removal and recovery pass at every corner in every mode (hold +0.022 ns at the typical corner in runs 019 and 020; run 016: +0.098 ns at fast). The input budgets count from the clock pin.
-- The count-copy windows hold at every capture bank and corner for a duty cycle at the ``clk`` pin from 20.9% to 55.7% in runs 019 and 020 (run 016: 21.7% to 55.5%; see Clocks and port timing).
-- Clock insertion and skew meet the plan's 3.5 ns and 0.8 ns at every corner in runs 019 and 020 (slow 2.872 and 0.656 ns; run 016 read 0.953 ns of skew at the slow corner).
-- No pin misses a slew, capacitance or fanout limit at any corner in run 020 (run 019 had three pins a few percent over at the slow corner, which the setup ECO stage now buffers). No clock pin's slew is over 150 ps (66.8 ps at most at the typical corner). Sign-off holds ``scan_en`` constant in every mode of release 1.0, so its tree is not judged there. With it free and moving as early as the ``clk`` edge at the pin, its tree has no slew, capacitance or fanout miss on run 020's database, but hold into the scan-enable pins fails by up to 1.63 ns at the slow corner: on release 1.0 the tester must move ``scan_en`` no earlier than 1.63 ns after the ``clk`` edge at the pin (the worst miss, with the 0.05 ns of hold uncertainty in it), so 2 ns or later, for example at the quarter period of the scan clock as for the other test pins. Release 1.1 adds a delay at the pad that removes this condition (+0.181 ns or more at every corner in its trial).
-- The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so its verdict on release 1.0 is SIGNOFF OPEN.
-- Current density on the grid reaches 48.7% of the DC limit on a 0.44 um Metal1 rail of ``VDD`` (run 020), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
-- LVS passes on run 020, and the kit's DRC deck finds nothing on run 020's GDS (863 rules and density; the kit's cells are black boxes).
+- Setup at 100 MHz passes at every corner in every mode (+0.046 ns at the slow corner in the functional and memory test modes in runs 020 and 022, from the memory test's hold register into a FIFO write pointer; run 019: +0.105 ns).
+- Hold, removal and recovery pass at every corner in every mode (hold +0.022 ns at the typical corner in runs 019, 020 and 022; run 016: +0.098 ns at fast). The input budgets count from the clock pin.
+- The count-copy windows hold at every capture bank and corner for a duty cycle at the ``clk`` pin from 20.9% to 55.7% in runs 019, 020 and 022 (run 016: 21.7% to 55.5%; see Clocks and port timing).
+- Clock insertion and skew meet the plan's 3.5 ns and 0.8 ns at every corner in runs 019, 020 and 022 (slow 2.874 and 0.656 ns in run 022; run 016 read 0.953 ns of skew at the slow corner).
+- No pin misses a slew, capacitance or fanout limit at any corner in runs 020 and 022 (run 019 had three pins a few percent over at the slow corner, which the setup ECO stage now buffers). No clock pin's slew is over 150 ps (67.3 ps at most at the typical corner in run 022; run 020: 66.8 ps). Sign-off holds ``scan_en`` constant in every mode of release 1.0, so its tree is not judged there. With it free and moving as early as the ``clk`` edge at the pin, its tree has no slew, capacitance or fanout miss on run 020's database, but hold into the scan-enable pins fails by up to 1.63 ns at the slow corner: on release 1.0 the tester must move ``scan_en`` no earlier than 1.63 ns after the ``clk`` edge at the pin (the worst miss, with the 0.05 ns of hold uncertainty in it), so 2 ns or later, for example at the quarter period of the scan clock as for the other test pins. Release 1.1 adds a delay at the pad that removes this condition: with ``scan_en`` free and moving anywhere from the ``clk`` edge to 10 ns after it, its hold into the scan-enable pins is +0.770, +0.397 and +0.181 ns at the slow, typical and fast corners, its setup +21.850 ns or more, and its tree has no slew, capacitance or fanout miss (run 022). On release 1.1 the tester may therefore move ``scan_en`` at the quarter period of the scan clock, as for the other test pins, or at any time up to 10 ns after the ``clk`` edge.
+- The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so its verdict on releases 1.0 and 1.1 is SIGNOFF OPEN.
+- Current density on the grid reaches 48.7% of the DC limit on a 0.44 um Metal1 rail of ``VDD`` (runs 020 and 022), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
+- LVS passes on runs 020 and 022, and the kit's DRC deck finds nothing on either GDS (863 rules and density; the kit's cells are black boxes).

@@ -20,3 +20,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,
 019,2026-12-27,49350ea,6_final (make signoff-1.0 from a clean checkout; sign-off unfinished at the end of the session),0.105,0,0.022,0,,1177553,clock tree: far loads moved to nearer nets of their level (15) and every flop on an upper net buffered (103); own clock-tree check on sign-off's parasitics 0.656 ns skew at slow (run 016: 0.953); count windows 0.325 ns fast / 0.575 ns slow; electrical FAIL at slow (SRAM 4 A_DIN[18] slew 0.604/0.595 ns; write_word[18] 310.2/300 fF; SRAM 0 B_DOUT[21] 69.8/64 fF); 28 sign-off checks finished (27 pass incl. drc 0 and lvs 24/24); routing faults record unfinished; 1 trunk net rerouted
 020,2026-12-27,f092d65 (flow; sign-off and own checks at 2cc1aa4 on a copy of the flow folder),6_final (release 1.0; make signoff-1.0 from a clean checkout),0.046,0,0.022,0,0,1179800,release 1.0: SIGNOFF OPEN with 29 checks passed and only the routing top_layer tool: row open; setup ECO stage's electrical pass buffered the 3 pins of run 019 and one scan-enable net (electrical 37/37); drc 0 (3793 s); lvs 24/24; faults 10/10; own checks pass (skew 0.656 ns slow; windows 0.325 ns fast); first sign-off stopped by the machine running out of memory; Makefile include order fixed at 2cc1aa4
 021,2026-12-27,f092d65 then c4922d4 (ECO scripts; steps by hand on copies of run 020's final database),6_1_eco (trial),,,,,0 (router),,release 1.1 configuration on run 020: only slack failed (hold from scan_en in capture -1.630/-1.073/-0.758 ns); delay of 2 spare groups beside the tree's first buffer broke an antenna ratio (797/200); 2 groups at the pad left -0.365/-0.302/-0.268 ns; 4 groups at the pad: 24 spare gates; 37 nets; 0 route and antenna violations; hold +0.770/+0.397/+0.181 ns; slack 84/84; electrical 37/37; frozen 8/8
+022,2026-12-27,0b5e6ac (flow and ECO from an empty build folder; sign-off and own checks again at 9d7e88d in the same folder),6_1_eco (release 1.1; make signoff from a clean checkout),0.046,0,0.022,0,0,1179805,release 1.1: SIGNOFF OPEN with 30 checks passed and only the routing top_layer tool: row open; metal-only ECO: 24 spare gates of 4 groups at the scan_en pad as a hold delay; 37 nets edited and 40 rerouted (clock_trunk_0_clock + clock_branch_5_clock + net544 also changed by the ECO route); frozen 8/8 with 0 cells added/removed/resized/moved; hold from scan_en -1.630/-1.073/-0.758 -> +0.770/+0.397/+0.181 ns; electrical 37/37 with scan_en free; drc 0 (3872 s); lvs 24/24; first make signoff failed on the broken current-density input reading the 1.0 sign-off folder (fixed at 9d7e88d)

@@ -18,12 +18,12 @@ prinia_tdc,cell_area_um2,1.1798e+06
 prinia_tdc,core_area_um2,5.5209e+06
 prinia_tdc,die_area_um2,9.3647e+06
 prinia_tdc,excepted_endpoints,37764
-prinia_tdc,exceptions,24
+prinia_tdc,exceptions,23
 prinia_tdc,hold_slack_ns,0.021959
 prinia_tdc,max_delays_ns,114
 prinia_tdc,period_ns,10
-prinia_tdc,power_mw,115.399
+prinia_tdc,power_mw,115.4
 prinia_tdc,setup_slack_ns,0.045802
 prinia_tdc,synth_cells,56601
-prinia_tdc,timed_endpoints,91046
-prinia_tdc,wire_length_um,4.57147e+06
+prinia_tdc,timed_endpoints,99378
+prinia_tdc,wire_length_um,4.57208e+06

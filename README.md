@@ -6,11 +6,11 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultipli
 
 ## Status
 
-**Release 1.1 is commit 9d7e88d**, checked by run 022 (`runs/022_release.rst`): the metal-only ECO of the scan-enable tree on the spare cells, on the final database of release 1.0. `make signoff` ran in a clean clone of commit 0b5e6ac from an empty build folder (flow to GDS 1 h 50 min, ECO 15 min, sign-off 1 h 18 min); its sign-off and own checks passed, but the target failed at its last step, because the broken current-density input was made from the release 1.0 sign-off folder, which a release 1.1 run does not make. 9d7e88d gives the broken-input checks the checked release's database and sign-off folder, and `make signoff` ran again at 9d7e88d in the same folder (the flow's and the ECO's stamps matched; sign-off, simulations and own checks ran again in full). **Sign-off's verdict on the ECO configuration (`signoff/prinia_tdc_eco.toml`) is SIGNOFF OPEN, not SIGNOFF PASS**: 30 checks passed, among them frozen (8 of 8: no cell added, removed, resized or moved; 40 nets rerouted), electrical (37 of 37, with `scan_en` free in capture), slack (84 of 84), DRC (0 violations), LVS (24 of 24) and faults (10 of 10), and only the routing check's `top_layer` item is open, the row that release 1.0 carried. That item counts the 55 signal ports, whose bond pads lie on TopMetal2 as a padded chip needs, as signal nets above Metal5; it is a fault of the check for a pad ring (a `tool:` row of `signoff/pending`, tried again in run 022), and the floorplan check's routing-layer item stands in for it and passed. `signoff run --release` allows no open item, so it was not run. Every own check of `make signoff` passed on the ECO's database and netlist, and each failed its broken input. Our own spare-distance figure over the whole core, inside and between the SRAMs, stays over its limit (a row of its own).
+**Release 1.1 is commit 9d7e88d**, checked by run 022 (`runs/022_release.rst`): the metal-only ECO of the scan-enable tree on the spare cells, on the final database of release 1.0. `make signoff` ran in a clean clone of commit 0b5e6ac from an empty build folder (flow to GDS 1 h 50 min, ECO 15 min, sign-off 1 h 18 min); its sign-off and own checks passed, but the target failed at its last step, because the broken current-density input was made from the release 1.0 sign-off folder, which a release 1.1 run does not make. 9d7e88d gives the broken-input checks the checked release's database and sign-off folder, and `make signoff` ran again at 9d7e88d in the same folder and ended without a failure (22:56 to 00:31; the flow's and the ECO's stamps matched; sign-off, simulations, own checks and their broken inputs ran again in full). The hand-off views of release 1.1 come from `make eco-views` in that folder at commit 6bb934a, whose read-back check of the Liberty models (commit 0c38653) was added after a first write of the fast model had one table at 6.2e25 ns. **Sign-off's verdict on the ECO configuration (`signoff/prinia_tdc_eco.toml`) is SIGNOFF OPEN, not SIGNOFF PASS**: 30 checks passed, among them frozen (8 of 8: no cell added, removed, resized or moved; 40 nets rerouted), electrical (37 of 37, with `scan_en` free in capture), slack (84 of 84), DRC (0 violations), LVS (24 of 24) and faults (10 of 10), and only the routing check's `top_layer` item is open, the row that release 1.0 carried. That item counts the 55 signal ports, whose bond pads lie on TopMetal2 as a padded chip needs, as signal nets above Metal5; it is a fault of the check for a pad ring (a `tool:` row of `signoff/pending`, tried again in run 022), and the floorplan check's routing-layer item stands in for it and passed. `signoff run --release` allows no open item, so it was not run. Every own check of `make signoff` passed on the ECO's database and netlist, and each failed its broken input. Our own spare-distance figure over the whole core, inside and between the SRAMs, stays over its limit (a row of its own).
 
 Every mode file of release 1.0 holds `scan_en` constant, so sign-off never judged its tree. The ECO's capture mode leaves it free, timed from its pin at the 40 ns scan clock with the tester's window of 0 to 10 ns (`eco/capture_scan_enable.sdc`). On the release 1.0 database the tree had no slew, capacitance or fanout miss, but hold from `scan_en` into the scan-enable pins failed by 1.630, 1.073 and 0.758 ns at the slow, typical and fast corners (run 021), since the tree reaches the nearest flops in under 1 ns and the clock tree takes up to 2.9 ns. The ECO (`eco/scan_enable.tcl`) put a delay of four whole spare groups beside the `scan_en` pad between the pad and the tree (24 spare gates: mux, inverter, NAND, NOR, AOI and buffer of each group, `spare_r00_c01`, `r00_c02`, `r01_c01` and `r01_c02`), and routed 37 nets on Metal1 to Metal5 with 0 route and 0 antenna violations. Hold from `scan_en` is then +0.770, +0.397 and +0.181 ns, and the tree's worst slew and capacitance are 70.8% and 88.1% of their limits at the slow corner (`make eco-margins`, the same as before the ECO).
 
-**Release 1.0 is commit 2cc1aa4**, checked by run 020 (`runs/020_release.rst`), with the same verdict (29 checks passed, only the routing `top_layer` item open). Its database is the start of the ECO, and `make signoff-1.0` keeps its own target. Since 2cc1aa4 only `eco/`, the top-level `Makefile` (include order kept; the broken-input checks' arguments), records, documents and the text of the pending rows have changed: the RTL, constraints, flow and the 1.0 sign-off configuration are those of release 1.0. `runs/signoff.csv` now holds run 022's figures; the 1.0 configuration times 8,332 fewer endpoints (`scan_en` held) and one more exception, so `make signoff-1.0` needs `SIGNOFF_ARGS=--record` (which rewrites the file) or a checkout of 2cc1aa4 for its record check to compare its own figures.
+**Release 1.0 is commit 2cc1aa4**, checked by run 020 (`runs/020_release.rst`), with the same verdict (29 checks passed, only the routing `top_layer` item open). Its database is the start of the ECO, and `make signoff-1.0` keeps its own target. Since 2cc1aa4 only `eco/`, the top-level `Makefile` (the broken-input checks' arguments), the views' model check (`flow/check_lib.py` and the `lib` recipe of `flow/flow.mk`), a CI step and its broken input, records, documents and the text of the pending rows have changed: the RTL, constraints, flow stages and the 1.0 sign-off configuration are those of release 1.0. `runs/signoff.csv` now holds run 022's figures; the 1.0 configuration times 8,332 fewer endpoints (`scan_en` held) and one more exception, so `make signoff-1.0` needs `SIGNOFF_ARGS=--record` (which rewrites the file) or a checkout of 2cc1aa4 for its record check to compare its own figures.
 
 The figures below come from run 022 on the ECO's database unless another run is named.
 
