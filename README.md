@@ -12,7 +12,7 @@ Every mode file of release 1.0 holds `scan_en` constant, so sign-off never judge
 
 **Release 1.0 is commit 2cc1aa4**, checked by run 020 (`runs/020_release.rst`), with the same verdict (29 checks passed, only the routing `top_layer` item open). Its database is the start of the ECO, and `make signoff-1.0` keeps its own target. Since 2cc1aa4 only `eco/`, the top-level `Makefile` (the broken-input checks' arguments), the views' model check (`flow/check_lib.py` and the `lib` recipe of `flow/flow.mk`), a CI step and its broken input, records, documents and the text of the pending rows have changed: the RTL, constraints, flow stages and the 1.0 sign-off configuration are those of release 1.0. `runs/signoff.csv` now holds run 022's figures; the 1.0 configuration times 8,332 fewer endpoints (`scan_en` held) and one more exception, so `make signoff-1.0` needs `SIGNOFF_ARGS=--record` (which rewrites the file) or a checkout of 2cc1aa4 for its record check to compare its own figures.
 
-The figures below come from run 022 on the ECO's database unless another run is named.
+The figures below come from run 022 on the ECO's database (flow and ECO built at commit 0b5e6ac, sign-off and own checks at 9d7e88d) unless another run is named.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
