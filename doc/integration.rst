@@ -348,7 +348,7 @@ The memory test runs March C- on all eight SRAMs together through their BIST por
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). ``make eco-views`` writes the same views of release 1.1 from the ECO's database into ``build/eco/views``, with ``6_1_eco.gds`` and ``6_1_eco.v`` in ``build/eco``, and its capture SDC is the ECO's capture mode, in which ``scan_en`` is free. The views that go with these notes are those of release 1.1, written by ``make eco-views`` at commit 6bb934a (which differs from release 1.1, commit 9d7e88d, in the models' read-back check, the picture of the ECO and documents only) from the ECO's database of run 022, which sign-off left open on one ``tool:`` item only. The views of release 1.0 come from ``make views`` at commit 2cc1aa4 (run 020).
+``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). ``make eco-views`` writes the same views of release 1.1 from the ECO's database into ``build/eco/views``, with ``6_1_eco.gds`` and ``6_1_eco.v`` in ``build/eco``, and its capture SDC is the ECO's capture mode, in which ``scan_en`` is free. The views that go with these notes are those of release 1.1, written by ``make eco-views`` at commit 614ae04 (which differs from release 1.1, commit 9d7e88d, in the models' read-back check, the picture of the ECO and documents only) from the ECO's database of run 023, which repeated run 022 from an empty build folder with the same sign-off figures and sign-off's verdict open on one ``tool:`` item only. The views of release 1.0 come from ``make views`` at commit 2cc1aa4 (run 020).
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ Hand-off views
 - The Liberty models are timing models of the ports, written by OpenSTA with one corner loaded in each session, from the functional constraints with propagated clocks and extracted parasitics. Paths inside the chip do not show in them, so the merger's internal paths, the closest to their setup limit, are not visible in the slow model.
 - Each model is written on its corner's parasitics: the kit's nominal OpenRCX extraction with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it, and that SPEF is kept beside the model. ``views/prinia_tdc.spef`` holds the nominal extraction.
 - The fast model uses the kit's SRAM view at -55 C, because the kit has no SRAM view at -40 C.
-- Each model is read back before hand-off (``flow/check_lib.py``): every table entry must be finite and at most 1000 in size, and a model that fails is written once more. In run 022 a first write of the fast model, before this check, gave the falling-edge table of ``out_clk`` as 6.2e25 ns; the views that go with these notes were written again with the check, and every model passed it at its first write.
+- Each model is read back before hand-off (``flow/check_lib.py``): every table entry must be finite and at most 1000 in size, and a model that fails is written once more. In run 022 a first write of the fast model, before this check, gave the falling-edge table of ``out_clk`` as 6.2e25 ns; with the check, in run 023, the first write of the fast model failed it again (6 entries of the ``out_clk`` tables not finite) and the second passed; the slow and typical models passed at their first write. The cause lies in the model writer and was not traced: a trial that deleted the ``out_clk`` generated clock before the write (so that its arcs are related to ``clk``) gave the same fault in one write of three. The ``out_clk`` arcs of the models relate ``out_clk`` to itself, a trace of the generated clock that the SDC defines on that port; a top that times the forwarded clock should take it from the SDC views, not from these arcs.
 - Each SDC view is written by OpenSTA from its mode file, with the tap clocks created and all clocks propagated, and it stands alone without the mode files.
 - The LVS netlist carries the supply pins and leaves out the fill cells. The CDL joins the kit's cell, I/O and SRAM subcircuits with an empty subcircuit for ``bondpad_70x70``, which is metal only. LVS of run 022 passed all 24 items.
 - The GDS of run 022 (``6_1_eco.gds``) passes DRC and LVS; sign-off's verdict is SIGNOFF OPEN (Open items).

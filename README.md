@@ -6,13 +6,13 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultipli
 
 ## Status
 
-**Release 1.1 is commit 9d7e88d**, checked by run 022 (`runs/022_release.rst`): the metal-only ECO of the scan-enable tree on the spare cells, on the final database of release 1.0. `make signoff` ran in a clean clone of commit 0b5e6ac from an empty build folder (flow to GDS 1 h 50 min, ECO 15 min, sign-off 1 h 18 min); its sign-off and own checks passed, but the target failed at its last step, because the broken current-density input was made from the release 1.0 sign-off folder, which a release 1.1 run does not make. 9d7e88d gives the broken-input checks the checked release's database and sign-off folder, and `make signoff` ran again at 9d7e88d in the same folder and ended without a failure (22:56 to 00:31; the flow's and the ECO's stamps matched; sign-off, simulations, own checks and their broken inputs ran again in full). The hand-off views of release 1.1 come from `make eco-views` in that folder at commit 6bb934a, whose read-back check of the Liberty models (commit 0c38653) was added after a first write of the fast model had one table at 6.2e25 ns. **Sign-off's verdict on the ECO configuration (`signoff/prinia_tdc_eco.toml`) is SIGNOFF OPEN, not SIGNOFF PASS**: 30 checks passed, among them frozen (8 of 8: no cell added, removed, resized or moved; 40 nets rerouted), electrical (37 of 37, with `scan_en` free in capture), slack (84 of 84), DRC (0 violations), LVS (24 of 24) and faults (10 of 10), and only the routing check's `top_layer` item is open, the row that release 1.0 carried. That item counts the 55 signal ports, whose bond pads lie on TopMetal2 as a padded chip needs, as signal nets above Metal5; it is a fault of the check for a pad ring (a `tool:` row of `signoff/pending`, tried again in run 022), and the floorplan check's routing-layer item stands in for it and passed. `signoff run --release` allows no open item, so it was not run. Every own check of `make signoff` passed on the ECO's database and netlist, and each failed its broken input. Our own spare-distance figure over the whole core, inside and between the SRAMs, stays over its limit (a row of its own).
+**Release 1.1 is commit 9d7e88d**, checked by run 022 (`runs/022_release.rst`): the metal-only ECO of the scan-enable tree on the spare cells, on the final database of release 1.0. `make signoff` ran in a clean clone of commit 0b5e6ac from an empty build folder (flow to GDS 1 h 50 min, ECO 15 min, sign-off 1 h 18 min); its sign-off and own checks passed, but the target failed at its last step, because the broken current-density input was made from the release 1.0 sign-off folder, which a release 1.1 run does not make. 9d7e88d gives the broken-input checks the checked release's database and sign-off folder, and `make signoff` ran again at 9d7e88d in the same folder and ended without a failure (22:56 to 00:31; the flow's and the ECO's stamps matched; sign-off, simulations, own checks and their broken inputs ran again in full). The read-back check of the Liberty models (commit 0c38653) was added after a first write of the fast model in run 022 had one table at 6.2e25 ns. Run 023 (`runs/023_release_check.rst`) ran `make signoff` once more in a clean clone of commit 614ae04 from an empty build folder and ended without a failure in one pass (00:59 to 05:20, 4 h 21 min on a slower machine): the same verdict, 28 record figures byte for byte those of run 022, and the same spare map, floorplan and ECO pictures; the lock check had no locked limits beside that clone to compare (not applicable there), and `signoff lock` passes in the project. The hand-off views of release 1.1 come from `make eco-views` at 614ae04 in run 023's folder; there the fast model failed the read-back check at its first write again (6 entries of `out_clk` not finite) and passed at the second. **Sign-off's verdict on the ECO configuration (`signoff/prinia_tdc_eco.toml`) is SIGNOFF OPEN, not SIGNOFF PASS**: 30 checks passed, among them frozen (8 of 8: no cell added, removed, resized or moved; 40 nets rerouted), electrical (37 of 37, with `scan_en` free in capture), slack (84 of 84), DRC (0 violations), LVS (24 of 24) and faults (10 of 10), and only the routing check's `top_layer` item is open, the row that release 1.0 carried. That item counts the 55 signal ports, whose bond pads lie on TopMetal2 as a padded chip needs, as signal nets above Metal5; it is a fault of the check for a pad ring (a `tool:` row of `signoff/pending`, tried again in run 022), and the floorplan check's routing-layer item stands in for it and passed. `signoff run --release` allows no open item, so it was not run. Every own check of `make signoff` passed on the ECO's database and netlist, and each failed its broken input. Our own spare-distance figure over the whole core, inside and between the SRAMs, stays over its limit (a row of its own).
 
 Every mode file of release 1.0 holds `scan_en` constant, so sign-off never judged its tree. The ECO's capture mode leaves it free, timed from its pin at the 40 ns scan clock with the tester's window of 0 to 10 ns (`eco/capture_scan_enable.sdc`). On the release 1.0 database the tree had no slew, capacitance or fanout miss, but hold from `scan_en` into the scan-enable pins failed by 1.630, 1.073 and 0.758 ns at the slow, typical and fast corners (run 021), since the tree reaches the nearest flops in under 1 ns and the clock tree takes up to 2.9 ns. The ECO (`eco/scan_enable.tcl`) put a delay of four whole spare groups beside the `scan_en` pad between the pad and the tree (24 spare gates: mux, inverter, NAND, NOR, AOI and buffer of each group, `spare_r00_c01`, `r00_c02`, `r01_c01` and `r01_c02`), and routed 37 nets on Metal1 to Metal5 with 0 route and 0 antenna violations. Hold from `scan_en` is then +0.770, +0.397 and +0.181 ns, and the tree's worst slew and capacitance are 70.8% and 88.1% of their limits at the slow corner (`make eco-margins`, the same as before the ECO).
 
 **Release 1.0 is commit 2cc1aa4**, checked by run 020 (`runs/020_release.rst`), with the same verdict (29 checks passed, only the routing `top_layer` item open). Its database is the start of the ECO, and `make signoff-1.0` keeps its own target. Since 2cc1aa4 only `eco/`, the top-level `Makefile` (the broken-input checks' arguments), the views' model check (`flow/check_lib.py` and the `lib` recipe of `flow/flow.mk`), a CI step and its broken input, records, documents and the text of the pending rows have changed: the RTL, constraints, flow stages and the 1.0 sign-off configuration are those of release 1.0. `runs/signoff.csv` now holds run 022's figures; the 1.0 configuration times 8,332 fewer endpoints (`scan_en` held) and one more exception, so `make signoff-1.0` needs `SIGNOFF_ARGS=--record` (which rewrites the file) or a checkout of 2cc1aa4 for its record check to compare its own figures.
 
-The figures below come from run 022 on the ECO's database (flow and ECO built at commit 0b5e6ac, sign-off and own checks at 9d7e88d) unless another run is named.
+The figures below come from run 022 on the ECO's database (flow and ECO built at commit 0b5e6ac, sign-off and own checks at 9d7e88d) unless another run is named; run 023 (commit 614ae04, one pass from an empty build folder) read the same figures, DRC in 4,696 s.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
@@ -58,7 +58,7 @@ The floorplan keeps the outline of the freeze as fixed figures (core 2348.16 x 2
 ## Open items
 
 - **Clock-tree skew** (own check), repaired in run 019 and the same in runs 020 and 022: 0.656 ns at the slow corner against 0.8 ns (run 016: 0.953 ns). The latest sinks are now FIFO 1's read pointer (2.872 ns) and the earliest the SRAM clock pins of FIFO 6 (2.216 ns), which the tree puts one buffer ahead of the registers on purpose. Five leaf buffers of the south band still hang about 1 mm from their driver (leaves 33 to 37), since no nearer net of their level exists; wider wires on such nets left them in pieces after the ECO route (run 017).
-- **Routing layer of the ports** (the one item open at sign-off). The routing check counts the 55 signal ports, which are the bond pads on TopMetal2, as nets above Metal5 (runs 008 to 022; signoff 1.6d since run 011); this is a `tool:` row of `signoff/pending`. The floorplan check's routing-layer item stands in for it, run by `make signoff` on the final database: it reads every signal wire and fails when one lies on TopMetal1 or TopMetal2, or when a routed database has no signal wire (a broken copy with one signal wire on TopMetal1 fails, also as a fault entry).
+- **Routing layer of the ports** (the one item open at sign-off). The routing check counts the 55 signal ports, which are the bond pads on TopMetal2, as nets above Metal5 (runs 008 to 023; signoff 1.6d since run 011); this is a `tool:` row of `signoff/pending`. The floorplan check's routing-layer item stands in for it, run by `make signoff` on the final database: it reads every signal wire and fails when one lies on TopMetal1 or TopMetal2, or when a routed database has no signal wire (a broken copy with one signal wire on TopMetal1 fails, also as a fault entry).
 - **Spare distance over the whole core** (own check, runs 008 to 022): 467.5 um at (520, 1390) um, in the 3.78 um gap between the SRAMs of FIFO 1 and FIFO 2, where there are no rows, and up to that inside the SRAMs, against 150 um; over the standard-cell area it is 132.3 um.
 - **Setup and hold margins.** Setup +0.046 ns at the slow corner in runs 020 and 022 (run 019: +0.105 ns; run 016: +0.184 ns), from `bist_hold` of the memory test into FIFO 5's write pointer: the ECO's route leaves -0.371 ns there, through two `sg13g2_buf_2` of the ECO's own repair, and the setup ECO stage's sizing and electrical pass end at +0.046 ns. Hold is +0.022 ns at the typical corner (run 016: +0.098 ns at fast), against the ECO's hold margin of 0.1 ns on the flow's own extraction. The merger's cells still lie spread over both logic channels and the east region.
 - **Scan-enable tree in release 1.0.** Every mode file of 1.0 holds `scan_en` constant, so release 1.0's sign-off does not judge its tree, and on the release 1.0 database hold from the pin fails by up to 1.630 ns at the slow corner: a tester of release 1.0 must move `scan_en` 2 ns or more after the `clk` edge (integration notes). Release 1.1 removes that condition. Its delay takes the six gates of each of the four spare groups nearest the `scan_en` pad (rows 0 and 1, columns 1 and 2), which keep only their spare flop, so the nearest free spare cell of each taken kind lies up to 263.2 um from a standard-cell point near (700, 410) um (run 022); our spare-distance check measures groups with any free cell (132.3 um) and prints these per-kind distances without judging them. The slew and capacitance margins of the tree (`make eco-margins`) are measured on the flow's extraction, not sign-off's.
