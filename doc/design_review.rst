@@ -1,7 +1,7 @@
 Prinia-TDC design review
 ========================
 
-The plan was reviewed twice before design work, each time from the requirements and the plan alone. Every finding came with a failing case and is fixed in the Prinia-TDC specification. DR-1 to DR-11 are from the first review and DR-12 to DR-17 from the second. DR-18 to DR-20 were found when the RTL was checked against the Prinia-TDC interface, and stood as open points of the specification until they were fixed. DR-21 was found when the count-copy windows were first measured at every capture bank of a built tree.
+The plan was reviewed twice before design work, each time from the requirements and the plan alone. Every finding came with a failing case and is fixed in the Prinia-TDC specification. DR-1 to DR-11 are from the first review and DR-12 to DR-17 from the second. DR-18 to DR-20 were found when the RTL was checked against the Prinia-TDC interface, and stood as open points of the specification until they were fixed. DR-21 was found when the count-copy windows were first measured at every capture bank of a built tree. R2-1 to R2-5 are from the review of revision 2.0 (clock gating), made in the same way before its RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,28 @@ The plan was reviewed twice before design work, each time from the requirements 
      - serious
      - ``time_base`` is clocked from tap 1. The half periods, both copies and their margins are measured at every bank and corner on the final layout with sign-off's parasitics, and the specification gives the measured figures and the duty-cycle range at the pin.
      - ``make count-windows`` (run by ``make signoff``), ``make -f flow/checks.mk count-windows-fails``
+   * - R2-1
+     - Revision 2.0. CTS takes each clock gate's clock pin as an ordinary sink, so gate pins and ungated flops end at one latency. A gated flop of channel 15 is then clocked 0.3 to 0.6 ns after the channel's never-gated synchronizer, which leaves about 0.2 ns of the 0.8 ns skew for the upper tree, and channel 15 and the merger heads go past 3.5 ns of insertion.
+     - serious
+     - Each gate drives a tree of its own, built before the register tree, and its clock pin is hung one level above that tree's depth, so the gate and its tree stand in for the stages of the register tree that they replace. The enable budget is the period less the uncertainty, the gate's delay and its tree, and the gate's setup, timed at the slow corner on the placed and the routed tree.
+     - our clock-tree script over every flop through the gates at every corner, and its broken input ``unbalanced_gate``; sign-off's clock-gating checks in every mode
+   * - R2-2
+     - Revision 2.0. The read-data register beside each SRAM loads per FIFO read and is gated. During BIST no functional read is issued, the register keeps 0, March C-'s first r1 reads 0, and ``bist_fail`` rises for every SRAM.
+     - serious
+     - No register that ``mbist`` writes or reads through is gated. BIST writes through the macro's own BIST port, and reads through ``prefetch_word_even`` of each FIFO, which stays on the free clock.
+     - ``test=bist`` on RTL and on the final netlist (``gatesim``), ``make bist-sim`` on the final netlist
+   * - R2-3
+     - Revision 2.0. A copy and its valid bit share the gate opened by the toggle edge. The encoder takes the copy in the next cycle, but the gate is closed then, so the valid bit stays 1 and the same hit word is written twice. An SRAM enable in the write staging fails in the same way.
+     - serious
+     - Only flops that load exactly on a gate's enable stand behind it. Valid bits, strobes and SRAM enables, which one event sets and another clears, keep their own logic on the free clock.
+     - the testbench, which matches every hit word once against the reference model, and its mutants on the gated RTL
+   * - R2-4
+     - Revision 2.0. Hits that arrive during BIST are counted as drops while ``mbist`` holds the datapath. A rule that no gated register loads during a hold leaves the 16-bit drop count at 0 after about 210 hits per channel in the 102 us of March C-.
+     - minor
+     - A gate's enable holds every event that loads its group, in every mode, so the drop counters' gates open on a drop during BIST.
+     - ``make bist-drops-sim`` (hits on every channel during BIST, every drop count read over SPI after it), and its broken input
+   * - R2-5
+     - Revision 2.0. Leaf clusters set from slew alone let a gate drive its 16-flop group directly, which fails the fanout check.
+     - minor
+     - A gate counts as a driver. Its flops are split into clusters of at most eight behind buffers, and the buffers again while there are more than eight.
+     - sign-off's electrical (fanout, slew) and clocks checks on the release run

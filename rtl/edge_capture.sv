@@ -8,6 +8,7 @@ module edge_capture
   input  logic                   rst_core_n,
   input  logic                   rst_n,        // clk-side copy and decode
   input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic                   pulse,
   input  logic [LINE_TAPS-1:0]   taps,
   input  logic [COARSE_BITS-1:0] count_a,
@@ -93,6 +94,7 @@ module edge_capture
   // The bank holds for 40 ns after its edge, longer than the synchronizer takes, so it is
   // copied as it stands when the toggle arrives.
   logic                   copy_valid_q;
+  logic                   copy_clock;
   logic [LINE_TAPS-1:0]   copy_taps_q;
   logic [COARSE_BITS-1:0] copy_count_a_q;
   logic [COARSE_BITS-1:0] copy_count_b_q;
@@ -100,16 +102,30 @@ module edge_capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_valid_q <= 1'b0;
+    end else begin
+      copy_valid_q <= bank_changed;
+    end
+  end
+
+  // Each gate of a reset group also opens while the reset is asserted. A reset that is low
+  // from power-up has no falling edge in a two-state simulation, so the flops take it at a
+  // clock edge.
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (bank_changed || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock or negedge rst_n) begin
+    if (!rst_n) begin
       copy_taps_q <= '0;
       copy_count_a_q <= '0;
       copy_count_b_q <= '0;
     end else begin
-      copy_valid_q <= bank_changed;
-      if (bank_changed) begin
-        copy_taps_q <= bank_taps_q;
-        copy_count_a_q <= bank_count_a_q;
-        copy_count_b_q <= bank_count_b_q;
-      end
+      copy_taps_q <= bank_taps_q;
+      copy_count_a_q <= bank_count_a_q;
+      copy_count_b_q <= bank_count_b_q;
     end
   end
 
@@ -133,13 +149,30 @@ module edge_capture
     .fine(fine)
   );
 
-  // The copy holds between edges, so the time needs no load enable.
+  // EDGE TIME
+  // The time is decoded once per copy, in the cycle after it. It therefore stays 0 after a
+  // reset, where the decode of a cleared copy would not, and is read only with time_valid.
+  logic time_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_valid <= 1'b0;
-      edge_time <= '0;
     end else begin
       time_valid <= copy_valid_q;
+    end
+  end
+
+  clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (copy_valid_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (time_clock)
+  );
+
+  always_ff @(posedge time_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_time <= '0;
+    end else begin
       edge_time <= {coarse, fine};
     end
   end

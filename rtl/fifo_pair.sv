@@ -7,6 +7,7 @@ module fifo_pair
   input  logic        clk,
   input  logic        rst_data_n,
   input  logic        rst_chan_n,
+  input  logic        scan_en,
 
   // CHANNEL WORDS
   input  logic [1:0]  word_valid,
@@ -49,6 +50,12 @@ module fifo_pair
   logic                      write_full;
   logic                      write_enable;
   logic                      write_drop;
+  logic                      even_written;
+  logic                      odd_written;
+  logic                      even_drop_count;
+  logic                      odd_drop_count;
+  logic                      even_level_change;
+  logic                      odd_level_change;
   logic [FIFO_ADDR_BITS-1:0] write_pointer_even_q;
   logic [FIFO_ADDR_BITS-1:0] write_pointer_odd_q;
   logic [FIFO_ADDR_BITS-1:0] read_pointer_even_q;
@@ -80,6 +87,7 @@ module fifo_pair
   fifo_write_arbiter u_write_arbiter (
     .clk         (clk),
     .rst_chan_n  (rst_chan_n),
+    .scan_en     (scan_en),
     .word_valid  (word_valid),
     .word_even   (word_even),
     .word_odd    (word_odd),
@@ -101,31 +109,82 @@ module fifo_pair
   assign a_men = write_enable;
   assign a_addr = {write_odd, write_odd ? write_pointer_odd_q : write_pointer_even_q};
 
-  always_ff @(posedge clk or negedge rst_data_n) begin
+  // WRITE POINTERS
+  logic write_pointer_even_clock;
+  logic write_pointer_odd_clock;
+
+  assign even_written = write_enable & ~write_odd;
+  assign odd_written = write_enable & write_odd;
+
+  // Each gate of a reset group also opens while the reset is asserted. A reset that is low
+  // from power-up has no falling edge in a two-state simulation, so the flops take it at a
+  // clock edge.
+  clock_gate u_write_pointer_even_gate (
+    .clk         (clk),
+    .enable      (even_written || !rst_data_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_pointer_even_clock)
+  );
+
+  always_ff @(posedge write_pointer_even_clock or negedge rst_data_n) begin
     if (!rst_data_n) begin
       write_pointer_even_q <= '0;
+    end else begin
+      write_pointer_even_q <= write_pointer_even_q + 1'b1;
+    end
+  end
+
+  clock_gate u_write_pointer_odd_gate (
+    .clk         (clk),
+    .enable      (odd_written || !rst_data_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_pointer_odd_clock)
+  );
+
+  always_ff @(posedge write_pointer_odd_clock or negedge rst_data_n) begin
+    if (!rst_data_n) begin
       write_pointer_odd_q <= '0;
-    end else if (write_enable) begin
-      if (write_odd) begin
-        write_pointer_odd_q <= write_pointer_odd_q + 1'b1;
-      end else begin
-        write_pointer_even_q <= write_pointer_even_q + 1'b1;
-      end
+    end else begin
+      write_pointer_odd_q <= write_pointer_odd_q + 1'b1;
     end
   end
 
   // FULL DROP COUNTERS
-  always_ff @(posedge clk or negedge rst_chan_n) begin
+  // The drops during BIST come through write_blocked, so these gates open while the
+  // datapath is held.
+  logic full_drops_even_clock;
+  logic full_drops_odd_clock;
+
+  assign even_drop_count = write_drop & ~write_odd & (full_drops_even != COUNT_MAX);
+  assign odd_drop_count = write_drop & write_odd & (full_drops_odd != COUNT_MAX);
+
+  clock_gate u_full_drops_even_gate (
+    .clk         (clk),
+    .enable      (even_drop_count || !rst_chan_n),
+    .test_enable (scan_en),
+    .gated_clk   (full_drops_even_clock)
+  );
+
+  always_ff @(posedge full_drops_even_clock or negedge rst_chan_n) begin
     if (!rst_chan_n) begin
       full_drops_even <= '0;
+    end else begin
+      full_drops_even <= full_drops_even + 1'b1;
+    end
+  end
+
+  clock_gate u_full_drops_odd_gate (
+    .clk         (clk),
+    .enable      (odd_drop_count || !rst_chan_n),
+    .test_enable (scan_en),
+    .gated_clk   (full_drops_odd_clock)
+  );
+
+  always_ff @(posedge full_drops_odd_clock or negedge rst_chan_n) begin
+    if (!rst_chan_n) begin
       full_drops_odd <= '0;
-    end else if (write_drop) begin
-      if (write_odd && full_drops_odd != COUNT_MAX) begin
-        full_drops_odd <= full_drops_odd + 1'b1;
-      end
-      if (!write_odd && full_drops_even != COUNT_MAX) begin
-        full_drops_even <= full_drops_even + 1'b1;
-      end
+    end else begin
+      full_drops_odd <= full_drops_odd + 1'b1;
     end
   end
 
@@ -152,32 +211,81 @@ module fifo_pair
 
   always_ff @(posedge clk or negedge rst_data_n) begin
     if (!rst_data_n) begin
-      read_pointer_even_q <= '0;
-      read_pointer_odd_q <= '0;
       read_landing_q <= '0;
     end else begin
       read_landing_q <= read_issue;
-      if (read_issue[0]) begin
-        read_pointer_even_q <= read_pointer_even_q + 1'b1;
-      end
-      if (read_issue[1]) begin
-        read_pointer_odd_q <= read_pointer_odd_q + 1'b1;
-      end
+    end
+  end
+
+  // READ POINTERS
+  logic read_pointer_even_clock;
+  logic read_pointer_odd_clock;
+
+  clock_gate u_read_pointer_even_gate (
+    .clk         (clk),
+    .enable      (read_issue[0] || !rst_data_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_pointer_even_clock)
+  );
+
+  always_ff @(posedge read_pointer_even_clock or negedge rst_data_n) begin
+    if (!rst_data_n) begin
+      read_pointer_even_q <= '0;
+    end else begin
+      read_pointer_even_q <= read_pointer_even_q + 1'b1;
+    end
+  end
+
+  clock_gate u_read_pointer_odd_gate (
+    .clk         (clk),
+    .enable      (read_issue[1] || !rst_data_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_pointer_odd_clock)
+  );
+
+  always_ff @(posedge read_pointer_odd_clock or negedge rst_data_n) begin
+    if (!rst_data_n) begin
+      read_pointer_odd_q <= '0;
+    end else begin
+      read_pointer_odd_q <= read_pointer_odd_q + 1'b1;
     end
   end
 
   // LEVELS
-  always_ff @(posedge clk or negedge rst_data_n) begin
+  // A write and a read of one channel in the same cycle leave its level as it is.
+  logic level_even_clock;
+  logic level_odd_clock;
+
+  assign even_level_change = even_written != read_issue[0];
+  assign odd_level_change = odd_written != read_issue[1];
+
+  clock_gate u_level_even_gate (
+    .clk         (clk),
+    .enable      (even_level_change || !rst_data_n),
+    .test_enable (scan_en),
+    .gated_clk   (level_even_clock)
+  );
+
+  always_ff @(posedge level_even_clock or negedge rst_data_n) begin
     if (!rst_data_n) begin
       level_even_q <= '0;
+    end else begin
+      level_even_q <= read_issue[0] ? level_even_q - 1'b1 : level_even_q + 1'b1;
+    end
+  end
+
+  clock_gate u_level_odd_gate (
+    .clk         (clk),
+    .enable      (odd_level_change || !rst_data_n),
+    .test_enable (scan_en),
+    .gated_clk   (level_odd_clock)
+  );
+
+  always_ff @(posedge level_odd_clock or negedge rst_data_n) begin
+    if (!rst_data_n) begin
       level_odd_q <= '0;
     end else begin
-      if ((write_enable & ~write_odd) != read_issue[0]) begin
-        level_even_q <= read_issue[0] ? level_even_q - 1'b1 : level_even_q + 1'b1;
-      end
-      if ((write_enable & write_odd) != read_issue[1]) begin
-        level_odd_q <= read_issue[1] ? level_odd_q - 1'b1 : level_odd_q + 1'b1;
-      end
+      level_odd_q <= read_issue[1] ? level_odd_q - 1'b1 : level_odd_q + 1'b1;
     end
   end
 
@@ -207,15 +315,26 @@ module fifo_pair
 
   // PREFETCH REGISTERS
   // b_dout arrives 7.48 ns after the clock at the slow corner, so it feeds these
-  // registers through nothing but their load enable. The even register also captures
-  // the BIST read data, one cycle after the macro presents it.
+  // registers through nothing but the even one's load enable. The even register also
+  // captures the BIST read data, one cycle after the macro presents it, so it stays on
+  // the free clock.
+  logic prefetch_odd_clock;
+
   always_ff @(posedge clk) begin
     if (read_landing_q[0] | bist_enable) begin
       prefetch_word_even <= b_dout;
     end
-    if (read_landing_q[1]) begin
-      prefetch_word_odd <= b_dout;
-    end
+  end
+
+  clock_gate u_prefetch_odd_gate (
+    .clk         (clk),
+    .enable      (read_landing_q[1]),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_odd_clock)
+  );
+
+  always_ff @(posedge prefetch_odd_clock) begin
+    prefetch_word_odd <= b_dout;
   end
 
   always_ff @(posedge clk or negedge rst_data_n) begin

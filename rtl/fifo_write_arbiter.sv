@@ -2,6 +2,7 @@
 module fifo_write_arbiter (
   input  logic        clk,
   input  logic        rst_chan_n,
+  input  logic        scan_en,
 
   input  logic [1:0]  word_valid,
   input  logic [31:0] word_even,
@@ -15,6 +16,8 @@ module fifo_write_arbiter (
 
   logic contention;
   logic odd_first_q;   // odd channel wins the next contention
+  logic word_waiting;
+  logic write_word_clock;
 
   // GRANT
   // The turn changes only when both channels wait, so contentions alternate from the
@@ -32,20 +35,27 @@ module fifo_write_arbiter (
   end
 
   // WRITE STREAM
+  assign word_waiting = word_valid[0] | word_valid[1];
+
   always_ff @(posedge clk or negedge rst_chan_n) begin
     if (!rst_chan_n) begin
       write_valid <= 1'b0;
       write_odd <= 1'b0;
     end else begin
-      write_valid <= word_valid[0] | word_valid[1];
+      write_valid <= word_waiting;
       write_odd <= word_accept[1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid[0] | word_valid[1]) begin
-      write_word <= word_accept[1] ? word_odd : word_even;
-    end
+  clock_gate u_write_word_gate (
+    .clk         (clk),
+    .enable      (word_waiting),
+    .test_enable (scan_en),
+    .gated_clk   (write_word_clock)
+  );
+
+  always_ff @(posedge write_word_clock) begin
+    write_word <= word_accept[1] ? word_odd : word_even;
   end
 
 endmodule

@@ -8,6 +8,7 @@ module hit_channel
   input  logic                      rst_core_n,
   input  logic                      rst_chan_n,
   input  logic                      test_mode,
+  input  logic                      scan_en,
   input  logic                      hit,
   input  logic [LINE_TAPS-1:0]      taps,
   input  logic [COARSE_BITS-1:0]    count_a,
@@ -37,6 +38,7 @@ module hit_channel
     .rst_core_n(rst_core_n),
     .rst_n     (rst_chan_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .pulse     (hit),
     .taps      (taps),
     .count_a   (count_a),
@@ -53,6 +55,7 @@ module hit_channel
     .rst_core_n(rst_core_n),
     .rst_n     (rst_chan_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .pulse     (hit),
     .taps      (taps),
     .count_a   (count_a),
@@ -119,17 +122,33 @@ module hit_channel
   assign hold = (leading_valid && trailing_valid && !pair) || (waiting_q && (leading_valid || trailing_valid));
   assign held_falling = waiting_q ? arriving_falling : !arriving_falling;
 
+  logic waiting_clock;
+
   always_ff @(posedge clk or negedge rst_chan_n) begin
     if (!rst_chan_n) begin
       waiting_q <= 1'b0;
+    end else begin
+      waiting_q <= hold;
+    end
+  end
+
+  // Each gate of a reset group also opens while the reset is asserted. A reset that is low
+  // from power-up has no falling edge in a two-state simulation, so the flops take it at a
+  // clock edge.
+  clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (hold || !rst_chan_n),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock or negedge rst_chan_n) begin
+    if (!rst_chan_n) begin
       waiting_falling_q <= 1'b0;
       waiting_time_q <= '0;
     end else begin
-      waiting_q <= hold;
-      if (hold) begin
-        waiting_falling_q <= held_falling;
-        waiting_time_q <= held_falling ? trailing_time : leading_time;
-      end
+      waiting_falling_q <= held_falling;
+      waiting_time_q <= held_falling ? trailing_time : leading_time;
     end
   end
 
@@ -200,28 +219,56 @@ module hit_channel
   always_ff @(posedge clk or negedge rst_chan_n) begin
     if (!rst_chan_n) begin
       state_q <= IDLE;
-      open_time_q <= '0;
-      fall_time_q <= '0;
       fall_recent_q <= 1'b0;
     end else begin
       state_q <= state_next;
-      if (rising) begin
-        open_time_q <= rising_time;
-      end
-      if (close_word) begin
-        fall_time_q <= limit_end ? limit_time : falling_time;
-      end
       fall_recent_q <= close_word || (fall_recent_q && !fall_forgotten);
     end
   end
 
+  // OPEN AND FALL TIMES
+  logic open_clock;
+  logic fall_clock;
+
+  clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (rising || !rst_chan_n),
+    .test_enable (scan_en),
+    .gated_clk   (open_clock)
+  );
+
+  always_ff @(posedge open_clock or negedge rst_chan_n) begin
+    if (!rst_chan_n) begin
+      open_time_q <= '0;
+    end else begin
+      open_time_q <= rising_time;
+    end
+  end
+
+  clock_gate u_fall_gate (
+    .clk         (clk),
+    .enable      (close_word || !rst_chan_n),
+    .test_enable (scan_en),
+    .gated_clk   (fall_clock)
+  );
+
+  always_ff @(posedge fall_clock or negedge rst_chan_n) begin
+    if (!rst_chan_n) begin
+      fall_time_q <= '0;
+    end else begin
+      fall_time_q <= limit_end ? limit_time : falling_time;
+    end
+  end
+
   // HIT WORD
-  // The word register loads whenever it is free, which keeps the close decision off its
-  // enable. A word closed while the last one still waits is lost, which cannot happen
-  // within the input rules because the pair accepts within two cycles.
+  // The word loads only when a pulse closes into a free register, so its gate opens once per
+  // hit and the close decision is timed into the gate. A word closed while the last one
+  // still waits is lost, which cannot happen within the input rules because the pair
+  // accepts within two cycles.
   logic                  word_free;
   logic                  word_load;
   logic [WIDTH_BITS-1:0] close_width;
+  logic                  word_clock;
 
   assign word_free = !word_valid || word_accept;
   assign word_load = close_word && word_free;
@@ -230,25 +277,53 @@ module hit_channel
   always_ff @(posedge clk or negedge rst_chan_n) begin
     if (!rst_chan_n) begin
       word_valid <= 1'b0;
-      word <= '0;
     end else begin
       word_valid <= word_load || !word_free;
-      if (word_free) begin
-        word <= {start_time, close_width};
-      end
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load || !rst_chan_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_chan_n) begin
+    if (!rst_chan_n) begin
+      word <= '0;
+    end else begin
+      word <= {start_time, close_width};
     end
   end
 
   // DEAD-TIME DROPS
   logic dead_drop_q;
+  logic dead_drop_count;
+  logic dead_drop_clock;
 
   always_ff @(posedge clk or negedge rst_chan_n) begin
     if (!rst_chan_n) begin
       dead_drop_q <= 1'b0;
-      dead_drops <= '0;
     end else begin
       dead_drop_q <= dead_drop;
-      dead_drops <= dead_drops + COUNT_BITS'(dead_drop_q && !(&dead_drops));
+    end
+  end
+
+  assign dead_drop_count = dead_drop_q && !(&dead_drops);
+
+  clock_gate u_dead_drop_gate (
+    .clk         (clk),
+    .enable      (dead_drop_count || !rst_chan_n),
+    .test_enable (scan_en),
+    .gated_clk   (dead_drop_clock)
+  );
+
+  always_ff @(posedge dead_drop_clock or negedge rst_chan_n) begin
+    if (!rst_chan_n) begin
+      dead_drops <= '0;
+    end else begin
+      dead_drops <= dead_drops + 1'b1;
     end
   end
 

@@ -6,6 +6,7 @@ module merger
   input  logic                          rst_core_n,
   input  logic                          rst_chan_n,
   input  logic                          rst_data_n,
+  input  logic                          scan_en,
 
   // HEAD REFILL
   input  logic [CHANNELS-1:0]           prefetch_valid,
@@ -42,7 +43,6 @@ module merger
   logic                           loop_three;
 
   logic [CHANNELS-1:0]            head_valid_q;
-  logic [WORD_BITS-1:0]           head_word_q [CHANNELS];
   logic [CHANNELS-1:0]            head_expired_q;
   logic [FIFOS-1:0]               late_q;         // odd refill of the pair lands a cycle late
   logic [CHANNELS-1:0]            hold;
@@ -118,10 +118,10 @@ module merger
   // for the current head in cycle 3, where it is used.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : head_gen
     logic [COARSE_BITS-1:0] head_age;
-    logic [WORD_BITS-1:0]   head_word;
+    logic [WORD_BITS-1:0]   head_word_q;
+    logic                   head_clock;
 
-    assign head_word = head_word_q[channel];
-    assign head_age = now_q - head_word[WORD_BITS-1 -: COARSE_BITS] - {{(COARSE_BITS-1){1'b0}}, head_word[WIDTH_BITS +: FINE_BITS] != '0};
+    assign head_age = now_q - head_word_q[WORD_BITS-1 -: COARSE_BITS] - {{(COARSE_BITS-1){1'b0}}, head_word_q[WIDTH_BITS +: FINE_BITS] != '0};
 
     always_ff @(posedge clk or negedge rst_data_n) begin
       if (!rst_data_n) begin
@@ -133,10 +133,15 @@ module merger
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take[channel]) begin
-        head_word_q[channel] <= prefetch_word[channel*WORD_BITS +: WORD_BITS];
-      end
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (take[channel]),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
+      head_word_q <= prefetch_word[channel*WORD_BITS +: WORD_BITS];
     end
 
     if (channel % 2 == 1) begin : odd_gen
@@ -145,8 +150,8 @@ module merger
       assign hold[channel] = 1'b0;
     end
 
-    assign head_time_bus[channel*TIME_BITS +: TIME_BITS] = head_word[WORD_BITS-1 -: TIME_BITS];
-    assign head_payload_bus[channel*PAYLOAD_BITS +: PAYLOAD_BITS] = {hold[channel], CHANNEL_BITS'(channel), head_word[WIDTH_BITS-1:0]};
+    assign head_time_bus[channel*TIME_BITS +: TIME_BITS] = head_word_q[WORD_BITS-1 -: TIME_BITS];
+    assign head_payload_bus[channel*PAYLOAD_BITS +: PAYLOAD_BITS] = {hold[channel], CHANNEL_BITS'(channel), head_word_q[WIDTH_BITS-1:0]};
 
     // The age rule keeps every head below half a wrap of age, where the time compare holds,
     // even on an odd channel that the pair hold slows to one drop in six cycles.
@@ -223,6 +228,7 @@ module merger
     .clk                (clk),
     .rst_core_n         (rst_core_n),
     .rst_chan_n         (rst_chan_n),
+    .scan_en            (scan_en),
     .now_count          (now_q),
     .wrap               (wrap),
     .t0_valid           (t0_valid),
@@ -266,10 +272,22 @@ module merger
     assign take[channel] = loop_three & ~hold[channel] & prefetch_valid[channel] & (pop[channel] | drop[channel] | ~head_valid_q[channel]);
   end
 
-  always_ff @(posedge clk or negedge rst_data_n) begin
+  logic late_clock;
+
+  // Each gate of a reset group also opens while the reset is asserted. A reset that is low
+  // from power-up has no falling edge in a two-state simulation, so the flops take it at a
+  // clock edge.
+  clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (loop_three || !rst_data_n),
+    .test_enable (scan_en),
+    .gated_clk   (late_clock)
+  );
+
+  always_ff @(posedge late_clock or negedge rst_data_n) begin
     if (!rst_data_n) begin
       late_q <= '0;
-    end else if (loop_three) begin
+    end else begin
       for (int pair = 0; pair < FIFOS; pair++) begin
         late_q[pair] <= take[2*pair] & take[2*pair+1];
       end
@@ -277,22 +295,31 @@ module merger
   end
 
   // PACKET
+  logic send;
+  logic packet_clock;
+
   assign hit_payload = {TYPE_HIT, final_channel, final_time_q, final_width, hit_epoch};
   assign marker_payload = {candidate_t0 ? TYPE_T0 : TYPE_EPOCH, 4'd0, candidate_time, 3'd0, candidate_epoch};
   assign payload = send_marker ? marker_payload : hit_payload;
+  assign send = send_marker | send_hit;
 
   always_ff @(posedge clk or negedge rst_data_n) begin
     if (!rst_data_n) begin
       packet_valid <= 1'b0;
     end else begin
-      packet_valid <= send_marker | send_hit;
+      packet_valid <= send;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_marker | send_hit) begin
-      packet <= {1'b1, payload[44:30], 1'b0, payload[29:15], 1'b0, payload[14:0]};
-    end
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clock)
+  );
+
+  always_ff @(posedge packet_clock) begin
+    packet <= {1'b1, payload[44:30], 1'b0, payload[29:15], 1'b0, payload[14:0]};
   end
 
   // AGE DROP COUNTER
@@ -314,7 +341,16 @@ module merger
 
   assign age_drops_sum = {1'b0, age_drops} + {{(COUNT_BITS-CHANNEL_BITS){1'b0}}, drop_count};
 
-  always_ff @(posedge clk or negedge rst_chan_n) begin
+  logic age_drop_clock;
+
+  clock_gate u_age_drop_gate (
+    .clk         (clk),
+    .enable      ((|drop_q) || !rst_chan_n),
+    .test_enable (scan_en),
+    .gated_clk   (age_drop_clock)
+  );
+
+  always_ff @(posedge age_drop_clock or negedge rst_chan_n) begin
     if (!rst_chan_n) begin
       age_drops <= '0;
     end else begin

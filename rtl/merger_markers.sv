@@ -5,6 +5,7 @@ module merger_markers
   input  logic                   clk,
   input  logic                   rst_core_n,
   input  logic                   rst_chan_n,
+  input  logic                   scan_en,
 
   input  logic [COARSE_BITS-1:0] now_count,   // merger time, one cycle behind now_coarse
   input  logic                   wrap,
@@ -65,23 +66,58 @@ module merger_markers
   // EPOCH MARKERS
   // The candidate epoch marker is always the one after the last sent. Its time is 0 of
   // the frame that it opens, so while it is the only one waiting its age is now_count.
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  logic waiting_change;
+  logic frame_clock;
+  logic waiting_clock;
+  logic epoch_clock;
+
+  assign waiting_change = (wrap && !send_epoch && waiting_q != 8'hFF) || (send_epoch && !wrap);
+
+  // Each gate of a reset group also opens while the reset is asserted. A reset that is low
+  // from power-up has no falling edge in a two-state simulation, so the flops take it at a
+  // clock edge.
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (wrap || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       frame_q <= '0;
+    end else begin
+      frame_q <= frame_q + 1'b1;
+    end
+  end
+
+  clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (waiting_change || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clock)
+  );
+
+  always_ff @(posedge waiting_clock or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       waiting_q <= '0;
+    end else begin
+      waiting_q <= wrap ? waiting_q + 1'b1 : waiting_q - 1'b1;
+    end
+  end
+
+  clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (send_epoch || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_clock)
+  );
+
+  always_ff @(posedge epoch_clock or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       sent_epoch_q <= '0;
     end else begin
-      if (wrap) begin
-        frame_q <= frame_q + 1'b1;
-      end
-      if (wrap && !send_epoch && waiting_q != 8'hFF) begin
-        waiting_q <= waiting_q + 1'b1;
-      end else if (send_epoch && !wrap) begin
-        waiting_q <= waiting_q - 1'b1;
-      end
-      if (send_epoch) begin
-        sent_epoch_q <= next_epoch;
-      end
+      sent_epoch_q <= next_epoch;
     end
   end
 
@@ -122,17 +158,46 @@ module merger_markers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t0_push) begin
-      entry_time[queue_write_q] <= t0_time;
-      entry_frame[queue_write_q] <= frame_q - {7'd0, t0_previous_frame};
+  for (genvar entry = 0; entry < T0_QUEUE_DEPTH; entry++) begin : entry_gen
+    logic                 entry_push;
+    logic                 entry_clock;
+    logic [TIME_BITS-1:0] entry_time_q;
+    logic [7:0]           entry_frame_q;
+
+    assign entry_push = t0_push && queue_write_q == QUEUE_BITS'(entry);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_push),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_time_q <= t0_time;
+      entry_frame_q <= frame_q - {7'd0, t0_previous_frame};
     end
+
+    assign entry_time[entry] = entry_time_q;
+    assign entry_frame[entry] = entry_frame_q;
   end
 
-  always_ff @(posedge clk or negedge rst_chan_n) begin
+  logic t0_drop_count;
+  logic t0_drop_clock;
+
+  assign t0_drop_count = t0_request && queue_full && t0_drops != COUNT_MAX;
+
+  clock_gate u_t0_drop_gate (
+    .clk         (clk),
+    .enable      (t0_drop_count || !rst_chan_n),
+    .test_enable (scan_en),
+    .gated_clk   (t0_drop_clock)
+  );
+
+  always_ff @(posedge t0_drop_clock or negedge rst_chan_n) begin
     if (!rst_chan_n) begin
       t0_drops <= '0;
-    end else if (t0_request && queue_full && t0_drops != COUNT_MAX) begin
+    end else begin
       t0_drops <= t0_drops + 1'b1;
     end
   end

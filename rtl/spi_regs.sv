@@ -9,6 +9,7 @@ module spi_regs
   input  logic                           clk,
   input  logic                           rst_core_n,
   input  logic                           test_mode,
+  input  logic                           scan_en,
 
   output logic [CHANNELS-1:0]            channel_enable,
   output logic [DEAD_TIME_BITS-1:0]      dead_time,
@@ -135,8 +136,6 @@ module spi_regs
       write_toggle_seen <= 1'b0;
       read_toggle_seen <= 1'b0;
       write_strobe <= 1'b0;
-      write_address <= '0;
-      write_value <= '0;
       read_strobe <= 1'b0;
       read_allowed <= 1'b0;
       read_address <= '0;
@@ -146,33 +145,84 @@ module spi_regs
       write_strobe <= write_change && !frame_blocked;
       read_strobe <= read_change;
       read_allowed <= !frame_blocked;
-      if (write_change) begin
-        write_address <= frame_address;
-        write_value <= write_data;
-      end
       if (read_change) begin
         read_address <= frame_address;
       end
     end
   end
 
+  logic write_clock;
+
+  // Each gate of a reset group also opens while the reset is asserted. A reset that is low
+  // from power-up has no falling edge in a two-state simulation, so the flops take it at a
+  // clock edge.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_change || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_address <= '0;
+      write_value <= '0;
+    end else begin
+      write_address <= frame_address;
+      write_value <= write_data;
+    end
+  end
+
   // CONFIGURATION REGISTERS
+  logic control_write;
+  logic channel_enable_write;
+  logic dead_time_write;
+  logic channel_enable_clock;
+  logic dead_time_clock;
+
+  assign control_write = write_strobe && write_address == ADDR_CONTROL;
+  assign channel_enable_write = write_strobe && write_address == ADDR_CHANNEL_ENABLE;
+  assign dead_time_write = write_strobe && write_address == ADDR_DEAD_TIME;
+
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       t0_enable <= 1'b1;
-      channel_enable <= '1;
-      dead_time <= '0;
       soft_reset_request <= 1'b0;
     end else begin
-      soft_reset_request <= write_strobe && write_address == ADDR_CONTROL && write_value[0];
-      if (write_strobe) begin
-        case (write_address)
-          ADDR_CONTROL: t0_enable <= write_value[1];
-          ADDR_CHANNEL_ENABLE: channel_enable <= write_value;
-          ADDR_DEAD_TIME: dead_time <= write_value[DEAD_TIME_BITS-1:0];
-          default: ;
-        endcase
+      soft_reset_request <= control_write && write_value[0];
+      if (control_write) begin
+        t0_enable <= write_value[1];
       end
+    end
+  end
+
+  clock_gate u_channel_enable_gate (
+    .clk         (clk),
+    .enable      (channel_enable_write || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (channel_enable_clock)
+  );
+
+  always_ff @(posedge channel_enable_clock or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      channel_enable <= '1;
+    end else begin
+      channel_enable <= write_value;
+    end
+  end
+
+  clock_gate u_dead_time_gate (
+    .clk         (clk),
+    .enable      (dead_time_write || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (dead_time_clock)
+  );
+
+  always_ff @(posedge dead_time_clock or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dead_time <= '0;
+    end else begin
+      dead_time <= write_value[DEAD_TIME_BITS-1:0];
     end
   end
 
@@ -204,10 +254,19 @@ module spi_regs
   // RESPONSE
   // Read by the SPI side at the 16th falling edge of spi_sck, long after
   // it settles. The constraints bound this path with a maximum delay.
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  logic response_clock;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (read_strobe || !rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       response <= '0;
-    end else if (read_strobe) begin
+    end else begin
       response <= read_allowed ? read_value : '0;
     end
   end

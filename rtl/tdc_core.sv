@@ -11,9 +11,9 @@ module tdc_core
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   input  logic        test_mode,
+  input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,          // used once the flow inserts the chains
-  input  logic [3:0]  scan_in,
+  input  logic [3:0]  scan_in,          // used once the flow inserts the chains
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        bist_en,
   output logic [15:0] out_data,
@@ -130,6 +130,7 @@ module tdc_core
       .rst_core_n  (rst_core_n),
       .rst_chan_n  (rst_chan_n),
       .test_mode   (test_mode),
+      .scan_en     (scan_en),
       .hit         (hit[i]),
       .taps        (taps_bus[i*LINE_TAPS +: LINE_TAPS]),
       .count_a     (count_a_bus[i*COARSE_BITS +: COARSE_BITS]),
@@ -149,6 +150,7 @@ module tdc_core
     .clk        (clk),
     .rst_core_n (rst_core_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .t0         (t0),
     .taps       (taps_bus[CHANNELS*LINE_TAPS +: LINE_TAPS]),
     .count_a    (count_a_bus[CHANNELS*COARSE_BITS +: COARSE_BITS]),
@@ -163,6 +165,7 @@ module tdc_core
       .clk                (clk),
       .rst_data_n         (rst_data_n),
       .rst_chan_n         (rst_chan_n),
+      .scan_en            (scan_en),
       .word_valid         (word_valid[2*k +: 2]),
       .word_even          (word[(2*k)*WORD_BITS +: WORD_BITS]),
       .word_odd           (word[(2*k+1)*WORD_BITS +: WORD_BITS]),
@@ -194,6 +197,7 @@ module tdc_core
     .rst_core_n      (rst_core_n),
     .rst_chan_n      (rst_chan_n),
     .rst_data_n      (rst_data_n),
+    .scan_en         (scan_en),
     .prefetch_valid  (prefetch_valid),
     .prefetch_word   (prefetch_word),
     .take            (take),
@@ -232,6 +236,7 @@ module tdc_core
     .clk                (clk),
     .rst_core_n         (rst_core_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .channel_enable     (channel_enable),
     .dead_time          (dead_time),
     .t0_enable          (t0_enable),

@@ -5,10 +5,11 @@ OWNSIM_NETLIST ?= $(OWNSIM_DIR)/placed.v
 CHAIN_LOG ?= $(FLOW_DIR)/logs/3_3_scan.log
 export CHAIN_LOG
 
-.PHONY: own-sims scan-sim scan-sim-fails reset-x-sim reset-x-sim-fails reset-x-netlist-sim bist-sim bist-sim-fails
+.PHONY: own-sims scan-sim scan-sim-fails reset-x-sim reset-x-sim-fails reset-x-netlist-sim bist-sim bist-sim-fails \
+        bist-drops-sim bist-drops-sim-fails
 
 own-sims: scan-sim reset-x-sim reset-x-netlist-sim bist-sim scan-sim-fails reset-x-sim-fails bist-sim-fails \
-          fifo-latency-sim half-wrap-sim-fails
+          fifo-latency-sim half-wrap-sim-fails bist-drops-sim bist-drops-sim-fails
 
 # NETLIST
 # Until the flow writes its final netlist, the placed and stitched database stands in for it.
@@ -73,6 +74,28 @@ bist-sim-fails: $(OWNSIM_NETLIST)
 	@echo "stuck SRAM cell: failed as expected"
 	SRAM_MODEL=tests/cases/sram_stuck_bit.v bash scripts/bist_sim.sh $(OWNSIM_NETLIST) \
 	  $(OWNSIM_DIR)/bist_flagged +stuck_sram=5 +faulty_sram=5
+
+# DROPS DURING THE MEMORY TEST
+# Hits on every channel while the test runs, then every channel's drop counters and FIFO level over
+# SPI. BIST_DROPS_RTL names a folder that holds another copy of rtl/.
+BIST_DROPS_DIR ?= build/bist_drops
+BIST_DROPS_RTL ?= .
+
+bist-drops-sim:
+	RTL_ROOT=$(BIST_DROPS_RTL) bash scripts/bist_drops_sim.sh $(BIST_DROPS_DIR)/plain
+
+# The full-drop counters of this copy stay closed while the test holds the FIFOs, so every channel
+# must read FULL_DROPS short, with its dead-time drops and FIFO level still right.
+bist-drops-sim-fails:
+	@mkdir -p $(BIST_DROPS_DIR)
+	@if RTL_ROOT=$(BIST_DROPS_RTL) bash scripts/bist_drops_sim.sh $(BIST_DROPS_DIR)/held_count \
+	     tests/cases/full_drops_held_in_bist.patch > $(BIST_DROPS_DIR)/held_count.out 2>&1; then \
+	  echo "full drops held during the memory test: drop check passed"; exit 1; fi
+	@test "$$(grep -c '^channel .*wrong: FULL_DROPS$$' $(BIST_DROPS_DIR)/held_count/bist_drops.log 2>/dev/null)" = 16 \
+	  || { echo "full drops held during the memory test: failed for another reason"; \
+	       tail -n 5 $(BIST_DROPS_DIR)/held_count.out; exit 1; }
+	@grep -m 3 "^channel .*wrong: FULL_DROPS" $(BIST_DROPS_DIR)/held_count/bist_drops.log
+	@echo "full drops held during the memory test: failed as expected"
 
 # BENCH BUILT OUTSIDE SIGN-OFF
 # The sign-off bench may not reach inside the design, so checks that need an internal signal bind a
