@@ -774,6 +774,133 @@ The clock-tree figures at the fast corner use the view only for the load of the 
 
 The crossings are the hit and ``t0`` toggles and their bank data into ``clk`` (one-period ``set_max_delay``), the taps and counts sampled by the hit clocks (``set_max_delay`` of 19.0 ns, which covers the full 16-tap line at the slow corner, its repeaters and the root's place in the tree), the SPI toggles and response register, ``spi_cs_n`` into ``clk``, ``rst_n`` and ``bist_en``. No blanket false path is used.
 
+Clock gating
+~~~~~~~~~~~~
+
+Revision 2.0 adds clock gates to take power off the clock pins of registers that hold their value. In release 1.1 the flops' clock pins and the clock tree take most of the core's 71.6 mW on the bench's workload (run 024), while the registers of a channel load in about 1% of its cycles there. Every register group of eight or more flops that loads on one enable stands behind its own ``clock_gate`` (``sg13g2_slgcp_1``), whose enable is that load condition, and the group's enable mux is gone. Groups under eight flops keep their enable mux.
+
+The rules of the gating are:
+
+- Only flops that load exactly when the enable is 1 stand behind a gate. Valid bits, strobes and SRAM enables, which one event sets and another clears, stay on the free clock with their own logic.
+- An enable holds every event that loads the group, in every mode. The FIFOs' full-drop counters count words dropped while ``mbist`` holds the FIFOs, and the dead-time drop counters count during the memory test too.
+- Each enable comes from ``clk`` flops within one cycle, never from a synchronizer's first stage.
+- The test enable of every new gate is ``scan_en``. In ``shift`` every gate is open and the chains shift as in release 1.1. In ``capture`` the gates follow their functional enables at the 40 ns scan clock, so ``scan_en`` is timed into every gate's test enable and every scan-enable pin there.
+- A group with an asynchronous reset keeps it, and its gate is also open while that reset is asserted. After a reset every enable is 0 until its first event. The open gate during reset lets simulators apply the reset at clock edges when the reset never toggles (all flops start at 0 in the testbench's simulator); in silicon the reset acts without a clock.
+- Never gated: the synchronizers, toggles, valid bits and state of the channels, ``time_base``, the tap line and its bundle, the hit-clocked banks, the SRAM clock pins, ``prefetch_word_even`` (through which ``mbist`` reads every SRAM), the ``spi_sck`` side of ``spi_regs``, ``out_port`` and the existing gate of ``mbist``, whose test enable stays ``test_mode``. ``mbist`` writes through the macros' own BIST ports, so no write register is in its path.
+
+.. list-table:: Gated register groups (open is the share of the bench's workload in which the enable is 1, from sign-off's activity on the trial netlist of run 024)
+   :header-rows: 1
+
+   * - Unit (copies)
+     - Gate
+     - Flops
+     - Enable
+     - Open
+   * - ``edge_capture`` (33)
+     - ``u_copy_gate``
+     - 40
+     - ``bank_changed``
+     - 1.2%
+   * - ``edge_capture`` (33)
+     - ``u_time_gate``
+     - 20
+     - ``copy_valid_q``
+     - 1.2%
+   * - ``hit_channel`` (16)
+     - ``u_waiting_gate``
+     - 21
+     - ``hold``
+     - 0.1%
+   * - ``hit_channel`` (16)
+     - ``u_open_gate``
+     - 20
+     - ``rising``
+     - 1.2%
+   * - ``hit_channel`` (16)
+     - ``u_fall_gate``
+     - 20
+     - ``close_word``
+     - 1.2%
+   * - ``hit_channel`` (16)
+     - ``u_word_gate``
+     - 32
+     - ``word_load`` (the word now loads only when a pulse closes into a free register)
+     - 1.2%
+   * - ``hit_channel`` (16)
+     - ``u_dead_drop_gate``
+     - 16
+     - ``dead_drop_q`` and the count not saturated
+     - 0.1%
+   * - ``fifo_write_arbiter`` (8)
+     - ``u_write_word_gate``
+     - 32
+     - a word offered by either channel
+     - 2.1%
+   * - ``fifo_pair`` (8)
+     - ``u_write_pointer_even_gate``, ``u_write_pointer_odd_gate``
+     - 9 each
+     - a write of that channel
+     - 1.2%
+   * - ``fifo_pair`` (8)
+     - ``u_read_pointer_even_gate``, ``u_read_pointer_odd_gate``
+     - 9 each
+     - ``read_issue`` of that channel
+     - 1.2%
+   * - ``fifo_pair`` (8)
+     - ``u_level_even_gate``, ``u_level_odd_gate``
+     - 10 each
+     - a write or a read of that channel, not both
+     - 2.2%
+   * - ``fifo_pair`` (8)
+     - ``u_full_drops_even_gate``, ``u_full_drops_odd_gate``
+     - 16 each
+     - a dropped word of that channel, the count not saturated
+     - 0.1%
+   * - ``fifo_pair`` (8)
+     - ``u_prefetch_odd_gate``
+     - 32
+     - ``read_landing_q[1]``
+     - 1.0%
+   * - ``merger``
+     - ``head_gen[i].u_head_gate`` (16)
+     - 32 each
+     - ``take[i]``
+     - 1.0%
+   * - ``merger``
+     - ``u_packet_gate``
+     - 45
+     - a packet sent
+     - 16.6%
+   * - ``merger``
+     - ``u_age_drop_gate``
+     - 16
+     - any age drop
+     - 0.1%
+   * - ``merger``
+     - ``u_late_gate``
+     - 8
+     - ``loop_three``
+     - 33.4%
+   * - ``merger_markers``
+     - ``u_frame_gate``, ``u_waiting_gate``, ``u_epoch_gate``, ``u_t0_drop_gate``
+     - 8, 8, 16, 16
+     - wrap, a change of the waiting count, an epoch marker sent, a T0 drop
+     - 0.1%
+   * - ``merger_markers``
+     - ``entry_gen[i].u_entry_gate`` (4)
+     - 28 each
+     - a T0 written to that entry
+     - 0.0%
+   * - ``spi_regs``
+     - ``u_write_gate``, ``u_channel_enable_gate``, ``u_dead_time_gate``, ``u_response_gate``
+     - 23, 16, 8, 16
+     - a write request, a write of that register, a read request
+     - 0.1 to 0.2%
+
+The figures of 0.1% are the reset at the start of the run. The synthesized netlist has 257 new gates with 5,744 flops behind them, 69% of the 8,332 flops, and ``mbist``'s gate keeps its 57. The 1,067 flops left on the free clock are the valid and state bits, the synchronizers, registers that load in every cycle (the merger's compare pipeline, ``now_coarse``), ``prefetch_word_even`` and ``out_port``.
+
+Clock tree of revision 2.0. Every flop sits below the register tree behind the same stages: its gate, a strong buffer beside the gate and a leaf buffer, or a small buffer of about a gate's delay, the same strong buffer and a leaf buffer. The gate and the small buffer stand at the same place in the tree, which gives every gate its insertion offset (its own delay and its tree's) when the stages below match, and the tree builder sees only the gates' and the small buffers' inputs as sinks. Leaf clusters hold at most eight flops and a gate drives at most eight pins, since it counts as a driver. Our clock-tree script measures insertion and skew on every flop, behind a gate or not, and fails when a gate's flops are missing or a gate is unbalanced (``unbalanced_gate``, a copy whose largest gate takes its clock from the pad). The first trials of this tree (run 024) miss both limits at the slow corner on the placement estimate (insertion 3.6 to 4.6 ns, skew 1.15 to 1.8 ns), because the spread of some gated groups and the few, scattered sinks of the upper tree make long nets; the tree is still being designed.
+
 Floorplan
 ---------
 
@@ -1219,7 +1346,7 @@ The top-level testbench is written from this specification and the Prinia-TDC in
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's mutants check (86.7% of all mutants and 95.0% of the control mutants caught, against 85% and 70%) leaves five survivors. Each was run beside the unmutated RTL in a comparison bench that drove random traffic within the input rules, close pulse pairs, about 190 ``rst_n`` pulses and 120 soft resets (swept cycle by cycle across a waiting edge and placed just before a time-base wrap) and memory tests, and compared every output at both clock edges. No output differed, and the same bench caught five other mutants. We hold all five equivalent:
+Sign-off's mutants check on release 1.1 (86.7% of all mutants and 95.0% of the control mutants caught, against 85% and 70%) left five survivors. Each was run beside the unmutated RTL in a comparison bench that drove random traffic within the input rules, close pulse pairs, about 190 ``rst_n`` pulses and 120 soft resets (swept cycle by cycle across a waiting edge and placed just before a time-base wrap) and memory tests, and compared every output at both clock edges. No output differed, and the same bench caught five other mutants. We hold all five equivalent. On the gated RTL of revision 2.0 the check draws its mutants from the new netlist and catches 24 of 30 (80.0%, below the bar) and 19 of 20 in control. The five survive again, with two more: ``falling_closes`` stuck at 1 in ``limit_end``, which we hold equivalent (below), and bit 12 of a channel's ``dead_drops`` stuck at 0, which is not. That bit needs 4,096 dead-time drops, which no run of the testbench makes, and the testbench is locked, so the miss stands in the pending list with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -1234,6 +1361,8 @@ Sign-off's mutants check (86.7% of all mutants and 95.0% of the control mutants 
      - The first stage is held at 0 during ``rst_core_n``, so the second clears at the first edge of the reset, while every reader is still in reset.
    * - ``hit_channel``: ``waiting_q`` never reset (channel 6)
      - Both edge-valid flops are held at 0 during ``rst_chan_n``, so ``waiting_q`` clears at the first edge of the reset, and its readers share that reset.
+   * - ``hit_channel``: ``falling_closes`` stuck at 1 in ``limit_end`` (revision 2.0)
+     - ``limit_end`` only selects the value that ``fall_time_q`` loads, and the register loads only on ``close_word``. When the close comes from a falling edge, ``falling_closes`` is 1 anyway, and when it comes at the limit, ``close_at_limit`` makes ``limit_end`` 1 either way.
    * - ``hit_channel``: ``!word_valid`` stuck at 1 in ``close_at_limit``
      - A word is accepted within two cycles, since a refused word wins the next contention, while a close at the limit comes at least 272 cycles after the pulse opened. ``word_valid`` is therefore never high when the close is due.
 

@@ -117,12 +117,10 @@ puts [format "trunk from %.1f %.1f to %.1f %.1f, tap net %s" [expr {$pad_x / dou
   [expr {$channel_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [$tap_net getName]]
 
 # SINKS TO THE TAP
-# Register clock pins move from the root net to the tap net. SRAM clock pins and the clock inputs of
-# gates, muxes and the forwarded clock inverter are held back. Spare flops stay with the registers:
-# hung by hand on the input nets of leaf buffers (run 011) they became the earliest sinks and their
-# clock pins saw up to 413 ps of slew at typical. The tree builder would put them on
-# a shallow tree of their own, about 1.3 ns ahead of the registers, so they are hung on the
-# register tree once it is built.
+# Register and clock gate clock pins move from the root net to the tap net. SRAM clock pins and the
+# clock inputs of muxes and the forwarded clock inverter are held back. Spare flops stay with the
+# registers: hung by hand on the input nets of leaf buffers (run 011) they became the earliest sinks
+# and their clock pins saw up to 413 ps of slew at typical.
 set held_pins {}
 set moved 0
 foreach iterm [$root_net getITerms] {
@@ -130,29 +128,150 @@ foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[lsearch -exact $chain_cells $inst] >= 0} { continue }
   $iterm disconnect
-  if {[[$iterm getMTerm] getName] eq "CLK" && [string match *_*df* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[[$iterm getMTerm] getName] eq "CLK" && ([string match *_*df* $master] || $master eq "sg13g2_slgcp_1")} {
     $iterm connect $tap_net
     incr moved
   } else {
     lappend held_pins $iterm
   }
 }
-puts "register clock pins moved to the tap net: $moved, held back: [llength $held_pins]"
+puts "register and gate clock pins moved to the tap net: $moved, held back: [llength $held_pins]"
 
 global_connect
 foreach inst $chain_cells { $inst setDoNotTouch 1 }
 detailed_placement
 foreach inst $chain_cells { $inst setPlacementStatus FIRM }
 
+# LOWER TWO LEVELS
+# Every flop sits two stages below the register tree built further down: behind its clock gate and a
+# leaf buffer, or behind a group buffer and a leaf buffer. The gate and the group buffer stand at the
+# same place in the tree, so gated and ungated flops are balanced by construction, and the tree
+# builder sees only gate and group buffer inputs as sinks. Leaf clusters hold at most
+# cts_cluster_size flops, split by place, each behind one buffer at its centre, and a gate or group
+# buffer drives at most cts_cluster_size leaf buffers, since a gate counts as a driver. A gate with
+# up to eight flops still gets its leaf buffer, to keep its depth.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Halves the pins along the longer side of their box until each part has at most size pins and a
+# box no longer than span on its two sides together.
+proc split_pins {pins size span} {
+  global dbu
+  set xs [lmap pin $pins { lindex [pin_location $pin] 0 }]
+  set ys [lmap pin $pins { lindex [pin_location $pin] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $span * $dbu} { return [list $pins] }
+  set keyed [lmap pin $pins { list [lindex [pin_location $pin] [expr {$width >= $height ? 0 : 1}]] $pin }]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  set half [expr {[llength $pins] / 2}]
+  concat [split_pins [lrange $sorted 0 $half-1] $size $span] [split_pins [lrange $sorted $half end] $size $span]
+}
+
+# Puts one buffer of master in front of each cluster of pins, at the cluster's centre, and returns
+# the buffers' input pins.
+proc buffer_clusters {pins master_name prefix span} {
+  global block db core site_width row_height cts_cluster_size
+  set master [$db findMaster $master_name]
+  set inputs {}
+  set index 0
+  foreach cluster [split_pins $pins $cts_cluster_size $span] {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $cluster {
+      lassign [pin_location $pin] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $cluster] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    set name ${prefix}_$index
+    incr index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}] \
+      [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach pin $cluster {
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+
+# A weak gate cannot drive its leaf buffers over their wires (run 024: 1.16 ns of slew and 0.76 ns
+# behind a gate with four leaves), so each gate drives one strong buffer beside it, and that buffer
+# drives the leaves. Ungated groups take a small buffer of about the gate's delay in its place, ahead
+# of the same strong buffer. A gate whose leaves spread beyond group_span gets a strong buffer for
+# each part.
+proc place_beside {inst x y} {
+  global core site_width row_height
+  $inst setLocation [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}] \
+    [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  $inst setPlacementStatus PLACED
+}
+
+proc drive_inputs {driver_net inputs name x y} {
+  global block db drive_buffer
+  set drive [odb::dbInst_create $block [$db findMaster $drive_buffer] $name]
+  place_beside $drive $x $y
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$drive findITerm X] connect $net
+  foreach input $inputs { $input connect $net }
+  [$drive findITerm A] connect $driver_net
+}
+
+# Gate trees
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
+  set net [[$inst findITerm GCLK] getNet]
+  set pins [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set leaves [buffer_clusters $pins $leaf_buffer [$inst getName]_leaf $leaf_span]
+  lassign [$inst getLocation] x y
+  set index 0
+  foreach part [split_pins $leaves $cts_cluster_size $group_span] {
+    drive_inputs $net $part [$inst getName]_drive_$index $x $y
+    incr index
+  }
+  incr gates
+}
+
+# Ungated flops
+set register_pins [lmap iterm [$tap_net getITerms] {
+  expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1" ? $iterm : [continue]}
+}]
+set leaf_inputs [buffer_clusters $register_pins $leaf_buffer clock_leaf $leaf_span]
+set group_inputs [buffer_clusters $leaf_inputs $group_buffer clock_group $group_span]
+foreach input $group_inputs {
+  set group [$input getInst]
+  set leaves [lmap iterm [[[$group findITerm X] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  foreach leaf $leaves { $leaf disconnect }
+  lassign [$group getLocation] x y
+  drive_inputs [[$group findITerm X] getNet] $leaves [$group getName]_drive $x $y
+  $input connect $tap_net
+}
+puts "clock gates: $gates; ungated flops [llength $register_pins] behind [llength $leaf_inputs] leaf and\
+ [llength $group_inputs] group buffers"
+global_connect
+detailed_placement
+
 # TREE NETS
-# Below the tap, CTS builds the register tree and one small tree behind each clock mux and clock
-# gate: the hit and t0 banks, the SPI shifter and the time base. The tap line nets are dont_touch
-# and stay out.
+# Below the tap, CTS builds the register tree and one small tree behind each clock mux: the hit and
+# t0 banks, the SPI shifter and the time base. The tap line nets are dont_touch and stay out, and
+# the gates' trees are built above.
 set tree_nets [list [$tap_net getName]]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  set clock_mux [expr {$master eq "sg13g2_mux2_2" && [string match *.u_mux [$inst getName]]}]
-  if {!$clock_mux && $master ne "sg13g2_slgcp_1"} { continue }
+  if {$master ne "sg13g2_mux2_2" || ![string match *.u_mux [$inst getName]]} { continue }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} { continue }
     set net [$iterm getNet]
@@ -164,20 +283,18 @@ foreach inst [$block getInsts] {
 puts "tree nets: [llength $tree_nets]"
 
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -sink_clustering_enable -sink_clustering_size $cts_upper_cluster_size \
+  -sink_clustering_max_diameter $cts_upper_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none -repair_clock_nets
 write_db $::env(FLOW_DIR)/4_1_tree.odb
 
 # HELD PINS
 # Each held pin joins a net of the register tree near it, at a level that lines its sinks up with
-# the registers. A clock mux has a gate and about one buffer of its own tree behind it and joins
-# two levels above a leaf buffer. A clock gate has about two buffers behind it and joins three
-# levels above, since at two its registers were the latest sinks of the tree (0.6 ns after the
-# mean at the slow corner). Each SRAM gets a buffer of its own beside its pins, hung two levels
-# above a leaf, which puts its clock about one buffer ahead of the registers, so that the 7.48 ns
-# read path gains that time. Where no net at that level within reach has room under the fanout
-# limit of 8, the pin goes one level higher.
+# the flops, which sit two stages below the tree's leaf buffers. A clock mux has about one buffer of
+# its own tree behind it, so it joins a leaf buffer's output like the gates and group buffers. Each
+# SRAM gets a buffer of its own beside its pins, hung there too, which puts its clock about one
+# buffer ahead of the flops, so that the 7.48 ns read path gains that time. Where no net at that
+# level within reach has room under the fanout limit of 8, the pin goes one level higher.
 set tree_buffers {}
 set pending [list $tap_net]
 while {[llength $pending] > 0} {
@@ -193,7 +310,7 @@ while {[llength $pending] > 0} {
 set leaf_buffers {}
 foreach inst $tree_buffers {
   foreach load [[[$inst findITerm X] getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK"} {
+    if {[$load isInputSignal] && ![string match clkbuf_* [[$load getInst] getName]]} {
       lappend leaf_buffers $inst
       break
     }
@@ -205,7 +322,9 @@ proc input_loads {net} {
   llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? 1 : [continue]} }]
 }
 
+# Level 0 is the leaf buffer's own output, level 1 its input.
 proc ancestor {inst levels} {
+  if {$levels == 0} { return [[$inst findITerm X] getNet] }
   set net [[$inst findITerm A] getNet]
   for {set level 1} {$level < $levels} {incr level} {
     set driver [$net getFirstOutput]
@@ -242,12 +361,8 @@ set by_instance [dict create]
 foreach pin $held_pins { dict lappend by_instance [[$pin getInst] getName] $pin }
 dict for {name pins} $by_instance {
   set inst [[lindex $pins 0] getInst]
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    puts "$name: [hang $pins 3]"
-    continue
-  }
   if {[[$inst getMaster] getName] ne $sram_master} {
-    puts "$name: [hang $pins 2]"
+    puts "$name: [hang $pins 0]"
     continue
   }
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] ${name}_clock_buffer]
@@ -259,57 +374,9 @@ dict for {name pins} $by_instance {
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   foreach pin $pins { $pin connect $net }
-  puts "$name: [hang [list [$buffer findITerm A]] 2]"
+  puts "$name: [hang [list [$buffer findITerm A]] 0]"
 }
 
-# LONE FLOPS ON UPPER NETS
-# The spare flops stand alone, about one spare pitch apart, so the tree builder takes each as a
-# cluster of one and feeds it straight from a net of an upper level. Run 012 read 215.4 ps of
-# clock-pin slew at the typical corner on 11 of them in the south band (at most 150 ps). Run 014,
-# with the spare flops buffered, read 192.9 ps on an SRAM prefetch flop of FIFO 2 that the tree
-# builder had hung on a level-8 net beside the leaf buffers it drives, 970 um from that net's
-# driver. Run 016 had 44 flops left on level-8 nets nearer than 400 um to the driver, among them
-# spare flops and output-port registers: without the leaf stage they were the earliest sinks,
-# 2.224 ns at the slow corner against a median of 2.6 ns. Every flop on an upper net therefore gets
-# a clock buffer of its own beside it, which puts it one stage down like the registers on leaf
-# nets; the output-port registers were on both kinds of net (out_data 0, 2, 8 and 14 on leaves),
-# and now all take one stage. The tap line keeps its own clock nets.
-set far_buffers 0
-set spare_buffers 0
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  # Flops only: the clock gates are hung at their level on purpose (above).
-  if {$clock_pin eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} { continue }
-  set name [$inst getName]
-  if {[string match {u_core.u_tap_line.*} $name]} { continue }
-  set clock_net [$clock_pin getNet]
-  if {$clock_net eq "NULL" || [$clock_net isDoNotTouch]} { continue }
-  set driver [$clock_net getFirstOutput]
-  if {$driver eq "NULL"} { continue }
-  lassign [$inst getLocation] x y
-  lassign [[$driver getInst] getLocation] dx dy
-  set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-  # Every flop on an upper net gets a buffer, however near its driver. On a leaf net a flop may lie
-  # a little beyond the diameter from the leaf buffer, and stays; a spare flop there farther than
-  # the diameter gets a buffer.
-  set upper 0
-  foreach iterm [$clock_net getITerms] {
-    if {[string match clkbuf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} { set upper 1 }
-  }
-  if {!$upper && !([string match spare_*_dfrbpq_1 $name] && $distance > $cts_cluster_diameter * $dbu)} { continue }
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${name}_clock_buffer]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $clock_net
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $clock_pin disconnect
-  $clock_pin connect $net
-  incr far_buffers
-  if {[string match spare_*_dfrbpq_1 $name]} { incr spare_buffers }
-}
-puts "flops given a clock buffer of their own: $far_buffers, of them spare flops: $spare_buffers"
 global_connect
 detailed_placement
 global_connect

@@ -82,13 +82,18 @@ foreach inst [$block getInsts] {
 source flow/rebuffer_chains.tcl
 remove_rebuffer_chains $block 10
 
-# SPI PORT DELAYS
+# PORT DELAYS
 # In shift and capture the SPI shifter takes clk through its clock mux, and with both corners in
 # one session its latency is the slow one at the fast corner too, so hold repair here cannot see
 # the fast-corner misses of spi_mosi (-0.205 ns, run 010) nor the removal of spi_cs_n at the
 # shifter resets (-0.360 ns slow). Delay cells behind each pad hold them off. Both inputs have
 # 40 ns budgets against spi_sck and 10 ns against the 40 ns scan clock for setup.
-foreach {port cells} $spi_hold_delays {
+# scan_en is free in capture and may change at the clk edge, while its tree reaches the nearest
+# scan-enable pins about 2 ns before the clock tree does (release 1.0: hold -1.630 ns at slow,
+# -0.758 ns at fast). This session times it from the mean clock arrival, so repair cannot see that
+# miss either. Four delay cells, about 2.8 ns at slow and 1.3 ns at fast, sit between its pad and
+# the tree. Its setup has the 40 ns scan clock less the tester's 10 ns.
+foreach {port cells} $port_hold_delays {
   # A second round finds the cells of the first in place.
   if {[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] ${port}_hold_delay*]] > 0} { continue }
   set pad {}

@@ -75,6 +75,13 @@ set trunk_buffer_distance 800.0
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
+set leaf_buffer sg13g2_buf_4          ;# drives a leaf cluster of flops
+set drive_buffer sg13g2_buf_8         ;# beside each gate, drives its leaf buffers
+set group_buffer sg13g2_buf_2         ;# stands in for a gate ahead of the drive buffer of ungated flops
+set leaf_span 200.0                   ;# um, width and height of a leaf cluster together
+set group_span 800.0                  ;# um, the same for the leaf buffers of one group
+set cts_upper_cluster_size 6          ;# leaves room on the tree's leaf nets for the held pins
+set cts_upper_cluster_diameter 150.0
 set far_load_distance 400.0          ;# um; a tree buffer farther than this from its net's driver moves to a nearer net of its level (run 016: 0.68 ns leaf stage at 1 mm)
 set cts_buffer_distance 300.0
 set hang_reach 150.0                  ;# held clock pins join tree nets within this distance
@@ -114,4 +121,4 @@ set eco_hold_margin 0.1
 # at the fast corner (SPI registers into the SPI slave's scan inputs) after a 0.05 ns margin.
 # Setup in these modes has over 16 ns to spare.
 set eco_shift_hold_margin 0.15
-set spi_hold_delays {spi_mosi 2 spi_cs_n 1}   ;# delay cells behind each pad
+set port_hold_delays {spi_mosi 2 spi_cs_n 1 scan_en 4}   ;# delay cells behind each pad

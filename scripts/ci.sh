@@ -30,6 +30,8 @@ step model python3 model/prinia_model.py --self-test
 step signoff_function signoff run signoff/prinia_tdc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 step fifo_latency make fifo-latency-sim
 step half_wrap_fails make half-wrap-sim-fails
+step bist_drops make bist-drops-sim
+step bist_drops_fails make bist-drops-sim-fails
 step timing_model_check_fails make check-lib-fails
 
 # FLOW THROUGH GLOBAL PLACEMENT

@@ -47,3 +47,19 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# SCAN ENABLE
+# Capture leaves scan_en free, so that its tree into every scan-enable pin and every clock gate's
+# test enable is timed. The tester moves it a quarter period after the clk edge, as the other test
+# inputs.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_pct = [0.0, 25.0]
+
+# TARGETS
+# Clock gating takes a third of the core's power off release 1.1's 71.6 mW on the bench's
+# workload, with the pad cells unchanged at 43.8 mW.
+[[goal]]
+figure = "power_mw"
+max = 90.3
