@@ -6,9 +6,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci bench mutants early check-model model signoff signoff-run clean
 
 -include flow/flow.mk
-# checks.mk first: the broken case of eco.mk names a file under its OWN_DIR as a prerequisite.
 -include flow/checks.mk
--include eco/eco.mk
 -include flow/power.mk
 -include tests/tests.mk
 -include model/model.mk

@@ -16,23 +16,24 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 4
 .PHONY: own-layout-checks own-layout-checks-fail clock-tree clock-tree-corner count-windows count-windows-corner \
         count-windows-fails clock-slew clock-slew-run \
         utilization current-density grid-current tm2-spacing spare-distance decap-gaps \
-        clock-tree-fails clock-slew-fails current-density-fails tm2-spacing-fails spare-distance-fails \
-        spare-distance-taken-fails decap-gaps-fails
+        clock-tree-fails clock-tree-gate-fails clock-slew-fails current-density-fails tm2-spacing-fails spare-distance-fails \
+        spare-distance-taken-fails spare-distance-kind-fails decap-gaps-fails
 
 own-layout-checks:
 	@failed=; for check in clock-tree count-windows utilization current-density tm2-spacing spare-distance decap-gaps; do \
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own layout checks failed:$$failed"; exit 1; fi
 
-own-layout-checks-fail: clock-tree-fails count-windows-fails clock-slew-fails current-density-fails \
-                        tm2-spacing-fails spare-distance-fails spare-distance-taken-fails decap-gaps-fails
+own-layout-checks-fail: clock-tree-fails clock-tree-gate-fails count-windows-fails clock-slew-fails current-density-fails \
+                        tm2-spacing-fails spare-distance-fails spare-distance-taken-fails spare-distance-kind-fails \
+                        decap-gaps-fails
 
 # Runs one check script, keeps its log, prints its findings and returns its verdict.
 # $(1) log name, $(2) command
 define own_check
 	@mkdir -p $(OWN_DIR)/logs
 	@$(2) > $(OWN_DIR)/logs/$(1).log 2>&1; status=$$?; \
-	grep -aE "^(PASS|FAIL|over|violation|no decap|taken|whole core|corner|worst|latest|earliest|banks|count_gray|first half|second half|duty cycle)" $(OWN_DIR)/logs/$(1).log; \
+	grep -aE "^(PASS|FAIL|over|violation|no decap|taken|kind|any kind|whole core|corner|worst|latest|earliest|banks|count_gray|first half|second half|duty cycle)" $(OWN_DIR)/logs/$(1).log; \
 	grep -aqE "^(PASS|FAIL)" $(OWN_DIR)/logs/$(1).log || { tail -5 $(OWN_DIR)/logs/$(1).log; status=1; }; \
 	exit $$status
 endef
@@ -106,9 +107,22 @@ decap-gaps:
 
 # BROKEN COPIES
 # Each case breaks a copy of the checked layout in one way, and its check must fail for that reason.
-$(OWN_DIR)/tests/%.odb: tests/cases/%.tcl $(LAYOUT_DB)
+# A copy is made again when the hash of its case script and of the checked database differs from
+# the one kept beside it. LAYOUT_DB can be any database, so the hash is taken here and not in the
+# flow's stamps.
+.PHONY: FORCE
+FORCE:
+
+$(OWN_DIR)/tests/%.odb: FORCE
 	@mkdir -p $(OWN_DIR)/tests
-	CHECK_DB=$(LAYOUT_DB) BROKEN_DB=$@ $(CHECK_OPENROAD) $< > $(OWN_DIR)/tests/$*.log 2>&1 || { tail -5 $(OWN_DIR)/tests/$*.log; exit 1; }
+	@sums=$$(sha256sum tests/cases/$*.tcl $(LAYOUT_DB)) || exit 1; \
+	hash=$$(echo "$$sums" | cut -c1-64 | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$hash" = "$$(cat $@.sha 2>/dev/null)" ]; then echo "$*: copy up to date"; exit 0; fi; \
+	rm -f $@.sha; \
+	echo "CHECK_DB=$(LAYOUT_DB) BROKEN_DB=$@ $(CHECK_OPENROAD) tests/cases/$*.tcl"; \
+	CHECK_DB=$(LAYOUT_DB) BROKEN_DB=$@ $(CHECK_OPENROAD) tests/cases/$*.tcl > $(OWN_DIR)/tests/$*.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/tests/$*.log; exit 1; }; \
+	echo $$hash > $@.sha
 	@grep -aE "^(moved|removed|taken)" $(OWN_DIR)/tests/$*.log
 
 # $(1) check target, $(2) broken copy, $(3) reason the failure must give, $(4) more variables
@@ -122,6 +136,10 @@ endef
 
 clock-tree-fails: $(OWN_DIR)/tests/far_clock_buffer.odb
 	$(call expect_failure,clock-tree-corner,far_clock_buffer,(insertion|skew) [0-9.]+ ns over,CORNER=slow PARASITICS=estimate)
+
+# The largest clock gate takes its clock from the pad, ahead of the whole tree.
+clock-tree-gate-fails: $(OWN_DIR)/tests/unbalanced_gate.odb
+	$(call expect_failure,clock-tree-corner,unbalanced_gate,clock gate .* unbalanced,CORNER=slow PARASITICS=estimate)
 
 SLEW_REASON = clock pins over the SDC clock-path slew limit
 SLEW_CASE = CORNER=slow MODE_SDC=tests/cases/clock_slew_limit.sdc PARASITICS=estimate
@@ -137,6 +155,17 @@ spare-distance-fails: $(OWN_DIR)/tests/missing_spares.odb
 # The taken groups keep their cells in place, so only the taken rule can fail this copy.
 spare-distance-taken-fails: $(OWN_DIR)/tests/taken_spares.odb
 	$(call expect_failure,spare-distance,taken_spares,spare distance over the standard-cell area)
+
+# Only the NAND2 cells of the central groups are taken, so the copy must fail on that kind alone while
+# the nearest free cell of any kind stays within the limit.
+KIND_REASON = area [0-9.]+ um at .* um .sg13g2_nand2_1., over for 1 of
+KIND_LOG = $(OWN_DIR)/tests/taken_spare_kind/logs/spare_distance.log
+spare-distance-kind-fails: $(OWN_DIR)/tests/taken_spare_kind.odb
+	$(call expect_failure,spare-distance,taken_spare_kind,$(KIND_REASON))
+	@awk '/^any kind:/ { any = $$3 } /^(PASS|FAIL): spare distance/ { limit = $$0; sub(/.* limit /, "", limit); limit += 0 } \
+	  END { exit !(any != "" && limit > 0 && any + 0 <= limit) }' $(KIND_LOG) \
+	  || { echo "taken_spare_kind: the nearest free spare cell of any kind is over the limit too"; exit 1; }
+	@grep -a "^any kind:" $(KIND_LOG)
 
 # The broken copy has no extracted parasitics of its own, so it is timed on the placement estimate.
 count-windows-fails: $(OWN_DIR)/tests/late_tap_clock.odb

@@ -21,26 +21,54 @@ export FLOW_DIR FLOW_SETTINGS FLOW_SDC PAD_TABLE NETLIST
         ci-flow ci-checks check-floorplan check-floorplan-fails
 
 # CONTENT HASHES
-# A stage reruns only when the content of its inputs changes. Each stamp holds the hash of the
-# stage inputs and of the stamp before it, and is rewritten only when that hash changes.
+# A target is rebuilt when the hash of its stage's inputs, chained to the hash of the stage before,
+# differs from the hash recorded when the target was last built. File dates are never compared, so a
+# new clone, a touched file or a dry run leaves a finished folder as it is. The hash covers each input
+# file's content in the order of the file names, so the order of a list does not count.
+.PHONY: FORCE
+FORCE:
+
+# $(1) input files, $(2) hash of the stage before
+stage_hash = { sha256sum $(sort $(1)) | cut -c1-64; echo $(2); } | sha256sum | cut -c1-64
+
+# $(1) stage, $(2) input files, $(3) stage before, $(4) folder of the record when not HASH_DIR
 define stamp
-$(shell mkdir -p $(HASH_DIR); \
-  hash=$$(cat $(2) $(if $(3),$(HASH_DIR)/$(3).sha) 2>/dev/null | sha256sum | cut -c1-64); \
-  [ "$$hash" = "$$(cat $(HASH_DIR)/$(1).sha 2>/dev/null)" ] || echo $$hash > $(HASH_DIR)/$(1).sha)
+$(foreach file,$(2),$(if $(wildcard $(file)),,$(error stage $(1): input $(file) not found)))
+$(1)_inputs := $(2)
+$(1)_before := $(3)
+$(1)_record := $(or $(4),$(HASH_DIR))/$(1).sha
+$(1)_hash := $$(shell $$(call stage_hash,$(2),$$($(3)_hash)))
+endef
+
+# FORCE when the stage must run again, as a target's prerequisite
+changed = $(if $($(1)_record),,$(error no stamp for stage $(1)))$(if $(filter $($(1)_hash),$(file <$($(1)_record))),,FORCE)
+
+# The record is removed before the stage runs and written after it, so a failed or stopped run is
+# never taken as built. It holds the hash of the inputs as they are when the stage starts.
+define record_start
+	@mkdir -p $(dir $($(1)_record))
+	@rm -f $($(1)_record)
+	@$(call stage_hash,$($(1)_inputs),$(if $($(1)_before),$$(cat $($($(1)_before)_record)))) > $($(1)_record).new
+endef
+
+define record_end
+	@mv $($(1)_record).new $($(1)_record)
 endef
 
 SDC_FILES = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 SETTINGS_FILES = flow/settings.tcl $(filter-out flow/settings.tcl,$(FLOW_SETTINGS))
+OPEN_CHECK_FILES = flow/open_check.tcl flow/extract.tcl flow/opens.tcl $(SETTINGS_FILES)
 
-$(call stamp,synth,$(RTL_FILES) flow/config.mk flow/synth.sdc)
-$(call stamp,floorplan,flow/floorplan.tcl $(SETTINGS_FILES) $(PAD_TABLE),synth)
-$(call stamp,scan,flow/scan_replace.tcl $(SETTINGS_FILES),floorplan)
-$(call stamp,pdn,flow/pdn.tcl $(SETTINGS_FILES),scan)
-$(call stamp,bundle,flow/bundle.tcl $(SETTINGS_FILES),pdn)
-$(call stamp,global,flow/global_place.tcl $(SETTINGS_FILES) $(SDC_FILES),bundle)
-$(call stamp,stitch,flow/scan_stitch.tcl $(SETTINGS_FILES),global)
-$(call stamp,place,flow/place.tcl $(SETTINGS_FILES) $(SDC_FILES),stitch)
-$(call stamp,timing,flow/place_timing.tcl $(SETTINGS_FILES) $(SDC_FILES),place)
+$(eval $(call stamp,synth,design.json $(RTL_FILES) flow/config.mk flow/synth.sdc))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(SETTINGS_FILES) $(PAD_TABLE),synth))
+$(eval $(call stamp,scan,flow/scan_replace.tcl $(SETTINGS_FILES),floorplan))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(SETTINGS_FILES),scan))
+$(eval $(call stamp,bundle,flow/bundle.tcl $(SETTINGS_FILES),pdn))
+$(eval $(call stamp,global,flow/global_place.tcl $(SETTINGS_FILES) $(SDC_FILES),bundle))
+$(eval $(call stamp,stitch,flow/scan_stitch.tcl $(SETTINGS_FILES),global))
+$(eval $(call stamp,place,flow/place.tcl $(SETTINGS_FILES) $(SDC_FILES),stitch))
+$(eval $(call stamp,timing,flow/place_timing.tcl $(SETTINGS_FILES) $(SDC_FILES),place))
+$(eval $(call stamp,place_image,flow/layout_image.py,place))
 
 define run_stage
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -50,50 +78,70 @@ define run_stage
 endef
 
 # SYNTHESIS
+# ORFS is called through ORFS_MAKE, not MAKE, so that make -n only lists the synthesis.
+ORFS_MAKE = $(MAKE) -C $(FLOW_HOME)
 synth: $(NETLIST)
-$(NETLIST): $(HASH_DIR)/synth.sha
+$(NETLIST): $(call changed,synth)
+	$(call record_start,synth)
 	@mkdir -p $(FLOW_DIR)/logs $(dir $@)
 	@start=$$(date +%s); \
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) SDC_FILE=$(CURDIR)/flow/synth.sdc \
 	  RTL_FILES="$(abspath $(RTL_FILES))" clean_synth synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }; \
 	echo "1_synth $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/stage_times.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	$(call record_end,synth)
 
 # FLOORPLAN
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
-$(FLOW_DIR)/2_1_floorplan.odb: $(HASH_DIR)/floorplan.sha | $(NETLIST)
+$(FLOW_DIR)/2_1_floorplan.odb: $(call changed,floorplan) | $(NETLIST)
+	$(call record_start,floorplan)
 	$(call run_stage,floorplan,2_1_floorplan)
+	$(call record_end,floorplan)
 
 scan: $(FLOW_DIR)/2_2_scan.odb
-$(FLOW_DIR)/2_2_scan.odb: $(HASH_DIR)/scan.sha | $(FLOW_DIR)/2_1_floorplan.odb
+$(FLOW_DIR)/2_2_scan.odb: $(call changed,scan) | $(FLOW_DIR)/2_1_floorplan.odb
+	$(call record_start,scan)
 	$(call run_stage,scan_replace,2_2_scan)
+	$(call record_end,scan)
 
 pdn: $(FLOW_DIR)/2_3_pdn.odb
-$(FLOW_DIR)/2_3_pdn.odb: $(HASH_DIR)/pdn.sha | $(FLOW_DIR)/2_2_scan.odb
+$(FLOW_DIR)/2_3_pdn.odb: $(call changed,pdn) | $(FLOW_DIR)/2_2_scan.odb
+	$(call record_start,pdn)
 	$(call run_stage,pdn,2_3_pdn)
+	$(call record_end,pdn)
 
 # PLACEMENT
 bundle: $(FLOW_DIR)/3_1_bundle.odb
-$(FLOW_DIR)/3_1_bundle.odb: $(HASH_DIR)/bundle.sha | $(FLOW_DIR)/2_3_pdn.odb
+$(FLOW_DIR)/3_1_bundle.odb: $(call changed,bundle) | $(FLOW_DIR)/2_3_pdn.odb
+	$(call record_start,bundle)
 	$(call run_stage,bundle,3_1_bundle)
+	$(call record_end,bundle)
 
 global-place: $(FLOW_DIR)/3_2_global.odb
-$(FLOW_DIR)/3_2_global.odb: $(HASH_DIR)/global.sha | $(FLOW_DIR)/3_1_bundle.odb
+$(FLOW_DIR)/3_2_global.odb: $(call changed,global) | $(FLOW_DIR)/3_1_bundle.odb
+	$(call record_start,global)
 	$(call run_stage,global_place,3_2_global)
+	$(call record_end,global)
 
 stitch: $(FLOW_DIR)/3_3_scan.odb
-$(FLOW_DIR)/3_3_scan.odb: $(HASH_DIR)/stitch.sha | $(FLOW_DIR)/3_2_global.odb
+$(FLOW_DIR)/3_3_scan.odb: $(call changed,stitch) | $(FLOW_DIR)/3_2_global.odb
+	$(call record_start,stitch)
 	$(call run_stage,scan_stitch,3_3_scan)
+	$(call record_end,stitch)
 
 place: $(FLOW_DIR)/3_place.odb
-$(FLOW_DIR)/3_place.odb: $(HASH_DIR)/place.sha | $(FLOW_DIR)/3_3_scan.odb
+$(FLOW_DIR)/3_place.odb: $(call changed,place) | $(FLOW_DIR)/3_3_scan.odb
+	$(call record_start,place)
 	$(call run_stage,place,3_place)
+	$(call record_end,place)
 
 place-timing: $(FLOW_DIR)/reports/3_place_timing.rpt
-$(FLOW_DIR)/reports/3_place_timing.rpt: $(HASH_DIR)/timing.sha | $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/reports/3_place_timing.rpt: $(call changed,timing) | $(FLOW_DIR)/3_place.odb
+	$(call record_start,timing)
 	$(call run_stage,place_timing,3_place_timing)
+	$(call record_end,timing)
 	@cat $(FLOW_DIR)/reports/3_place_summary.txt
 
 # CHECKS
@@ -143,55 +191,69 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 image: $(FLOW_DIR)/3_place.png
-$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/layout_image.py
-	$(OPENROAD) <(echo "read_db $<; write_def $(FLOW_DIR)/3_place.def") > $(FLOW_DIR)/logs/3_place_def.log 2>&1
+$(FLOW_DIR)/3_place.png: $(call changed,place_image) | $(FLOW_DIR)/3_place.odb
+	$(call record_start,place_image)
+	$(OPENROAD) <(echo "read_db $(FLOW_DIR)/3_place.odb; write_def $(FLOW_DIR)/3_place.def") > $(FLOW_DIR)/logs/3_place_def.log 2>&1
 	IMAGE_DEF=$(FLOW_DIR)/3_place.def IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_PNG=$(abspath $@) \
 	  klayout -zz -r flow/layout_image.py > $(FLOW_DIR)/logs/3_place_image.log 2>&1
-
-# The routed layout, with the signal layers drawn over the placement.
-final-image: $(FLOW_DIR)/6_final.png
-$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/layout_image.py
-	@mkdir -p $(FLOW_DIR)/logs
-	IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_PNG=$(abspath $@) \
-	  IMAGE_LAYERS="Metal2:#c0c0c0 Metal3:#a0d0a0 Metal4:#d0a0d0" \
-	  klayout -zz -r flow/layout_image.py > $(FLOW_DIR)/logs/6_final_image.log 2>&1
+	$(call record_end,place_image)
 
 # CLOCK TREE AND ROUTING
-$(call stamp,spares,flow/spares.tcl $(SETTINGS_FILES),place)
-$(call stamp,cts,flow/cts.tcl $(SETTINGS_FILES) $(SDC_FILES),spares)
-$(call stamp,grt,flow/global_route.tcl $(SETTINGS_FILES) $(SDC_FILES),cts)
-$(call stamp,drt,flow/detail_route.tcl $(SETTINGS_FILES),grt)
-$(call stamp,eco,flow/extract.tcl flow/eco.tcl flow/electrical_fix.tcl flow/opens.tcl flow/open_check.tcl flow/reroute.tcl flow/eco_report.tcl $(SETTINGS_FILES) $(SDC_FILES),drt)
-$(call stamp,setup_eco,flow/setup_eco.tcl flow/setup_report.tcl flow/electrical_fix.tcl flow/extract.tcl flow/opens.tcl flow/open_check.tcl $(SETTINGS_FILES) $(SDC_FILES),eco)
-$(call stamp,finish,flow/finish.tcl flow/density_fill.py $(SETTINGS_FILES),setup_eco)
+$(eval $(call stamp,spares,flow/spares.tcl $(SETTINGS_FILES),place))
+$(eval $(call stamp,cts,flow/cts.tcl flow/rebuffer_chains.tcl $(SETTINGS_FILES) $(SDC_FILES),spares))
+$(eval $(call stamp,grt,flow/global_route.tcl $(SETTINGS_FILES) $(SDC_FILES),cts))
+$(eval $(call stamp,drt,flow/detail_route.tcl $(SETTINGS_FILES),grt))
+$(eval $(call stamp,extract,flow/extract.tcl $(SETTINGS_FILES),drt))
+$(eval $(call stamp,eco,flow/eco.tcl flow/rebuffer_chains.tcl flow/electrical_fix.tcl flow/opens.tcl $(SETTINGS_FILES) $(SDC_FILES),extract))
+$(eval $(call stamp,eco_opens,$(OPEN_CHECK_FILES),eco))
+$(eval $(call stamp,reroute,flow/reroute.tcl flow/opens.tcl $(SETTINGS_FILES),eco_opens))
+$(eval $(call stamp,reroute_opens,$(OPEN_CHECK_FILES),reroute))
+$(eval $(call stamp,eco_report,flow/eco_report.tcl flow/extract.tcl $(SETTINGS_FILES) $(SDC_FILES),reroute_opens))
+$(eval $(call stamp,setup_eco,flow/setup_eco.tcl flow/electrical_fix.tcl flow/opens.tcl $(SETTINGS_FILES) $(SDC_FILES),eco_report))
+$(eval $(call stamp,setup_opens,$(OPEN_CHECK_FILES),setup_eco))
+$(eval $(call stamp,setup_report,flow/setup_report.tcl flow/extract.tcl $(SETTINGS_FILES) $(SDC_FILES),setup_opens))
+$(eval $(call stamp,finish,flow/finish.tcl $(SETTINGS_FILES),setup_report))
+$(eval $(call stamp,gds,flow/density_fill.py,finish))
 
 .PHONY: spares cts global-route route eco finish gds lef lib netlist spef sdc lvs-netlist views final-image
 
 spares: $(FLOW_DIR)/3_4_spares.odb
-$(FLOW_DIR)/3_4_spares.odb: $(HASH_DIR)/spares.sha | $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/3_4_spares.odb: $(call changed,spares) | $(FLOW_DIR)/3_place.odb
+	$(call record_start,spares)
 	$(call run_stage,spares,3_4_spares)
+	$(call record_end,spares)
 
 cts: $(FLOW_DIR)/4_cts.odb
-$(FLOW_DIR)/4_cts.odb: $(HASH_DIR)/cts.sha | $(FLOW_DIR)/3_4_spares.odb
+$(FLOW_DIR)/4_cts.odb: $(call changed,cts) | $(FLOW_DIR)/3_4_spares.odb
+	$(call record_start,cts)
 	$(call run_stage,cts,4_cts)
+	$(call record_end,cts)
 
 global-route: $(FLOW_DIR)/5_1_grt.odb
-$(FLOW_DIR)/5_1_grt.odb: $(HASH_DIR)/grt.sha | $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_1_grt.odb: $(call changed,grt) | $(FLOW_DIR)/4_cts.odb
+	$(call record_start,grt)
 	$(call run_stage,global_route,5_1_grt)
+	$(call record_end,grt)
 
 route: $(FLOW_DIR)/5_2_route.odb
-$(FLOW_DIR)/5_2_route.odb: $(HASH_DIR)/drt.sha | $(FLOW_DIR)/5_1_grt.odb
+$(FLOW_DIR)/5_2_route.odb: $(call changed,drt) | $(FLOW_DIR)/5_1_grt.odb
+	$(call record_start,drt)
 	$(call run_stage,detail_route,5_2_route)
+	$(call record_end,drt)
 
 # ECO
 # Design, setup and hold repair on the extracted routed wires, and a new route of the changed nets.
 eco: $(FLOW_DIR)/5_3_eco.odb
 $(FLOW_DIR)/5_2_route_slow.spef: private export EXTRACT_STAGE = 5_2_route
-$(FLOW_DIR)/5_2_route_slow.spef: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/5_2_route.odb
+$(FLOW_DIR)/5_2_route_slow.spef: $(call changed,extract) | $(FLOW_DIR)/5_2_route.odb
+	$(call record_start,extract)
 	$(call run_stage,extract,5_2_extract)
+	$(call record_end,extract)
 
-$(FLOW_DIR)/5_3_eco.odb: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/5_2_route_slow.spef
+$(FLOW_DIR)/5_3_eco.odb: $(call changed,eco) | $(FLOW_DIR)/5_2_route_slow.spef
+	$(call record_start,eco)
 	$(call run_stage,eco,5_3_eco)
+	$(call record_end,eco)
 
 # The detailed router can leave nets in pieces without a violation (run 011): the open check
 # finds them in the extracted wires, they are routed again, and a second check stops the flow if
@@ -199,39 +261,53 @@ $(FLOW_DIR)/5_3_eco.odb: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/5_2_route_slow.spef
 # stages built for it: from an empty folder the first check took OPENS_FATAL from the second and
 # stopped the flow on the nets it is there to list (run 017).
 $(FLOW_DIR)/reports/5_3_eco_opens.txt: private export EXTRACT_STAGE = 5_3_eco
-$(FLOW_DIR)/reports/5_3_eco_opens.txt: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/5_3_eco.odb
+$(FLOW_DIR)/reports/5_3_eco_opens.txt: $(call changed,eco_opens) | $(FLOW_DIR)/5_3_eco.odb
+	$(call record_start,eco_opens)
 	$(call run_stage,open_check,5_3_open_check)
 	@# The list mixes database names (nets without wire) with the timer's names (nets in pieces),
 	@# which leave the brackets of bus nets unescaped; the reroute looks the nets up in the
 	@# database, so every name is written as the database writes it (run 017: the hit nets).
 	sed -i -e 's/\\\[/[/g' -e 's/\\\]/]/g' -e 's/\[/\\[/g' -e 's/\]/\\]/g' $@
+	$(call record_end,eco_opens)
 
-$(FLOW_DIR)/5_4_reroute.odb: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/reports/5_3_eco_opens.txt
+$(FLOW_DIR)/5_4_reroute.odb: $(call changed,reroute) | $(FLOW_DIR)/reports/5_3_eco_opens.txt
+	$(call record_start,reroute)
 	$(call run_stage,reroute,5_4_reroute)
+	$(call record_end,reroute)
 
 $(FLOW_DIR)/reports/5_4_reroute_opens.txt: private export EXTRACT_STAGE = 5_4_reroute
 $(FLOW_DIR)/reports/5_4_reroute_opens.txt: private export OPENS_FATAL = 1
-$(FLOW_DIR)/reports/5_4_reroute_opens.txt: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/5_4_reroute.odb
+$(FLOW_DIR)/reports/5_4_reroute_opens.txt: $(call changed,reroute_opens) | $(FLOW_DIR)/5_4_reroute.odb
+	$(call record_start,reroute_opens)
 	$(call run_stage,open_check,5_4_open_check)
+	$(call record_end,reroute_opens)
 
 $(FLOW_DIR)/reports/5_3_eco_after.rpt: private export EXTRACT_STAGE = 5_4_reroute
-$(FLOW_DIR)/reports/5_3_eco_after.rpt: $(HASH_DIR)/eco.sha | $(FLOW_DIR)/reports/5_4_reroute_opens.txt
+$(FLOW_DIR)/reports/5_3_eco_after.rpt: $(call changed,eco_report) | $(FLOW_DIR)/reports/5_4_reroute_opens.txt
+	$(call record_start,eco_report)
 	$(call run_stage,eco_report,5_3_eco_report)
+	$(call record_end,eco_report)
 
 # SETUP ECO
 # Resizing and pin swaps on the extracted route of the ECO, for the paths that its route left below
 # the setup margin, then the open check again, which stops the flow on any open net.
-$(FLOW_DIR)/5_5_setup.odb: $(HASH_DIR)/setup_eco.sha | $(FLOW_DIR)/reports/5_3_eco_after.rpt
+$(FLOW_DIR)/5_5_setup.odb: $(call changed,setup_eco) | $(FLOW_DIR)/reports/5_3_eco_after.rpt
+	$(call record_start,setup_eco)
 	$(call run_stage,setup_eco,5_5_setup)
+	$(call record_end,setup_eco)
 
 $(FLOW_DIR)/reports/5_5_setup_opens.txt: private export EXTRACT_STAGE = 5_5_setup
 $(FLOW_DIR)/reports/5_5_setup_opens.txt: private export OPENS_FATAL = 1
-$(FLOW_DIR)/reports/5_5_setup_opens.txt: $(HASH_DIR)/setup_eco.sha | $(FLOW_DIR)/5_5_setup.odb
+$(FLOW_DIR)/reports/5_5_setup_opens.txt: $(call changed,setup_opens) | $(FLOW_DIR)/5_5_setup.odb
+	$(call record_start,setup_opens)
 	$(call run_stage,open_check,5_5_open_check)
+	$(call record_end,setup_opens)
 
 $(FLOW_DIR)/reports/5_5_setup_after.rpt: private export EXTRACT_STAGE = 5_5_setup
-$(FLOW_DIR)/reports/5_5_setup_after.rpt: $(HASH_DIR)/setup_eco.sha | $(FLOW_DIR)/reports/5_5_setup_opens.txt
+$(FLOW_DIR)/reports/5_5_setup_after.rpt: $(call changed,setup_report) | $(FLOW_DIR)/reports/5_5_setup_opens.txt
+	$(call record_start,setup_report)
 	$(call run_stage,setup_report,5_5_setup_report)
+	$(call record_end,setup_report)
 
 # FINISH
 # Fill cells and the final netlist come from OpenROAD. KLayout then streams the DEF with the cell,
@@ -243,11 +319,12 @@ CELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-finish: $(FLOW_DIR)/6_final.gds
+finish: final
 $(FLOW_DIR)/6_final.odb: private export FINISH_FROM = 5_5_setup
-$(FLOW_DIR)/6_final.odb: $(HASH_DIR)/finish.sha | $(FLOW_DIR)/5_5_setup.odb $(FLOW_DIR)/reports/5_5_setup_after.rpt
+$(FLOW_DIR)/6_final.odb: $(call changed,finish) | $(FLOW_DIR)/reports/5_5_setup_after.rpt
+	$(call record_start,finish)
 	$(call run_stage,finish,6_final)
-	ln -sf 6_final.odb $(FLOW_DIR)/final.odb
+	$(call record_end,finish)
 
 # Streams $(1)/$(2).def with the cell, pad and SRAM layouts and the seal ring into $(1)/$(2).gds,
 # with the density fill.
@@ -269,16 +346,28 @@ define stream_gds
 	  -r flow/density_fill.py > $(1)/logs/$(2)_fill.log 2>&1 || { tail -20 $(1)/logs/$(2)_fill.log; exit 1; }
 endef
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/density_fill.py
+$(FLOW_DIR)/6_final.gds: $(call changed,gds) | $(FLOW_DIR)/6_final.odb
+	$(call record_start,gds)
 	$(call stream_gds,$(FLOW_DIR),6_final)
-	ln -sf 6_final.gds $(FLOW_DIR)/final.gds
+	$(call record_end,gds)
 
-# The names that the sign-off configuration and our own checks read.
+# The routed layout, with the signal layers drawn over the placement.
+$(eval $(call stamp,final_image,flow/layout_image.py,finish))
+final-image: $(FLOW_DIR)/6_final.png
+$(FLOW_DIR)/6_final.png: $(call changed,final_image) | $(FLOW_DIR)/6_final.odb
+	$(call record_start,final_image)
+	@mkdir -p $(FLOW_DIR)/logs
+	IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_PNG=$(abspath $@) \
+	  IMAGE_LAYERS="Metal2:#c0c0c0 Metal3:#a0d0a0 Metal4:#d0a0d0" \
+	  klayout -zz -r flow/layout_image.py > $(FLOW_DIR)/logs/6_final_image.log 2>&1
+	$(call record_end,final_image)
+
+# The names that the sign-off configuration and our own checks read. A link is made only where it
+# is missing, so a finished folder plans nothing here.
 .PHONY: final
-final: $(FLOW_DIR)/6_final.gds
-	ln -sf 6_final.odb $(FLOW_DIR)/final.odb
-	ln -sf 6_final.gds $(FLOW_DIR)/final.gds
-	ln -sf 6_final.v $(FLOW_DIR)/final.v
+final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v: | $(FLOW_DIR)/6_final.gds
+	ln -sf 6_final$(suffix $@) $@
 
 # HAND-OFF VIEWS
 # Each view is written from whatever 6_final.odb exists, without rebuilding it. The SDC views

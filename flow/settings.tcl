@@ -25,7 +25,7 @@ set fast_libs [list \
 set core_utilization 0.52
 set core_width 2348.16                ;# fixed at RTL freeze, 52% of the frozen netlist's cells and SRAMs
 set core_height 2351.16
-set utilization_tolerance 0.01
+set utilization_tolerance 0.015        ;# revision 2.0 drops 5,744 enable muxes and fills the frozen core to 50.9%
 set io_offset 140.0                  ;# bond pad 70 plus seal ring offset 70
 set pad_depth 180.0
 set core_margin 355.0                ;# die edge to core, leaves 35 um for the core ring

@@ -23,7 +23,7 @@ step() {
 }
 
 # CONFIGURATIONS
-step configs bash -c "signoff validate signoff/prinia_tdc.toml && signoff validate signoff/prinia_tdc_eco.toml"
+step configs signoff validate signoff/prinia_tdc.toml
 
 # FUNCTION
 step model python3 model/prinia_model.py --self-test

@@ -90,46 +90,25 @@ if {[array size members] == 0} {
   exit 1
 }
 
-# A group is measured from the centre of its cells that are not taken. A group with no free spare
-# cell left is no group.
-set centres {}
+# TAKEN CELLS BY GROUP
 set taken_groups {}
-set emptied 0
 foreach group [lsort -integer [array names members]] {
-  set kept {}
-  set free_cells 0
-  set taken_cells {}
-  foreach i $members($group) {
-    set state [lindex $states $i]
-    if {$state eq "taken"} {
-      lappend taken_cells [lindex $names $i]
-    } else {
-      lappend kept $i
-    }
-    if {$state eq "free"} { incr free_cells }
-  }
-  if {[llength $taken_cells]} {
-    set name [lindex $taken_cells 0]
-    regexp {^spare_r\d+_c\d+} $name name
-    lappend taken_groups [format "%s (%d of %d)" $name [llength $taken_cells] [expr {[llength $taken_cells] + $free_cells}]]
-  }
-  if {$free_cells == 0} {
-    incr emptied
-    continue
-  }
-  lassign [outline $kept] x1 y1 x2 y2
-  lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  set taken_cells [lmap i $members($group) { expr {[lindex $states $i] eq "taken" ? [lindex $names $i] : [continue]} }]
+  if {[llength $taken_cells] == 0} { continue }
+  set spare_count [llength [lmap i $members($group) { expr {[lindex $states $i] ne "other" ? $i : [continue]} }]]
+  set name [lindex $taken_cells 0]
+  regexp {^spare_r\d+_c\d+} $name name
+  lappend taken_groups [format "%s (%d of %d)" $name [llength $taken_cells] $spare_count]
 }
 set taken_count [llength [lsearch -all -exact $states taken]]
 if {$taken_count == 0} {
   puts "taken spare cells: none"
 } else {
   puts "taken spare cells $taken_count, from [join [lsort $taken_groups] {, }]"
-  puts "taken groups left without a free spare cell $emptied, [llength $centres] of [array size members] groups measured"
 }
 
 # Every group must hold one cell of each spare kind that the flow places, or it is no spare group.
-# Taken cells still count here, so a kind used up by a metal change shows in the distances below.
+# Taken cells still count here.
 source $::env(FLOW_SETTINGS)
 set short_groups 0
 foreach group [array names kinds] {
@@ -145,35 +124,34 @@ if {$short_groups} {
   puts "FAIL: $short_groups spare groups lack a spare kind, e.g. $example"
   exit 1
 }
-if {[llength $centres] == 0} {
-  puts "FAIL: no spare group has a free spare cell"
-  exit 1
-}
 
-# NEAREST GROUP
-# Centres are binned on a grid as wide as the limit, one set for the groups and one for the free cells
-# of each taken kind. Rings of bins are searched outward until no nearer centre can lie further out.
+# FREE CELLS BY KIND
+# Every kind is judged by its own nearest free cell, because a metal change needs a cell of the kind
+# that it uses, and a group that keeps only its flop serves no gate change. Each kind is binned on
+# its own grid as wide as the limit, and the set "any" holds every free spare cell. Rings of bins are
+# searched outward until no nearer cell can lie further out.
 set bin $limit
 proc add_centre {set x y} {
   global bins bin
   lappend bins($set,[expr {int(floor($x / $bin))}],[expr {int(floor($y / $bin))}]) [list $x $y]
 }
-foreach centre $centres { add_centre group {*}$centre }
-
-set taken_kinds [lsort -unique [lmap master $masters state $states { expr {$state eq "taken" ? $master : [continue]} }]]
-set measured_kinds {}
-foreach kind $taken_kinds {
-  foreach master $masters state $states box $boxes {
-    if {$master ne $kind || $state ne "free"} { continue }
-    lassign $box x1 y1 x2 y2
-    add_centre $kind [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
-  }
-  if {[llength [array names bins $kind,*]] == 0} {
-    puts "taken kind $kind: no free cell left"
-    continue
-  }
-  lappend measured_kinds $kind
-  set kind_worst($kind) {-1 0 0}
+foreach kind $spare_cells {
+  set free($kind) 0
+  set placed($kind) 0
+}
+foreach master $masters state $states box $boxes {
+  if {$state eq "other" || $master ni $spare_cells} { continue }
+  incr placed($master)
+  if {$state ne "free"} { continue }
+  incr free($master)
+  lassign $box x1 y1 x2 y2
+  add_centre $master [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+  add_centre any [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+}
+set used_up [lmap kind $spare_cells { expr {$free($kind) == 0 ? $kind : [continue]} }]
+if {[llength $used_up]} {
+  puts "FAIL: spare distance over the standard-cell area not met, no free cell of [join $used_up {, }] is left"
+  exit 1
 }
 
 proc nearest {set x y} {
@@ -198,7 +176,7 @@ proc nearest {set x y} {
 
 # SAMPLING
 # The core is sampled on a square grid with the core edges included. A standard-cell point is one that
-# lies in a row of core sites.
+# lies in a row of core sites. A point is as far from spares as its farthest kind.
 set core [$block getCoreArea]
 set core_x1 [expr {[$core xMin] / $dbu}]
 set core_y1 [expr {[$core yMin] / $dbu}]
@@ -215,8 +193,8 @@ proc samples {low high step} {
   for {set value $low} {$value < $high} {set value [expr {$value + $step}]} { lappend values $value }
   lappend values $high
 }
-set cell_worst {-1 0 0}
-set core_worst {-1 0 0}
+foreach kind [concat $spare_cells any] { set kind_worst($kind) {-1 0 0} }
+set core_worst {-1 0 0 none}
 set cell_samples 0
 foreach y [samples $core_y1 $core_y2 $step] {
   set spans {}
@@ -225,18 +203,22 @@ foreach y [samples $core_y1 $core_y2 $step] {
     if {$y >= $low && $y <= $high} { lappend spans [list $x1 $x2] }
   }
   foreach x [samples $core_x1 $core_x2 $step] {
-    set distance [nearest group $x $y]
-    if {$distance > [lindex $core_worst 0]} { set core_worst [list $distance $x $y] }
+    set in_rows 0
     foreach span $spans {
       if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
-        if {$distance > [lindex $cell_worst 0]} { set cell_worst [list $distance $x $y] }
-        foreach kind $measured_kinds {
-          set distance [nearest $kind $x $y]
-          if {$distance > [lindex $kind_worst($kind) 0]} { set kind_worst($kind) [list $distance $x $y] }
-        }
-        incr cell_samples
+        set in_rows 1
         break
       }
+    }
+    foreach kind $spare_cells {
+      set distance [nearest $kind $x $y]
+      if {$distance > [lindex $core_worst 0]} { set core_worst [list $distance $x $y $kind] }
+      if {$in_rows && $distance > [lindex $kind_worst($kind) 0]} { set kind_worst($kind) [list $distance $x $y] }
+    }
+    if {$in_rows} {
+      set distance [nearest any $x $y]
+      if {$distance > [lindex $kind_worst(any) 0]} { set kind_worst(any) [list $distance $x $y] }
+      incr cell_samples
     }
   }
 }
@@ -247,17 +229,23 @@ if {$cell_samples == 0} {
 }
 
 # RESULT
-# A point between samples can be up to half a sample diagonal further from its group, so that margin is
+# A point between samples can be up to half a sample diagonal further from a cell, so that margin is
 # added before the comparison.
 set margin [expr {$step * sqrt(2) / 2}]
-set cell_figure [expr {[lindex $cell_worst 0] + $margin}]
-set core_figure [expr {[lindex $core_worst 0] + $margin}]
-foreach kind $measured_kinds {
-  puts [format "taken kind %s: a free one within %.1f um of every standard-cell point, worst at (%.0f, %.0f) um (not judged)" \
-    $kind [expr {[lindex $kind_worst($kind) 0] + $margin}] {*}[lrange $kind_worst($kind) 1 2]]
+set worst {-1 0 0 none}
+set over {}
+foreach kind $spare_cells {
+  lassign $kind_worst($kind) distance x y
+  set figure [expr {$distance + $margin}]
+  puts [format "kind %s: %d of %d free, %.1f um at (%.0f, %.0f) um" $kind $free($kind) $placed($kind) $figure $x $y]
+  if {$figure > $limit} { lappend over $kind }
+  if {$figure > [lindex $worst 0]} { set worst [list $figure $x $y $kind] }
 }
-puts [format "whole core: %.1f um at (%.0f, %.0f) um, not met inside the SRAMs and not judged here" $core_figure {*}[lrange $core_worst 1 2]]
-set verdict [expr {$cell_figure > $limit ? "FAIL" : "PASS"}]
-puts [format "%s: spare distance over the standard-cell area %.1f um at (%.0f, %.0f) um, limit %.0f um (sampled every %.0f um, %.1f um added)" \
-  $verdict $cell_figure {*}[lrange $cell_worst 1 2] $limit $step $margin]
+puts [format "any kind: %.1f um at (%.0f, %.0f) um to the nearest free spare cell, not judged" \
+  [expr {[lindex $kind_worst(any) 0] + $margin}] {*}[lrange $kind_worst(any) 1 2]]
+puts [format "whole core: %.1f um at (%.0f, %.0f) um (%s), not met inside the SRAMs and not judged here" \
+  [expr {[lindex $core_worst 0] + $margin}] {*}[lrange $core_worst 1 3]]
+set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
+puts [format "%s: spare distance over the standard-cell area %.1f um at (%.0f, %.0f) um (%s), over for %d of %d kinds, limit %.0f um (sampled every %.0f um, %.1f um added)" \
+  $verdict {*}$worst [llength $over] [llength $spare_cells] $limit $step $margin]
 exit [expr {$verdict ne "PASS"}]
