@@ -1239,7 +1239,7 @@ The first reading of run 008, 93.6% on a 0.16 um Metal1 segment, judged rail cur
 Spare cells
 ~~~~~~~~~~~
 
-Spare groups are placed on a square grid after global placement and kept from optimization. A grid point that falls on an SRAM gets no group. The logic channels are only 140 um tall and rows 2 and 3 form one 771 um block, so the pitch and origin are set from the rows rather than from the open-area figure (pitch times 0.71).
+Spare groups are placed on a square grid after global placement and kept from optimization. The 150 um rule is judged for every kind of spare cell on its own, from every standard-cell point to the nearest free cell of that kind, so a group whose gates an ECO has taken no longer counts for those kinds. A grid point that falls on an SRAM gets no group. The logic channels are only 140 um tall and rows 2 and 3 form one 771 um block, so the pitch and origin are set from the rows rather than from the open-area figure (pitch times 0.71).
 
 On the starting floorplan (north band 348.5 um) we computed the worst distance from the standard-cell area to the nearest group, scanning the origin in 10 um steps:
 
