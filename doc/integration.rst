@@ -412,7 +412,7 @@ In runs 020 and 022 no point of the standard-cell area lies more than 132.3 um f
 
 The spare-cell map is written by the command below. It holds a table of the groups with their centres, cells and nearest neighbours, as CSV (``spare_groups.csv``) and as RST (``spare_groups.rst``), and a picture of the groups over the floorplan (``spare_map.png``). Its figures follow the definitions of the spare-distance check and agree with it.
 
-A spare cell counts as taken once a metal change has wired it in: an input other than the clock is off the tie nets, or its output drives a load. The map lists taken cells with the nets on their pins and marks them in the picture, and both the map and the spare-distance check measure from the free cells only. A group with no free cell left is no group. The ECO of release 1.1 takes spare cells for the scan-enable tree (README, section Status): the six gates of each of the four groups nearest the ``scan_en`` pad (``spare_r00_c01``, ``spare_r00_c02``, ``spare_r01_c01`` and ``spare_r01_c02``) as a delay for hold, which leaves those groups with their spare flop only. In run 022 the nearest free cell of each taken kind then lies within 261.7 to 263.2 um of every standard-cell point, the worst near (700, 410) um beside those groups. The spare-distance check now judges every kind on its free cells, and on release 1.1's database it fails at 263.2 um for ``inv_2`` and ``nor2_1`` (run 024), so release 1.1 misses the 150 um rule for those six kinds near the ``scan_en`` pad.
+A spare cell counts as taken once a metal change has wired it in: an input other than the clock is off the tie nets, or its output drives a load. The map lists taken cells with the nets on their pins and marks them in the picture, and both the map and the spare-distance check measure from the free cells only. A group with no free cell left is no group. The ECO of release 1.1 takes spare cells for the scan-enable tree (Prinia-TDC run record of run 022): the six gates of each of the four groups nearest the ``scan_en`` pad (``spare_r00_c01``, ``spare_r00_c02``, ``spare_r01_c01`` and ``spare_r01_c02``) as a delay for hold, which leaves those groups with their spare flop only. In run 022 the nearest free cell of each taken kind then lies within 261.7 to 263.2 um of every standard-cell point, the worst near (700, 410) um beside those groups. The spare-distance check now judges every kind on its free cells, and on release 1.1's database it fails at 263.2 um for ``inv_2`` and ``nor2_1`` (run 024), so release 1.1 misses the 150 um rule for those six kinds near the ``scan_en`` pad.
 
 ::
 

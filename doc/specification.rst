@@ -909,7 +909,7 @@ The figures below are those of the floorplan as built since run 008, with SRAM r
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the sources of commit 601bf4a (Prinia-TDC README, section RTL freeze). Synthesis of the frozen RTL, as the flow runs it from a clean build (run 007), gives 753,087 um2 of standard cells without the synthesis buffers, the same as the first placement. The outline below is derived from that netlist under Die and core, and it has stayed fixed since the freeze:
+The RTL was frozen at the sources of commit 601bf4a, changed since for design review findings DR-18 to DR-21 and, in revision 2.0, for clock gating. Synthesis of the frozen RTL, as the flow runs it from a clean build (run 007), gives 753,087 um2 of standard cells without the synthesis buffers, the same as the first placement. The outline below is derived from that netlist under Die and core, and it has stayed fixed since the freeze:
 
 .. list-table::
    :header-rows: 1
