@@ -10,7 +10,7 @@ The released design is **release 1.1** (commit 9d7e88d, runs 022 and 023). This 
 
 ## Targets and results
 
-Release 1.1 figures are from run 022 on its final layout (the same in run 023). Revision 2.0 figures are from run 024, on the trial tree database with the placement estimate of the wires, and are estimates.
+Release 1.1 figures are from run 022 on its final layout (flow and ECO built at commit 0b5e6ac, sign-off and own checks at 9d7e88d; run 023 at 614ae04 read the same), and its power breakdown and per-kind spare distance from run 024 on release 1.1 rebuilt at c6e0f19. Revision 2.0 figures are from run 024, on the trial tree database of the RTL and flow of commit 20d8d0f with the placement estimate of the wires, and are estimates.
 
 | Target (specification) | Release 1.1 (run 022) | Revision 2.0 (run 024 trial, estimate) |
 |---|---|---|
