@@ -185,7 +185,7 @@ At each wrap of the time the chip queues an epoch marker with time 0 and the num
 T0 markers
 ~~~~~~~~~~
 
-A rising edge of ``t0`` is timed like a hit and sent as a T0 marker with that time, when ``T0_ENABLE`` is set. Up to four T0 markers can wait. An edge that finds four waiting is dropped and ``T0_DROPS`` counts it. The T0 queue is cleared by ``rst_n`` only.
+A rising edge of ``t0`` is timed like a hit and sent as a T0 marker with that time, when ``T0_ENABLE`` is set. Up to four T0 markers can wait, counting one whose packet has not yet been sent whole. An edge that finds four waiting is dropped and ``T0_DROPS`` counts it. The T0 queue is cleared by ``rst_n`` only.
 
 Packets
 ~~~~~~~
@@ -231,7 +231,7 @@ Beats and ready
 
 ``out_data`` and ``out_valid`` change after rising edges of ``clk``. ``out_clk`` is the core clock inverted and delayed, so its rising edge falls near the middle of the data eye. Every rising edge of ``out_clk`` with ``out_valid`` high transfers one new beat. ``out_data`` is 0 while ``out_valid`` is low.
 
-``out_ready`` is sampled at every rising edge of ``clk``. When it is sampled low at edge k, ``out_valid`` is low from edge k+1 on, until ``out_ready`` has been sampled high at some edge j, after which ``out_valid`` may rise at edge j+1. The receiver must therefore take one more beat after the first edge at which it holds ``out_ready`` low, and two more after the edge at which it lowers it if its own delay is taken into account. The beats of one packet may be separated by such a stall. At full rate a packet leaves every three cycles, 33.3 million packets per second.
+``out_ready`` is sampled at every rising edge of ``clk``. When it is sampled low at edge k, ``out_valid`` is low from edge k+1 on, until ``out_ready`` has been sampled high at some edge j, after which ``out_valid`` may rise at edge j+1. Any pattern of ``out_ready`` is served: the chip takes a new item from its buffers every three cycles while ``out_ready`` was high at one or more of the last three edges, and it stops taking items once ``out_ready`` has been low at three edges in a row. The receiver must therefore take one more beat after the first edge at which it holds ``out_ready`` low, and two more after the edge at which it lowers it if its own delay is taken into account. The beats of one packet may be separated by such a stall. At full rate a packet leaves every three cycles, 33.3 million packets per second.
 
 SPI port
 --------
@@ -300,7 +300,7 @@ All registers are 16 bits. Unlisted addresses read 0, and writes to them or to r
      - ``MARKERS_WAITING``
      - RO
      - 0x0000
-     - Epoch markers queued and not yet sent (0 to 255).
+     - Epoch markers queued and not yet sent whole (0 to 255). A marker counts until the last beat of its packet has left, so one whose packet waits in the chip for ``out_ready`` is counted.
    * - 0x10 + i
      - ``FIFO_LEVEL[i]``
      - RO
@@ -342,12 +342,12 @@ Resets
 
 ``rst_n`` is asserted asynchronously. Its release is synchronized to ``clk``, and reset ends at the second rising edge of ``clk`` after ``rst_n`` rises. A hit or ``t0`` edge after that is timed, an SPI frame that starts after it is served, and ``out_ready`` is obeyed from then on. Edges and frames during reset are ignored. While ``rst_n`` is low, ``out_valid``, ``out_data``, ``spi_miso``, ``bist_done`` and ``bist_fail`` are 0, and ``out_clk`` keeps running.
 
-A soft reset takes effect within 10 ``clk`` cycles of the write. While it lasts, ``out_valid`` and ``out_data`` are 0 and hit edges are not timed, except that an edge in its last three cycles may be, because the channel's synchronizer is not part of the soft reset. ``t0`` edges are timed and queued throughout. A packet that was being sent is cut off, and the receiver drops a packet with fewer than three beats when the next first beat comes. A pulse whose rising edge came during the soft reset is ignored with its falling edge. No hit edge makes a word from before the soft reset. The SPI port keeps working, and a register access during the soft reset is served.
+A soft reset takes effect within 10 ``clk`` cycles of the write. While it lasts, ``out_valid`` and ``out_data`` are 0 and hit edges are not timed, except that an edge in its last three cycles may be, because the channel's synchronizer is not part of the soft reset. ``t0`` edges are timed and queued throughout. A packet that was being sent is cut off, and the receiver drops a packet with fewer than three beats when the next first beat comes. A marker in a cut packet, or in a packet not yet begun, is sent again whole after the soft reset, so the receiver gets every marker once whole. A pulse whose rising edge came during the soft reset is ignored with its falling edge. No hit edge makes a word from before the soft reset. The SPI port keeps working, and a register access during the soft reset is served.
 
 Memory test
 -----------
 
-A rising edge of ``bist_en`` starts a March C- test of all eight SRAMs, unless one is running. While it runs, the FIFOs are held empty and every hit word is dropped and counted in ``FULL_DROPS``. Words stored before the start, in the SRAMs, prefetch registers and heads, are lost, and a packet in progress is cut off. The channels keep timing edges, so no pulse is split by the test. No packet is sent while it runs. Markers wait and are sent afterwards.
+A rising edge of ``bist_en`` starts a March C- test of all eight SRAMs, unless one is running. This includes an edge just after the end of a reset, while a ``bist_en`` held high through the end of a reset starts nothing. While it runs, the FIFOs are held empty and every hit word is dropped and counted in ``FULL_DROPS``. Words stored before the start, in the SRAMs, prefetch registers and heads, are lost, and a packet in progress is cut off. The channels keep timing edges, so no pulse is split by the test. No packet is sent while it runs. Markers wait and are sent afterwards, each once whole, including a marker whose packet the start cut off.
 
 When the test ends, ``bist_done`` rises and stays high until the next start or ``rst_n``. ``bist_fail`` is high with it if any word read back wrong, and ``STATUS`` gives the fail flag of each SRAM. The test takes about 10,300 ``clk`` cycles (103 us). Normal operation resumes by itself after it.
 

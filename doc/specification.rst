@@ -445,21 +445,21 @@ Dropping one head per loop for the whole chip would take 8192 x 30 ns = 246 us f
 
 While expired heads drain they can win the tree and block hit output (rule 3 above). After a long stall hit output can therefore pause for up to 514 x 60 ns = 30.8 us. The pause always ends, because every channel's next head is younger than the one just dropped. We accept the pause, because it happens only while old data is thrown away.
 
-With ``out_ready`` high and no loop lost to a held head, no word reaches the age limit. The chip holds at most 16 x 514 words and a few markers, and it sends one item per loop, so a word waits at most 8228 x 30 ns = 247 us. Under sustained overload, age drops start only when ``out_ready`` is low for more than about 18% of the time (1 - 247/300).
+With ``out_ready`` high and no loop lost to a held head, no word reaches the age limit. The chip holds at most 16 x 514 words and a few markers, and it sends one item per loop, so a word waits at most 8228 x 30 ns = 247 us. Under sustained overload the port carries about 97% of the beats that the ready edges allow (0.973 to 0.975 in ``make ready-pattern-sim`` with ``out_ready`` low at 15% of the edges at random), because a loop is lost only when ``out_ready`` was low at all three of its edges or the port runs empty. Age drops therefore start only when ``out_ready`` is low for more than about 15% of the time (1 - 247/300/0.97).
 
 Markers are never dropped. A marker that has waited 300 us or more is flagged, and a flagged marker wins without the time compare, since every hit that can still be sent is younger.
 
 Epoch markers
 ~~~~~~~~~~~~~
 
-``merger_markers`` counts wraps since ``rst_core_n`` (``frame_q``, 8 bits), the epoch markers waiting (``markers_waiting``, 0 to 255) and the number of the last epoch marker sent. At ``wrap`` the count of waiting markers rises by one, unless a marker is sent in the same cycle. The epoch candidate is valid while one or more are waiting, and it is always the marker after the last one sent, with time 0. A wrap that finds 255 waiting, after 167 s of stall, is outside the specification.
+``merger_markers`` counts wraps since ``rst_core_n`` (``frame_q``, 8 bits), the epoch markers not yet sent whole (``markers_waiting``, 0 to 255), the markers of each kind decided and not yet sent whole (0 to 2 each) and the number of the last epoch marker decided. At ``wrap`` the count of waiting markers rises by one, and it falls when the last beat of an epoch marker leaves ``out_port``. The epoch candidate is valid while a waiting marker is not yet decided, and it is always the marker after the last one decided, with time 0. A wrap that finds 255 waiting, after 167 s of stall, is outside the specification.
 
-The epoch candidate is eligible when more than one marker waits or ``now_q`` is at least 300. It is flagged when more than one marker waits or ``now_q`` is at least 30,000. While it is the only one waiting its age is ``now_q``, and once a second marker waits it is older than a wrap. The flag therefore stays until the marker is sent.
+Markers decided but not yet sent whole are left out of the counts below. The epoch candidate is eligible when more than one marker waits or ``now_q`` is at least 300. It is flagged when more than one marker waits or ``now_q`` is at least 30,000. While it is the only one waiting its age is ``now_q``, and once a second marker waits it is older than a wrap. The flag therefore stays until the marker is sent.
 
 T0 markers
 ~~~~~~~~~~
 
-A ``t0_valid`` with ``t0_enable`` set writes a T0 marker into a 4-entry queue (``T0_QUEUE_DEPTH``). A ``t0_valid`` that finds four entries is dropped and counted in ``t0_drops``. Each entry holds:
+A ``t0_valid`` with ``t0_enable`` set writes a T0 marker into a 4-entry queue (``T0_QUEUE_DEPTH``). An entry is freed when the last beat of its marker leaves ``out_port``, so a decided marker waiting in the port keeps its entry. A ``t0_valid`` that finds four entries is dropped and counted in ``t0_drops``. Each entry holds:
 
 - its time, ``t0_time``;
 - its frame tag, the wrap count (modulo 256) of the frame in which its time lies. It is ``frame_q``, less 1 when bit 19 of ``t0_time`` is set and bit 15 of ``now_q`` is clear (the edge came just before a wrap whose pulse came first).
@@ -473,7 +473,7 @@ Marker pre-select
 
 A register off the loop holds M, the earlier of the two candidates, with its eligibility and flag, and is updated every cycle. The T0 candidate goes first when no epoch marker waits or its frame tag equals the number of the last epoch marker sent. Otherwise the epoch candidate goes first, which also puts the epoch marker ahead on a tie at time 0. The pre-select uses no time compare, so it is exact after a stall of any length.
 
-Marker state, the T0 queue and ``now_q`` are reset by ``rst_core_n`` only. They are kept through the soft reset and the memory test, which do not stop the time base. ``t0_drops`` and ``age_drops`` are on ``rst_chan_n``. Heads, the pair hold and the loop are on ``rst_data_n``.
+Marker state, the T0 queue and ``now_q`` are reset by ``rst_core_n`` only. They are kept through the soft reset and the memory test, which do not stop the time base. ``t0_drops`` and ``age_drops`` are on ``rst_chan_n``. Heads, the pair hold, the loop, the packet register and the buffer of ``out_port`` are on ``rst_data_n``, so the soft reset and the memory test clear the packets on their way. In every cycle in which ``rst_data_n`` is low, the decided markers that were not sent whole return to their queues: the read pointer of the T0 queue and the number of the last epoch marker decided step back by the counts on their way, which then clear. The markers are decided again after the reset, in order, and a marker whose packet was cut is sent again whole. ``out_port`` reports the last beat of each marker with ``epoch_sent`` or ``t0_sent``, from the type field of its packet.
 
 Packets
 ~~~~~~~
@@ -483,9 +483,9 @@ Packet fields and beats are given in the Prinia-TDC interface, section Packets. 
 Output port
 -----------
 
-``out_port`` holds up to two packets. ``packet_ready`` is high when the sampled ``out_ready`` (``ready_q``) is high and the port holds no packet, or holds one and none is on its way from the merger. Two packets cover the three cycles from a cycle-3 decision to the buffer, so the loop never waits at full rate, where three beats per three cycles exactly fill the port. Because ``packet_ready`` follows ``ready_q``, no word leaves its FIFO while the receiver holds off, and a channel holds exactly 514 words during a stall.
+``out_port`` holds up to two packets. ``ready_q`` keeps ``out_ready`` from the last three edges. ``packet_ready`` is high when ``out_ready`` was high at one or more of these edges and the port holds no packet, or holds one and none is on its way from the merger. Two packets cover the three cycles from a cycle-3 decision to the buffer, so the loop never waits at full rate, where three beats per three cycles exactly fill the port. The three edges are those of one loop, so a receiver whose ``out_ready`` is low at one edge of every loop is still served at every decision. Once the receiver has held ``out_ready`` low for three edges, no word leaves its FIFO, and a channel holds exactly 514 words during a stall.
 
-A beat is sent in every cycle in which ``ready_q`` is high and a packet is held, and ``out_valid`` and ``out_data`` are registered from it. Beat and ready behaviour at the pins is the rule of the Prinia-TDC interface, section Beats and ready.
+A beat is sent in every cycle in which ``out_ready`` was high at the last edge and a packet is held, and ``out_valid`` and ``out_data`` are registered from it. These two registers are on ``rst_core_n``, so a beat launched at the edge at which the soft reset or the memory test begins still reaches the pins whole, as the marker accounting above assumes. Beat and ready behaviour at the pins is the rule of the Prinia-TDC interface, section Beats and ready.
 
 ``out_clk`` is ``clk`` inverted at the port and delayed by two ``delay_cell`` instances, so its rising edge sits near the middle of the window that the port budget allows. With four cells ``out_data`` hold was 0.24 ns short at the slow corner, where the output pad rises 0.7 ns slower than it falls. Data and clock leave through the same pad type into 10 pF, so the pad delays cancel to first order. The output budget is checked in STA against ``out_clk`` at its pad.
 
@@ -564,7 +564,7 @@ Memory test
 
 ``mbist`` runs March C- on all eight SRAMs together, writing through the A BIST port and reading through the B BIST port on one common bus, with a comparator per SRAM. The elements are up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), one operation per cycle on one port, 10,240 cycles. Read data reach the comparators through the even prefetch register of each ``fifo_pair``, which loads ``B_DOUT`` while ``bist_enable`` is high, so ``READ_LATENCY`` is 3 from the command register to the compare. The ``mbist`` clock goes through ``clock_gate``, enabled while a test starts or runs and always in test mode.
 
-The SRAM allows no access at the clock edge before or after ``BIST_EN`` changes, and its Liberty has no arc to check it. ``bist_en`` is synchronized by ``sync_2ff``, with both stages reset to 1 so that a pin held high through reset starts nothing. Let E be the edge at which the first stage takes ``bist_en`` high. The start is seen at edge S = E + 2, and a start while a test runs is ignored. Edges are numbered from S:
+The SRAM allows no access at the clock edge before or after ``BIST_EN`` changes, and its Liberty has no arc to check it. ``bist_en`` is synchronized by ``sync_2ff``, which runs through reset, so at the release it holds the pin and an edge in the first cycle after reset starts a test. The edge-detect register is reset to 1, so a pin held high through reset starts nothing. Let E be the edge at which the first stage takes ``bist_en`` high. The start is seen at edge S = E + 2, and a start while a test runs is ignored. Edges are numbered from S:
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +625,7 @@ The SRAM allows no access at the clock edge before or after ``BIST_EN`` changes,
      - 0
      - functional
 
-``bist_hold`` is high for 10,250 cycles. ``bist_done``, ``bist_fail`` and ``bist_fail_sram`` are cleared at S and set at S+10250, which is E + 10,252. The FIFOs take no write until S+10253, so hit words are dropped and counted in ``full_drops`` from S up to two cycles after ``bist_done`` rises. Assertions in ``mbist`` and ``sram_2p_1024x32`` check that every enable is low at the edges on each side of a ``BIST_EN`` change.
+``bist_hold`` is high for 10,250 cycles. ``bist_done``, ``bist_fail`` and ``bist_fail_sram`` are cleared at S and set at S+10250, which is E + 10,252. The FIFOs take no write until S+10253, so hit words are dropped and counted in ``full_drops`` from S up to two cycles after ``bist_done`` rises. Assertions in ``mbist`` and ``sram_2p_1024x32`` check that every enable is low at the edges on each side of a ``BIST_EN`` change. They leave out a change forced by ``rst_core_n`` (see Resets) and check every change that ``mbist`` makes itself.
 
 While ``bist_hold`` is high, FIFO control, heads and ``out_port`` are in reset, so stored words are lost without a count and a packet in progress is cut off as under the soft reset. Channels keep timing edges. Markers wait and are sent after the test.
 
@@ -655,7 +655,7 @@ Resets
 Lengths
 ~~~~~~~
 
-``rst_n`` must be low for at least 5 ``clk`` cycles with ``clk`` running. Every flop is cleared asynchronously, which takes well under one cycle through the reset tree. The length is set by the SRAM, because a reset in mid-test drops ``BIST_EN`` asynchronously and the SRAM then needs two edges with every enable low. We add one cycle for the reset tree and two of margin.
+``rst_n`` must be low for at least 5 ``clk`` cycles with ``clk`` running. Every flop is cleared asynchronously, which takes well under one cycle through the reset tree. The length is set by the SRAM, because a reset in mid-test drops ``BIST_EN`` asynchronously and the SRAM then needs two edges with every enable low. The access at the last edge before such a reset comes next to the change and may corrupt its word. That does no harm, because the FIFOs are cleared, so the access-rule assertions are disabled while ``rst_core_n`` is low and ``BIST_EN`` is not held through the reset. We add one cycle for the reset tree and two of margin.
 
 The soft reset lasts 16 cycles. It starts at the edge after ``soft_reset_request`` and must outlast the longest pipeline it clears: a toggle in the synchronizer (3 cycles), the channel's path to ``word_valid`` (5), the FIFO write (2) and a merger loop (3), 13 cycles in all.
 

@@ -5,6 +5,7 @@ module fifo_pair
   parameter int PAIR = 0
 ) (
   input  logic        clk,
+  input  logic        rst_core_n,   // memory checks only
   input  logic        rst_data_n,
   input  logic        rst_chan_n,
   input  logic        scan_en,
@@ -295,6 +296,7 @@ module fifo_pair
   // SRAM
   sram_2p_1024x32 u_sram (
     .clk         (clk),
+    .rst_core_n  (rst_core_n),
     .a_men       (a_men),
     .a_wen       (a_men),
     .a_addr      (a_addr),

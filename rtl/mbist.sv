@@ -71,11 +71,12 @@ module mbist
   logic [FIFOS-1:0]        fail_seen;
 
   // START DETECT
-  // Reset value 1 on both flops, so a bist_en held high through reset is
-  // not taken as a rising edge.
+  // The synchronizer runs through reset, so at the release it already holds the pin, and
+  // an edge right after the release is seen. The edge register leaves reset at 1, so a
+  // bist_en held high through reset is not taken as a rising edge.
   sync_2ff #(.RESET_VALUE(1'b1)) u_start_sync (
     .clk   (clk),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (bist_en),
     .q     (bist_en_sync),
     .changing()
@@ -255,16 +256,16 @@ module mbist
   // CHECKS
   // The memory wrapper checks the functional enables as well. These also
   // cover the cycle after the change. bist_enable only changes under
-  // bist_hold, and rst_n may break the rule.
+  // bist_hold, and a change forced by rst_n is left out.
   logic command_any;
 
   assign command_any = command_write || command_read;
 
-  enable_change_quiet: assert property (@(posedge clk) disable iff (!bist_hold)
+  enable_change_quiet: assert property (@(posedge clk) disable iff (!rst_core_n || !bist_hold)
       $changed(bist_enable) |-> !command_any && !$past(command_any))
     else $error("BIST command next to a BIST_EN change");
 
-  enable_change_after: assert property (@(posedge clk) disable iff (!bist_hold)
+  enable_change_after: assert property (@(posedge clk) disable iff (!rst_core_n || !bist_hold)
       $changed(bist_enable) |=> !command_any)
     else $error("BIST command in the cycle after a BIST_EN change");
 

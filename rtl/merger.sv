@@ -24,6 +24,8 @@ module merger
   output logic                          packet_valid,
   output logic [PACKET_BITS-1:0]        packet,
   input  logic                          packet_ready,
+  input  logic                          epoch_sent,
+  input  logic                          t0_sent,
 
   // STATUS
   output logic [COUNT_BITS-1:0]         age_drops,
@@ -228,6 +230,7 @@ module merger
     .clk                (clk),
     .rst_core_n         (rst_core_n),
     .rst_chan_n         (rst_chan_n),
+    .rst_data_n         (rst_data_n),
     .scan_en            (scan_en),
     .now_count          (now_q),
     .wrap               (wrap),
@@ -236,6 +239,8 @@ module merger
     .t0_enable          (t0_enable),
     .send_epoch         (send_marker & ~candidate_t0),
     .send_t0            (send_marker & candidate_t0),
+    .epoch_sent         (epoch_sent),
+    .t0_sent            (t0_sent),
     .candidate_valid    (candidate_valid),
     .candidate_t0       (candidate_t0),
     .candidate_time     (candidate_time),

@@ -5,6 +5,7 @@ module merger_markers
   input  logic                   clk,
   input  logic                   rst_core_n,
   input  logic                   rst_chan_n,
+  input  logic                   rst_data_n,    // read as data: the packets on their way are lost
   input  logic                   scan_en,
 
   input  logic [COARSE_BITS-1:0] now_count,   // merger time, one cycle behind now_coarse
@@ -15,6 +16,8 @@ module merger_markers
 
   input  logic                   send_epoch,
   input  logic                   send_t0,
+  input  logic                   epoch_sent,
+  input  logic                   t0_sent,
 
   output logic                   candidate_valid,
   output logic                   candidate_t0,
@@ -35,8 +38,11 @@ module merger_markers
   localparam logic [COARSE_BITS-1:0] AGE_LIMIT_NEXT = COARSE_BITS'(AGE_LIMIT_CYCLES - 1);
 
   logic [7:0]             frame_q;      // wraps since reset, modulo 256
-  logic [7:0]             waiting_q;
-  logic [EPOCH_BITS-1:0]  sent_epoch_q;
+  logic [7:0]             waiting_q;    // not yet sent whole
+  logic [1:0]             epoch_flight_q;   // decided, not yet sent whole
+  logic [7:0]             epoch_undecided;
+  logic                   restore;
+  logic [EPOCH_BITS-1:0]  sent_epoch_q;  // last decided
   logic [EPOCH_BITS-1:0]  next_epoch;
   logic                   epoch_valid;
   logic                   epoch_older;
@@ -47,7 +53,8 @@ module merger_markers
   logic [7:0]             entry_frame [T0_QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0]  queue_read_q;
   logic [QUEUE_BITS-1:0]  queue_write_q;
-  logic [QUEUE_BITS:0]    queue_count_q;
+  logic [QUEUE_BITS:0]    queue_count_q;    // not yet sent whole
+  logic [1:0]             t0_flight_q;      // decided, not yet sent whole
   logic                   queue_full;
   logic                   t0_request;
   logic                   t0_push;
@@ -63,15 +70,35 @@ module merger_markers
   logic                   t0_eligible;
   logic                   pick_t0;
 
+  // MARKERS ON THEIR WAY
+  // A decided marker stays counted until its last beat leaves the output port. The soft
+  // reset and the memory test clear the merger's packet register and the port, so while
+  // rst_data_n is low the decided markers return to the queues and are sent again.
+  assign restore = !rst_data_n;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      epoch_flight_q <= '0;
+      t0_flight_q <= '0;
+    end else if (restore) begin
+      epoch_flight_q <= '0;
+      t0_flight_q <= '0;
+    end else begin
+      epoch_flight_q <= epoch_flight_q + {1'b0, send_epoch} - {1'b0, epoch_sent};
+      t0_flight_q <= t0_flight_q + {1'b0, send_t0} - {1'b0, t0_sent};
+    end
+  end
+
   // EPOCH MARKERS
-  // The candidate epoch marker is always the one after the last sent. Its time is 0 of
+  // The candidate epoch marker is always the one after the last decided. Its time is 0 of
   // the frame that it opens, so while it is the only one waiting its age is now_count.
   logic waiting_change;
   logic frame_clock;
   logic waiting_clock;
+  logic epoch_change;
   logic epoch_clock;
 
-  assign waiting_change = (wrap && !send_epoch && waiting_q != 8'hFF) || (send_epoch && !wrap);
+  assign waiting_change = (wrap && !epoch_sent && waiting_q != 8'hFF) || (epoch_sent && !wrap);
 
   // Each gate of a reset group also opens while the reset is asserted. A reset that is low
   // from power-up has no falling edge in a two-state simulation, so the flops take it at a
@@ -106,9 +133,11 @@ module merger_markers
     end
   end
 
+  assign epoch_change = send_epoch || (restore && epoch_flight_q != '0);
+
   clock_gate u_epoch_gate (
     .clk         (clk),
-    .enable      (send_epoch || !rst_core_n),
+    .enable      (epoch_change || !rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (epoch_clock)
   );
@@ -116,14 +145,17 @@ module merger_markers
   always_ff @(posedge epoch_clock or negedge rst_core_n) begin
     if (!rst_core_n) begin
       sent_epoch_q <= '0;
+    end else if (restore) begin
+      sent_epoch_q <= sent_epoch_q - {{(EPOCH_BITS-2){1'b0}}, epoch_flight_q};
     end else begin
       sent_epoch_q <= next_epoch;
     end
   end
 
   assign next_epoch = sent_epoch_q + 1'b1;
-  assign epoch_valid = waiting_q != '0;
-  assign epoch_older = waiting_q > 8'd1;
+  assign epoch_undecided = waiting_q - {6'd0, epoch_flight_q};
+  assign epoch_valid = epoch_undecided != '0;
+  assign epoch_older = epoch_undecided > 8'd1;
   assign epoch_sticky = epoch_older | (now_count >= AGE_LIMIT_NEXT);
   assign epoch_eligible = epoch_older | (now_count >= HOLD_OFF_NEXT);
 
@@ -147,12 +179,14 @@ module merger_markers
       if (t0_push) begin
         queue_write_q <= queue_write_q + 1'b1;
       end
-      if (send_t0) begin
+      if (restore) begin
+        queue_read_q <= queue_read_q - QUEUE_BITS'(t0_flight_q);
+      end else if (send_t0) begin
         queue_read_q <= queue_read_q + 1'b1;
       end
-      if (t0_push && !send_t0) begin
+      if (t0_push && !t0_sent) begin
         queue_count_q <= queue_count_q + 1'b1;
-      end else if (send_t0 && !t0_push) begin
+      end else if (t0_sent && !t0_push) begin
         queue_count_q <= queue_count_q - 1'b1;
       end
     end
@@ -206,7 +240,7 @@ module merger_markers
   // A T0 marker goes ahead of the epoch candidate exactly when its frame was opened by
   // the last epoch marker sent. Its age is exact from the frame count, even after a
   // wait longer than an epoch.
-  assign t0_head_valid = queue_count_q != '0;
+  assign t0_head_valid = queue_count_q != {1'b0, t0_flight_q};
   assign t0_head_time = entry_time[queue_read_q];
   assign t0_head_frame = entry_frame[queue_read_q];
   assign t0_ahead_of_epoch = t0_head_frame == sent_epoch_q[7:0];

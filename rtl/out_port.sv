@@ -3,11 +3,14 @@ module out_port
   import prinia_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   rst_core_n,
   input  logic                   rst_data_n,
 
   input  logic                   packet_valid,
   input  logic [PACKET_BITS-1:0] packet,
   output logic                   packet_ready,
+  output logic                   epoch_sent,    // last beat of an epoch marker leaves
+  output logic                   t0_sent,       // last beat of a T0 marker leaves
 
   input  logic                   out_ready,
   output logic [BEAT_BITS-1:0]   out_data,
@@ -20,7 +23,7 @@ module out_port
   // 0.7 ns slower than it falls.
   localparam int CLOCK_DELAY_CELLS = 2;
 
-  logic                   ready_q;
+  logic [2:0]             ready_q;         // out_ready at the last three edges
   logic [PACKET_BITS-1:0] buffer_q [2];
   logic                   write_slot_q;
   logic                   read_slot_q;
@@ -33,9 +36,11 @@ module out_port
 
   // PACKET BUFFER
   // Two packets cover the loop's three cycles from decision to buffer, so the loop never
-  // waits at full rate. Ready also counts a packet already on its way, and falls with a
-  // low out_ready so that a stalled receiver leaves the words in their FIFOs and heads.
-  assign packet_ready = ready_q & ((count_q == 2'd0) | ((count_q == 2'd1) & ~packet_valid));
+  // waits at full rate. Ready also counts a packet already on its way. It needs out_ready
+  // high at one of the three edges since the last decision, so that a receiver low at one
+  // edge of each loop is still served, while one that holds off for a whole loop leaves
+  // the words in their FIFOs and heads.
+  assign packet_ready = (|ready_q) & ((count_q == 2'd0) | ((count_q == 2'd1) & ~packet_valid));
 
   always_ff @(posedge clk) begin
     if (packet_valid) begin
@@ -43,7 +48,7 @@ module out_port
     end
   end
 
-  assign beat_send = ready_q & (count_q != 2'd0);
+  assign beat_send = ready_q[0] & (count_q != 2'd0);
   assign packet_done = beat_send & (beat_q == 2'd2);
 
   always_ff @(posedge clk or negedge rst_data_n) begin
@@ -72,9 +77,15 @@ module out_port
     end
   end
 
+  // MARKERS SENT
+  // The merger keeps a marker until its last beat has left, so that a packet cut by the
+  // soft reset or the memory test is sent again.
+  assign head_packet = buffer_q[read_slot_q];
+  assign epoch_sent = packet_done & (head_packet[46:45] == TYPE_EPOCH);
+  assign t0_sent = packet_done & (head_packet[46:45] == TYPE_T0);
+
   // BEATS
   // A low out_ready sampled at one edge stops out_valid from the next edge on.
-  assign head_packet = buffer_q[read_slot_q];
 
   always_comb begin
     case (beat_q)
@@ -86,11 +97,19 @@ module out_port
 
   always_ff @(posedge clk or negedge rst_data_n) begin
     if (!rst_data_n) begin
-      ready_q <= 1'b0;
+      ready_q <= '0;
+    end else begin
+      ready_q <= {ready_q[1:0], out_ready};
+    end
+  end
+
+  // A beat launched at the edge that starts the soft reset or the test is completed at the
+  // pins, as its marker counts as sent.
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
     end else begin
-      ready_q <= out_ready;
       out_valid <= beat_send;
       out_data <= beat_send ? beat_data : '0;
     end

@@ -1,6 +1,7 @@
 // Two-port 1024x32 SRAM of one FIFO pair, port A writing and port B reading.
 module sram_2p_1024x32 (
   input  logic        clk,
+  input  logic        rst_core_n,   // checks only
 
   // FUNCTIONAL WRITE PORT
   input  logic        a_men,
@@ -70,12 +71,15 @@ module sram_2p_1024x32 (
 
   // ACCESS RULES
   // The macro allows no access in the cycle before or after BIST_EN changes, and its
-  // Liberty has no arc for it, so the rule is checked here in simulation.
+  // Liberty has no arc for it, so the rule is checked here in simulation. A reset in
+  // mid-test drops BIST_EN asynchronously next to an access, which may corrupt that word
+  // and is accepted, so changes forced by rst_core_n are left out.
   logic any_enable;
 
   assign any_enable = a_men | b_men | bist_a_men | bist_b_men;
 
-  bist_enable_quiet: assert property (@(posedge clk) $changed(bist_enable) |-> !any_enable && !$past(any_enable))
+  bist_enable_quiet: assert property (@(posedge clk) disable iff (!rst_core_n)
+      $changed(bist_enable) |-> !any_enable && !$past(any_enable))
     else $error("SRAM enable high next to a BIST_EN change");
 
   // The macro has no conflict handling between its ports.

@@ -62,6 +62,8 @@ module tdc_core
   logic                           packet_valid;
   logic [PACKET_BITS-1:0]         packet;
   logic                           packet_ready;
+  logic                           epoch_sent;
+  logic                           t0_sent;
   logic [COUNT_BITS-1:0]          age_drops;
   logic [COUNT_BITS-1:0]          t0_drops;
   logic [7:0]                     markers_waiting;
@@ -163,6 +165,7 @@ module tdc_core
   for (genvar k = 0; k < FIFOS; k++) begin : fifo_gen
     fifo_pair #(.PAIR(k)) u_fifo_pair (
       .clk                (clk),
+      .rst_core_n         (rst_core_n),
       .rst_data_n         (rst_data_n),
       .rst_chan_n         (rst_chan_n),
       .scan_en            (scan_en),
@@ -209,6 +212,8 @@ module tdc_core
     .packet_valid    (packet_valid),
     .packet          (packet),
     .packet_ready    (packet_ready),
+    .epoch_sent      (epoch_sent),
+    .t0_sent         (t0_sent),
     .age_drops       (age_drops),
     .t0_drops        (t0_drops),
     .markers_waiting (markers_waiting)
@@ -217,10 +222,13 @@ module tdc_core
   // OUTPUT PORT
   out_port u_out_port (
     .clk          (clk),
+    .rst_core_n   (rst_core_n),
     .rst_data_n   (rst_data_n),
     .packet_valid (packet_valid),
     .packet       (packet),
     .packet_ready (packet_ready),
+    .epoch_sent   (epoch_sent),
+    .t0_sent      (t0_sent),
     .out_ready    (out_ready),
     .out_data     (out_data),
     .out_valid    (out_valid),

@@ -33,6 +33,8 @@ step half_wrap_fails make half-wrap-sim-fails
 step bist_drops make bist-drops-sim
 step bist_drops_fails make bist-drops-sim-fails
 step timing_model_check_fails make check-lib-fails
+step pin_benches make -j4 pin-benches
+step pin_benches_fail make -j4 pin-benches-fail
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow NUM_CORES=8

@@ -155,3 +155,81 @@ half-wrap-sim-fails:
 	  || { echo "odd channels without age drops: failed for another reason"; tail -n 5 $(BENCH_DIR)/odd_no_drop/run.log; exit 1; }
 	@grep -m 2 "$(HALF_WRAP_MESSAGE)" $(BENCH_DIR)/odd_no_drop/run.log
 	@echo "odd channels without age drops: failed as expected"
+
+# PIN-LEVEL BENCHES
+# Own benches at the pins, each built with Verilator and --assert, so that the RTL's concurrent
+# assertions are live. Each passes on rtl/ and fails on a copy with one repair taken back.
+.PHONY: pin-benches pin-benches-fail ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim \
+        ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails
+
+pin-benches: ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim
+
+pin-benches-fail: ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails
+
+# READY PATTERNS
+# Two ready edges in three at each phase, then an overload with out_ready low at random edges.
+# READY_PATTERN_RTL names a folder that holds another copy of rtl/.
+READY_PATTERN_DIR ?= build/ready_pattern
+READY_PATTERN_RTL ?= .
+
+ready-pattern-sim:
+	RTL_ROOT=$(READY_PATTERN_RTL) bash scripts/pin_bench_sim.sh ready_pattern $(READY_PATTERN_DIR)/plain
+
+# MARKERS ACROSS A SOFT RESET OR A MEMORY TEST
+# out_ready falls around the first beat of a T0 or epoch marker, then a soft reset or a memory test
+# starts. MARKER_RESET_RTL names a folder that holds another copy of rtl/.
+MARKER_RESET_DIR ?= build/marker_reset
+MARKER_RESET_RTL ?= .
+
+marker-reset-sim:
+	RTL_ROOT=$(MARKER_RESET_RTL) bash scripts/pin_bench_sim.sh marker_reset $(MARKER_RESET_DIR)/plain
+
+# MEMORY TEST START AND RESET
+# Both benches are built with Verilator and --assert, so the RTL's concurrent assertions are live.
+# BIST_START_RTL and BIST_RESET_RTL name a folder that holds another copy of rtl/.
+BIST_START_DIR ?= build/bist_start
+BIST_START_RTL ?= .
+BIST_RESET_DIR ?= build/bist_reset
+BIST_RESET_RTL ?= .
+BIST_RESET_SEED ?= 1
+
+# A rising edge of bist_en in the first and in the second cycle after reset, at five delays each,
+# and bist_en held high through reset or raised during it, which must start nothing.
+bist-start-sim:
+	RTL_ROOT=$(BIST_START_RTL) bash scripts/pin_bench_sim.sh bist_start $(BIST_START_DIR)/plain
+
+# rst_n at the specification's minimum length in every phase of a test, then a new test and hits.
+bist-reset-sim:
+	RTL_ROOT=$(BIST_RESET_RTL) bash scripts/pin_bench_sim.sh bist_reset $(BIST_RESET_DIR)/plain "" +seed=$(BIST_RESET_SEED)
+
+# Each of these copies takes back one repair, so its bench must fail for the reason that the repair
+# removed. $(1) target, $(2) script, $(3) build folder, $(4) patch, $(5) expected message
+define expect_sim_failure
+	@mkdir -p $(strip $(3))
+	@if RTL_ROOT=. bash $(strip $(2)) $(strip $(3))/broken $(strip $(4)) > $(strip $(3))/broken.out 2>&1; then \
+	  echo "$(1): passed a copy without the repair"; exit 1; fi
+	@grep -aq "$(strip $(5))" $(strip $(3))/broken.out \
+	  || { echo "$(1): failed for another reason"; tail -n 5 $(strip $(3))/broken.out; exit 1; }
+	@grep -a -m 3 "$(strip $(5))" $(strip $(3))/broken.out
+	@echo "$(1): failed as expected"
+endef
+
+# The merger decides only when out_ready was high at the edge just before, so one phase starves.
+ready-pattern-sim-fails:
+	$(call expect_sim_failure,ready-pattern-sim-fails,scripts/pin_bench_sim.sh ready_pattern,$(READY_PATTERN_DIR), \
+	  tests/cases/ready_at_decision_only.patch,READY-PATTERN FAIL: phase [0-2]: [0-9]* hits still missing)
+
+# Decided markers never return to their queues, so a marker in a cleared port is lost.
+marker-reset-sim-fails:
+	$(call expect_sim_failure,marker-reset-sim-fails,scripts/pin_bench_sim.sh marker_reset,$(MARKER_RESET_DIR), \
+	  tests/cases/markers_not_restored.patch,marker never came)
+
+# The start synchronizer is held by the reset, so an edge right after it is taken for a level.
+bist-start-sim-fails:
+	$(call expect_sim_failure,bist-start-sim-fails,scripts/pin_bench_sim.sh bist_start,$(BIST_START_DIR), \
+	  tests/cases/bist_start_sync_in_reset.patch,right after reset started no test)
+
+# The SRAM wrapper checks BIST_EN changes forced by rst_n as well.
+bist-reset-sim-fails:
+	$(call expect_sim_failure,bist-reset-sim-fails,scripts/pin_bench_sim.sh bist_reset,$(BIST_RESET_DIR), \
+	  tests/cases/bist_enable_check_in_reset.patch,BIST-RESET FAIL: [0-9]* RTL assertion failures)
