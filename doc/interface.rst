@@ -173,7 +173,7 @@ The output carries hits, epoch markers and T0 markers in order of their time, wi
 - an epoch marker goes before a T0 marker of the same time;
 - of two hits with the same time, the lower channel goes first.
 
-An item is sent only when the current time is at least 300 ``clk`` cycles (3.00 us) past its time. This hold-off lets every pulse that began earlier finish and reach the merger first. The ordering is therefore exact for pulses that follow the hit input rules.
+An item is sent only when the current time is at least 300 ``clk`` cycles (3.00 us) past its time. This hold-off lets every pulse that began earlier finish and reach the merger first. With ``out_ready`` high and no other item waiting, its first beat leaves at most 309 ``clk`` cycles after its time: 301 for the hold-off as the merger counts it, up to 3 more to reach the decision of the merger's three-cycle loop from the period that holds the time, and 5 from the decision through the output port. The ordering is therefore exact for pulses that follow the hit input rules.
 
 A hit whose head is older than 300 us (30,000 ``clk`` cycles) when it could be sent is dropped, and ``AGE_DROPS`` counts it. The merger decides once every three cycles, and in each of these loops every channel drops its own expired head, in parallel. The exception is the loop after both heads of a pair (channels 2k and 2k+1) were loaded together, in which the odd channel's head is held and is neither sent nor dropped. While both channels of a pair drop expired heads, the odd one therefore drops once every six cycles. This keeps every head below half an epoch of age during a long stall of ``out_ready`` (Prinia-TDC specification, section Age rule). Markers are never dropped. A marker that has waited 300 us or more is sent ahead of every hit, since every hit that may still be sent is younger.
 
@@ -246,7 +246,7 @@ The port is an SPI slave in mode 0 (sampled on the rising edge of ``spi_sck``, c
 Registers
 ~~~~~~~~~
 
-All registers are 16 bits. Unlisted addresses read 0, and writes to them or to read-only registers are ignored. Counters saturate at 65535 and are cleared by ``rst_n`` and by the soft reset. ``EPOCH`` and ``MARKERS_WAITING`` are not counters of this kind: they follow the time base and the marker queue, which only ``rst_n`` clears, and ``EPOCH`` wraps.
+All registers are 16 bits. Bits that the table does not name read 0, and writes to them are ignored. Unlisted addresses read 0, and writes to them or to read-only registers are ignored. Counters saturate at 65535 and are cleared by ``rst_n`` and by the soft reset. ``EPOCH`` and ``MARKERS_WAITING`` are not counters of this kind: they follow the time base and the marker queue, which only ``rst_n`` clears, and ``EPOCH`` wraps.
 
 .. list-table::
    :header-rows: 1
@@ -333,21 +333,21 @@ Resets
      -
    * - Soft reset (``CONTROL`` bit 0)
      - fixed at 16 ``clk`` cycles inside the chip
-     - channels, FIFOs, heads, the packet in progress and the drop counters
+     - channels and their dead-time reference, FIFOs, heads, the packet in progress and the drop counters
      - time base, ``EPOCH``, epoch and T0 markers and their queues, SPI registers, memory test result
    * - ``spi_cs_n`` high
      - 200 ns
      - the SPI frame in progress
      - the registers
 
-``rst_n`` is asserted asynchronously. Its release is synchronized to ``clk``, and reset ends at the second rising edge of ``clk`` after ``rst_n`` rises. A hit or ``t0`` edge after that is timed, an SPI frame that starts after it is served, and ``out_ready`` is obeyed from then on. Edges and frames during reset are ignored. While ``rst_n`` is low, ``out_valid``, ``out_data``, ``spi_miso``, ``bist_done`` and ``bist_fail`` are 0, and ``out_clk`` keeps running.
+``rst_n`` is asserted asynchronously. Its release is synchronized to ``clk``, and reset ends at the second rising edge of ``clk`` after ``rst_n`` rises. In the period that this edge begins the coarse count is 0, or 1 when ``rst_n`` rose just after a rising edge of ``clk``, before that period's ``tap_clock`` edge. A hit or ``t0`` edge after that is timed, an SPI frame that starts after it is served, and ``out_ready`` is obeyed from then on. Edges and frames during reset are ignored. While ``rst_n`` is low, ``out_valid``, ``out_data``, ``spi_miso``, ``bist_done`` and ``bist_fail`` are 0, and ``out_clk`` keeps running.
 
 A soft reset takes effect within 10 ``clk`` cycles of the write. While it lasts, ``out_valid`` and ``out_data`` are 0 and hit edges are not timed, except that an edge in its last three cycles may be, because the channel's synchronizer is not part of the soft reset. ``t0`` edges are timed and queued throughout. A packet that was being sent is cut off, and the receiver drops a packet with fewer than three beats when the next first beat comes. A marker in a cut packet, or in a packet not yet begun, is sent again whole after the soft reset, so the receiver gets every marker once whole. A pulse whose rising edge came during the soft reset is ignored with its falling edge. No hit edge makes a word from before the soft reset. The SPI port keeps working, and a register access during the soft reset is served.
 
 Memory test
 -----------
 
-A rising edge of ``bist_en`` starts a March C- test of all eight SRAMs, unless one is running. This includes an edge just after the end of a reset, while a ``bist_en`` held high through the end of a reset starts nothing. While it runs, the FIFOs are held empty and every hit word is dropped and counted in ``FULL_DROPS``. Words stored before the start, in the SRAMs, prefetch registers and heads, are lost, and a packet in progress is cut off. The channels keep timing edges, so no pulse is split by the test. No packet is sent while it runs. Markers wait and are sent afterwards, each once whole, including a marker whose packet the start cut off.
+A rising edge of ``bist_en`` starts a March C- test of all eight SRAMs, unless one is running. This includes an edge just after the end of a reset, while a ``bist_en`` held high through the end of a reset starts nothing. A rising edge of ``bist_en`` first sampled two or more ``clk`` edges before the edge at which ``bist_done`` rises is ignored, and a later one starts a new test. While it runs, the FIFOs are held empty and every hit word is dropped and counted in ``FULL_DROPS``. Words stored before the start, in the SRAMs, prefetch registers and heads, are lost, and a packet in progress is cut off. The channels keep timing edges, so no pulse is split by the test. No packet is sent while it runs. Markers wait and are sent afterwards, each once whole, including a marker whose packet the start cut off.
 
 When the test ends, ``bist_done`` rises and stays high until the next start or ``rst_n``. ``bist_fail`` is high with it if any word read back wrong, and ``STATUS`` gives the fail flag of each SRAM. The test takes about 10,300 ``clk`` cycles (103 us). Normal operation resumes by itself after it.
 

@@ -466,7 +466,7 @@ A ``t0_valid`` with ``t0_enable`` set writes a T0 marker into a 4-entry queue (`
 
 The flag of the oldest entry is computed from its frame tag and time. It is set when two or more wraps have passed since its frame, when one has passed and ``now_q`` has reached its time again, or when its age is at least 30,000 cycles. It gives the same flag as an entry flag that is set once and kept, even after a wait longer than an epoch, so no flag is stored.
 
-A T0 marker waits at least the hold-off, so with ``out_ready`` high the queue takes a ``t0`` edge every 0.8 us or slower without a drop. During a stall it holds four edges. At a ``t0`` period P, a stall shorter than 4P - 3 us loses no T0 marker (37 us at 100 kHz, 397 us at 10 kHz).
+A T0 marker waits at least the hold-off, so with ``out_ready`` high the queue takes a ``t0`` edge every 0.8 us or slower without a drop, as long as the output keeps up with the hits. A T0 marker also waits behind every earlier hit, so behind a backlog of hits (640 hits in 400 cycles, for example) edges 0.8 us apart are dropped and counted. During a stall it holds four edges. At a ``t0`` period P, a stall shorter than 4P - 3 us loses no T0 marker (37 us at 100 kHz, 397 us at 10 kHz).
 
 Marker pre-select
 ~~~~~~~~~~~~~~~~~
@@ -557,7 +557,7 @@ With a the ``clk`` edge at which the first synchronizer stage takes a toggle:
 
 Edge a comes at most about one ``clk`` cycle after the SPI edge, so a write takes effect and a read is sampled within 4 cycles, and the soft reset starts within 5. The response register is stable at least 700 ns before the 16th falling edge at 10 MHz. The crossings are bounded by ``set_max_delay`` of one ``clk`` period with this reason.
 
-Frames across reset. ``spi_cs_n`` reaches ``clk`` through its own ``sync_2ff`` (``u_select_sync``), which runs through reset. After ``rst_core_n`` is released, frames stay blocked until the synchronized ``spi_cs_n`` is high, at the second edge after the release at the earliest. A frame whose ``spi_cs_n`` fell more than about two cycles before the release is therefore ignored until ``spi_cs_n`` has been high. A frame whose ``spi_cs_n`` falls later is served whole, because its first ``spi_sck`` edge comes at least 50 ns after ``spi_cs_n`` falls, when the shifter is already out of reset. An ignored frame writes nothing and a read in it returns 0. Its toggles still update the ``clk`` side, so both sides stay in step.
+Frames across reset. ``spi_cs_n`` reaches ``clk`` through its own ``sync_2ff`` (``u_select_sync``), which runs through reset. After ``rst_core_n`` is released, frames stay blocked until the synchronized ``spi_cs_n`` is high, at the second edge after the release at the earliest. A frame whose ``spi_cs_n`` fell before the edge that ends the reset is therefore ignored until ``spi_cs_n`` has been high. A frame whose ``spi_cs_n`` falls at or after that edge is served whole, because its first ``spi_sck`` edge comes at least 50 ns after ``spi_cs_n`` falls, when the shifter is already out of reset. An ignored frame writes nothing and a read in it returns 0. Its toggles still update the ``clk`` side, so both sides stay in step.
 
 Memory test
 -----------

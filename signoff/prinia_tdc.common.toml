@@ -126,7 +126,7 @@ reason = "in the test modes every reset comes straight from rst_n through the by
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_reset.rst_sync_n"]
-reason = "the core reset also clears the SPI shifter and the bank toggles, whose clocks do not run while it is asserted or released"
+reason = "the core reset also clears the SPI shifter and the bank toggles; a hit edge at the release either sets its toggle with its bank or leaves both unseen, and a frame whose spi_cs_n fell before the release is blocked until spi_cs_n has been high"
 
 # SCAN
 [[inserted]]
