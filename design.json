@@ -3,6 +3,7 @@
   "files": [
     "rtl/prinia_pkg.sv",
     "rtl/bundle_repeater.sv",
+    "rtl/clock_and.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_inverter.sv",
     "rtl/clock_mux.sv",

@@ -14,10 +14,11 @@ set_false_path -hold -from [get_clocks {hit* t0}] -to $core_clocks
 
 # TAPS AND COUNT INTO THE BANKS
 # The root of the line is a point of the clk tree, within the 3.5 ns
-# insertion budget. The eight taps built take 7.0 ns at the slow corner,
-# and the two bundle repeaters with their north-band wires about 1.5 ns,
-# which leaves 2 ns of margin.
-set tap_span 14.0
+# insertion budget. At the slow corner the duty correction takes up to
+# 1.4 ns (the timer runs the falling edge through its delayed input too),
+# the seven stages 9.4 ns, and the two bundle repeaters with their
+# north-band wires about 1.6 ns, 15.9 ns in all, which leaves 2.1 ns.
+set tap_span 18.0
 # A hit samples the tap line and both count copies at any phase, which is
 # how the fine time is measured. The encoder and the count-copy rule take
 # care of a bit caught in transition. The span of the line bounds these

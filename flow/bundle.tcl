@@ -48,9 +48,33 @@ if {[llength $bundle] == 0} {
   error "no tap line cells under u_core.u_tap_line"
 }
 
+# The time base's clock cells and its count reset synchronizer join the block of tap 1, which
+# clocks them. Placed beside the time base flops, 400 to 600 um from the line, the clock cells' wire
+# made stage 1 about 1.05 ns at the typical corner against about 0.6 ns for the others (run 026 at
+# the tree stage), and that bin too wide. The synchronizer's flops went towards the rst_n pad, 1 mm
+# from the rest of the count clock's tree, and their clock pins missed the slew limit (run 025).
+set time_base_clock_cells {}
+foreach name {u_core.u_time_base.u_count_mux.u_mux u_core.u_time_base.u_half_inverter.u_inverter
+              u_core.u_time_base.u_half_mux.u_mux} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "time base clock cell $name not found" }
+  lappend time_base_clock_cells $inst
+}
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_time_base.u_count_reset.*} [$inst getName]]} { lappend time_base_clock_cells $inst }
+}
+if {[llength $time_base_clock_cells] < 5} { error "no flops of the count reset synchronizer found" }
+set tap_clock_driver [$block findInst {u_core.u_tap_line.tap_gen\[1\].u_short.sd2_gen.u_delay}]
+if {$tap_clock_driver eq "NULL"} { error "tap 1 not found" }
+
 set groups [dict create]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bundle] {
-  set pads [destinations $inst]
+foreach inst [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $bundle] \
+                     $time_base_clock_cells] {
+  if {$inst in $time_base_clock_cells} {
+    set pads [destinations $tap_clock_driver]
+  } else {
+    set pads [destinations $inst]
+  }
   if {[llength $pads] == 0} {
     set target [expr {([$core xMin] + [$core xMax]) / 2}]
   } else {
@@ -115,7 +139,7 @@ foreach target [lsort -integer [dict keys $groups]] {
     $inst setOrient [row_orient $y]
     $inst setLocation [expr {$x0 + $x}] $y
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
+    if {$inst ni $time_base_clock_cells} { $inst setDoNotTouch 1 }
   }
   puts [format "bundle group of %d cells at x %.1f um, rows %d" [llength $cells] [expr {$target / double($dbu)}] $rows]
 }

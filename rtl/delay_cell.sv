@@ -1,4 +1,4 @@
-// Kit delay gate behind a fixed name, sd3 unless SIZE selects the shorter sd2.
+// Kit delay gate behind a fixed name, sd3 unless SIZE selects the shorter sd2 or sd1, or 0 a plain buffer.
 module delay_cell #(
   parameter int SIZE = 3
 ) (
@@ -6,7 +6,17 @@ module delay_cell #(
   output logic x
 );
 
-  if (SIZE == 2) begin : sd2_gen
+  if (SIZE == 0) begin : buf_gen
+    sg13g2_buf_1 u_delay (
+      .A(a),
+      .X(x)
+    );
+  end else if (SIZE == 1) begin : sd1_gen
+    sg13g2_dlygate4sd1_1 u_delay (
+      .A(a),
+      .X(x)
+    );
+  end else if (SIZE == 2) begin : sd2_gen
     sg13g2_dlygate4sd2_1 u_delay (
       .A(a),
       .X(x)

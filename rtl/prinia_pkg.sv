@@ -11,6 +11,7 @@ package prinia_pkg;
   localparam int WIDTH_BITS = 12;                    // pulse width in bins
   localparam int EPOCH_BITS = 16;
   localparam int TIME_BASE_TAP = 1;                  // tap that clocks time_base
+  localparam int DUTY_CELLS = 7;                     // sd1 gates that shorten the high phase of tap 0
 
   // CHANNELS AND FIFOS
   localparam int CHANNELS = 16;

@@ -19,6 +19,8 @@ module tap_line
 
   // LINE
   logic [LINE_TAPS-1:0] taps;
+  logic                 line_root;
+  logic [DUTY_CELLS:0]  duty_chain;
 
   // The line is held low in test mode, so that banks clocked by clk capture a constant and
   // no path from the line is timed at the shift clock.
@@ -26,17 +28,47 @@ module tap_line
     .select(test_mode),
     .clock0(clk),
     .clock1(1'b0),
-    .clock (taps[0])
+    .clock (line_root)
   );
 
-  // Each tap is an sd3 and an sd2 delay gate, about 0.6 ns at the typical corner. Only
-  // half a period of taps is built, because the encoder's position saturates there and
-  // the polarity of tap 0 gives the other half.
+  // DUTY CORRECTION
+  // The clk pad delays the falling edge about 1 ns more than the rising one, so the clock
+  // reaches the line high for about 6 of its 10 ns, and the last position of that half would
+  // be 1.7 ns wide. Tap 0 rises only once a copy of the root delayed by the sd1 chain has
+  // risen, which takes that time back out of the high phase at the typical corner. The pads
+  // and the sd1 gates have no delay in simulation, where the clock is 50% at the line.
+  assign duty_chain[0] = line_root;
+
+  for (genvar index = 0; index < DUTY_CELLS; index++) begin : duty_gen
+    delay_cell #(.SIZE(1)) u_delay (
+      .a(duty_chain[index]),
+      .x(duty_chain[index+1])
+    );
+  end
+
+  clock_and u_duty (
+    .clock_a(line_root),
+    .clock_b(duty_chain[DUTY_CELLS]),
+    .clock  (taps[0])
+  );
+
+  // Each stage is a small buffer, an sd3 and an sd2 delay gate, about 0.65 ns at the typical
+  // corner, so that seven stages span most of each half period there. The buffer takes the
+  // stage from 0.58 to about 0.65 ns, which leaves the last bin of each half short of 0.83 ns
+  // over a wider range of half periods (run 026 at the tree stage). Only
+  // half a period of taps is built, because the encoder's position saturates there and the
+  // polarity of tap 0 gives the other half.
   for (genvar tap = 1; tap < LINE_TAPS; tap++) begin : tap_gen
+    logic first;
     logic middle;
 
-    delay_cell #(.SIZE(3)) u_long (
+    delay_cell #(.SIZE(0)) u_trim (
       .a(taps[tap-1]),
+      .x(first)
+    );
+
+    delay_cell #(.SIZE(3)) u_long (
+      .a(first),
       .x(middle)
     );
 

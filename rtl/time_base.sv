@@ -54,19 +54,20 @@ module time_base
   assign count_rst_n = test_mode ? rst_n : count_rst_sync_n;
 
   // COUNT
-  logic [COARSE_BITS-1:0] binary_q;
-  logic [COARSE_BITS-1:0] binary_next;
+  // The binary count runs one ahead of count_gray, so the half-period copy takes it through the
+  // Gray code alone. The incrementer's carry chain would not fit in the high phase of the
+  // tap clock, which the duty correction of the line shortens to about 4.4 ns at the slow corner.
+  logic [COARSE_BITS-1:0] binary_ahead_q;   // count of the next period
   logic [COARSE_BITS-1:0] gray_next;
 
-  assign binary_next = binary_q + 1'b1;
-  assign gray_next = binary_next ^ (binary_next >> 1);
+  assign gray_next = binary_ahead_q ^ (binary_ahead_q >> 1);
 
   always_ff @(posedge count_clock or negedge count_rst_n) begin
     if (!count_rst_n) begin
-      binary_q <= '0;
+      binary_ahead_q <= COARSE_BITS'(1);
       count_gray <= '0;
     end else begin
-      binary_q <= binary_next;
+      binary_ahead_q <= binary_ahead_q + 1'b1;
       count_gray <= gray_next;
     end
   end
@@ -82,14 +83,10 @@ module time_base
   end
 
   // CLK DOMAIN
-  // The rising-edge count is sampled, one tap-clock launch ahead of the clk edge that takes
-  // it, and incremented so that now_coarse is the index of the current period. The half
+  // The count one ahead is sampled, one tap-clock launch ahead of the clk edge that takes it,
+  // so that now_coarse is the index of the current period. The half
   // copy would leave only half a period less the tap delay for this path. The wrap is found
   // from now_coarse, so only a flop-to-flop path crosses from the tap clock.
-  logic [COARSE_BITS-1:0] now_next;
-
-  assign now_next = binary_q + 1'b1;
-
   logic wrapping;
 
   assign wrapping = &now_coarse;
@@ -100,7 +97,7 @@ module time_base
       wrap <= 1'b0;
       epoch <= '0;
     end else begin
-      now_coarse <= now_next;
+      now_coarse <= binary_ahead_q;
       wrap <= wrapping;
       epoch <= epoch + EPOCH_BITS'(wrapping);
     end
