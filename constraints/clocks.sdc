@@ -1,5 +1,11 @@
 # CORE CLOCK
-create_clock -name clk -period $clk_period [get_ports clk]
+# The board may run clk from 45% to 55% duty. The duty checks set CLK_DUTY to each end, and every
+# other run times a 50% clock.
+set clk_duty 50.0
+if {[info exists ::env(CLK_DUTY)]} {
+    set clk_duty $::env(CLK_DUTY)
+}
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period * $clk_duty / 100.0}]] [get_ports clk]
 
 # FORWARDED CLOCK
 # out_clk leaves through an inverter and a delay chain, so its rising edge

@@ -11,6 +11,10 @@ CURRENT_DIR ?= $(SIGNOFF_RUN)/ir
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 CHECK_CORNERS = slow typ fast
 CHECK_MODES = func shift capture bist
+# The board's clk duty-cycle range at the pin; the duty checks time both ends and 50%.
+DUTY_LOW = 45
+DUTY_HIGH = 55
+CHECK_DUTIES = $(DUTY_LOW) 50 $(DUTY_HIGH)
 CHECK_OPENROAD = openroad -no_init -exit -threads 4
 
 .PHONY: own-layout-checks own-layout-checks-fail clock-tree clock-tree-corner count-windows count-windows-corner \
@@ -20,11 +24,11 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 4
         spare-distance-taken-fails spare-distance-kind-fails decap-gaps-fails
 
 own-layout-checks:
-	@failed=; for check in clock-tree count-windows utilization current-density tm2-spacing spare-distance decap-gaps; do \
+	@failed=; for check in clock-tree count-windows duty-timing utilization current-density tm2-spacing spare-distance decap-gaps; do \
 	  $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own layout checks failed:$$failed"; exit 1; fi
 
-own-layout-checks-fail: clock-tree-fails clock-tree-gate-fails count-windows-fails clock-slew-fails current-density-fails \
+own-layout-checks-fail: clock-tree-fails clock-tree-gate-fails count-windows-fails count-windows-bin-fails duty-timing-fails clock-slew-fails current-density-fails \
                         tm2-spacing-fails spare-distance-fails spare-distance-taken-fails spare-distance-kind-fails \
                         decap-gaps-fails
 
@@ -33,7 +37,7 @@ own-layout-checks-fail: clock-tree-fails clock-tree-gate-fails count-windows-fai
 define own_check
 	@mkdir -p $(OWN_DIR)/logs
 	@$(2) > $(OWN_DIR)/logs/$(1).log 2>&1; status=$$?; \
-	grep -aE "^(PASS|FAIL|over|violation|no decap|taken|kind|any kind|whole core|corner|worst|latest|earliest|banks|count_gray|first half|second half|duty cycle)" $(OWN_DIR)/logs/$(1).log; \
+	grep -aE "^(PASS|FAIL|over|violation|no decap|taken|kind|any kind|whole core|corner|worst|latest|earliest|banks|count_gray|first half|second half|duty cycle|widest)" $(OWN_DIR)/logs/$(1).log; \
 	grep -aqE "^(PASS|FAIL)" $(OWN_DIR)/logs/$(1).log || { tail -5 $(OWN_DIR)/logs/$(1).log; status=1; }; \
 	exit $$status
 endef
@@ -59,22 +63,28 @@ clock-slew-run:
 	  SPEF_DIR=$(SPEF_DIR) PARASITICS=$(PARASITICS) MODE_SDC=$(MODE_SDC) $(CHECK_OPENROAD) flow/checks/clock_slew.tcl)
 
 # COUNT-COPY WINDOWS
-# Half periods, count-copy windows and fine bins at every capture bank, one corner a session. The
-# duty-cycle range that holds at every corner is the overlap of the three.
+# Half periods, count-copy windows and fine bins at every capture bank, one corner and duty cycle a
+# session: each end of the board's range and 50%, where the typical corner's bins are judged.
 count-windows:
-	@status=0; for corner in $(CHECK_CORNERS); do \
-	  $(CHECKS_MAKE) count-windows-corner CORNER=$$corner || status=1; done; \
-	grep -ah "^duty cycle at the clk pin" $(foreach corner,$(CHECK_CORNERS),$(OWN_DIR)/logs/count_windows_$(corner).log) | \
-	  tr -d '%' | awk -v corners=$(words $(CHECK_CORNERS)) '{ low = (NR == 1 || $$(NF-2) > low) ? $$(NF-2) : low; \
-	  high = (NR == 1 || $$NF < high) ? $$NF : high } END { if (NR != corners) { print "FAIL: duty-cycle range missing at " corners - NR " corners"; exit 1 } \
-	  if (low > high) { print "FAIL: no duty cycle at the clk pin holds every window at every corner"; exit 1 } \
-	  printf "duty cycle at the clk pin for which every window holds at every corner: %.1f%% to %.1f%%\n", low, high }' || status=1; \
-	exit $$status
+	@status=0; for corner in $(CHECK_CORNERS); do for duty in $(CHECK_DUTIES); do \
+	  $(CHECKS_MAKE) count-windows-corner CORNER=$$corner CLK_DUTY=$$duty || status=1; done; done; \
+	echo "count-copy windows and fine bins at $(DUTY_LOW)%, 50% and $(DUTY_HIGH)% duty at every corner:\
+	  $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 count-windows-corner:
-	$(call own_check,count_windows_$(CORNER),CHECK_DB=$(LAYOUT_DB) CORNER=$(CORNER) SPEF_DIR=$(SPEF_DIR) \
-	  MODE_SDC=constraints/func.sdc PARASITICS=$(PARASITICS) WINDOW_REPORT=$(OWN_DIR)/count_windows_$(CORNER).csv \
-	  $(CHECK_OPENROAD) flow/checks/count_windows.tcl)
+	$(call own_check,count_windows_$(CORNER)_$(CLK_DUTY),CHECK_DB=$(LAYOUT_DB) CORNER=$(CORNER) CLK_DUTY=$(CLK_DUTY) \
+	  SPEF_DIR=$(SPEF_DIR) MODE_SDC=constraints/func.sdc PARASITICS=$(PARASITICS) \
+	  WINDOW_REPORT=$(OWN_DIR)/count_windows_$(CORNER)_$(CLK_DUTY).csv $(CHECK_OPENROAD) flow/checks/count_windows.tcl)
+
+# OUTPUT PORT AND HALF-PERIOD PATHS AT THE ENDS OF THE DUTY RANGE
+duty-timing:
+	@status=0; for corner in $(CHECK_CORNERS); do for duty in $(DUTY_LOW) $(DUTY_HIGH); do \
+	  $(CHECKS_MAKE) duty-timing-run CORNER=$$corner CLK_DUTY=$$duty || status=1; done; done; exit $$status
+
+duty-timing-run:
+	$(call own_check,duty_timing_$(CORNER)_$(CLK_DUTY),CHECK_DB=$(LAYOUT_DB) CORNER=$(CORNER) CLK_DUTY=$(CLK_DUTY) \
+	  SPEF_DIR=$(SPEF_DIR) MODE_SDC=constraints/func.sdc PARASITICS=$(PARASITICS) \
+	  $(CHECK_OPENROAD) flow/checks/duty_timing.tcl)
 
 # AREA AND POWER GRID
 utilization:
@@ -167,9 +177,24 @@ spare-distance-kind-fails: $(OWN_DIR)/tests/taken_spare_kind.odb
 	  || { echo "taken_spare_kind: the nearest free spare cell of any kind is over the limit too"; exit 1; }
 	@grep -a "^any kind:" $(KIND_LOG)
 
-# The broken copy has no extracted parasitics of its own, so it is timed on the placement estimate.
+# The broken copies have no extracted parasitics of their own, so they are timed on the placement
+# estimate.
 count-windows-fails: $(OWN_DIR)/tests/late_tap_clock.odb
-	$(call expect_failure,count-windows-corner,late_tap_clock,window short,CORNER=slow PARASITICS=estimate)
+	$(call expect_failure,count-windows-corner,late_tap_clock,window short,CORNER=slow CLK_DUTY=50 PARASITICS=estimate)
+
+# Tap 0 follows the line root alone in this copy, so the high half keeps the pad's extra length.
+count-windows-bin-fails: $(OWN_DIR)/tests/no_duty_correction.odb
+	$(call expect_failure,count-windows-corner,no_duty_correction,bin wider than,CORNER=typ CLK_DUTY=50 PARASITICS=estimate)
+
+# A 25% clock moves out_clk 2.5 ns ahead of its 50% place, past the beats' setup window.
+# The checked layout itself is the input here, with a clock outside the board's range.
+duty-timing-fails:
+	@rm -rf $(OWN_DIR)/tests/short_high/logs
+	@if $(CHECKS_MAKE) duty-timing-run OWN_DIR=$(OWN_DIR)/tests/short_high CORNER=slow CLK_DUTY=25; then \
+	  echo "duty-timing-run passed a 25% clock"; exit 1; fi
+	@grep -aqE "^FAIL.*output port setup misses" $(OWN_DIR)/tests/short_high/logs/*.log \
+	  || { echo "duty-timing-run failed the 25% clock for another reason"; exit 1; }
+	@echo "duty-timing-run failed the 25% clock as expected"
 
 decap-gaps-fails: $(OWN_DIR)/tests/missing_decap.odb
 	$(call expect_failure,decap-gaps,missing_decap,hold no decap)

@@ -8,9 +8,13 @@ set skew 0.3
 set ocv 0.05
 set period 10.0
 
+# The widest fine bin that the requirements accept: 12 taps a period.
+set bin_limit [expr {$period / 12.0}]
+
 # TIMING
-# Functional mode with a 50% clock at the pin, at nominal delay. The clk edges at the pin are at 0 and
-# 5 ns, and every arrival below counts from the rising one.
+# Functional mode at nominal delay, with the duty cycle of CLK_DUTY at the pin (50% when unset). The
+# clk edges at the pin are at 0 and 10 x duty ns, and every arrival below counts from the rising one.
+set duty [expr {[info exists ::env(CLK_DUTY)] ? $::env(CLK_DUTY) : 50.0}]
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
@@ -19,8 +23,24 @@ foreach type {-cell_delay -net_delay} {
   set_timing_derate -late $type 1.0
 }
 set parasitics [load_parasitics]
-puts "corner $corner_name, parasitics: $parasitics"
+puts "corner $corner_name, duty cycle at the clk pin $duty%, parasitics: $parasitics"
 set failures {}
+
+# DUTY CORRECTION
+# Tap 0 is the AND of the line root (A) and its delayed copy (B), so it rises with B and falls with
+# A. The timer keeps both arcs for either edge, which would put the falling edge late by the whole
+# delay of the copy. Rising edges are read with the A arc cut, falling edges with the B arc cut.
+set duty_and [get_cells -quiet u_core.u_tap_line.u_duty.u_and]
+if {[llength $duty_and] != 1} {
+  puts "FAIL: duty correction u_core.u_tap_line.u_duty.u_and not found"
+  exit 1
+}
+proc edge_view {edge} {
+  global duty_and
+  unset_disable_timing -from A -to X $duty_and
+  unset_disable_timing -from B -to X $duty_and
+  set_disable_timing -from [expr {$edge eq "rise" ? "A" : "B"}] -to X $duty_and
+}
 
 # BANKS
 # Each capture bank has one flop for each line of the bundle: taps 0 to 7, count_gray and
@@ -104,15 +124,18 @@ foreach bank $banks {
     lappend failures "bank $bank is incomplete in the database"
     continue
   }
+  # count_gray is launched by the rising edge of tap 1, count_gray_half by its falling edge.
+  edge_view rise
   set rises [lmap pin $taps { arrival $pin arrival_max_rise }]
+  lassign [change_span $count_a] a_early a_late
+  edge_view fall
   set falls [lmap pin $taps { arrival $pin arrival_max_fall }]
+  lassign [change_span $count_b] b_early b_late
   set rise [lindex $rises 0]
   set fall [lindex $falls 0]
   set high [expr {$fall - $rise}]
   set low [expr {$period + $rise - $fall}]
 
-  lassign [change_span $count_a] a_early a_late
-  lassign [change_span $count_b] b_early b_late
   set t_a_min [expr {$a_early - $rise}]
   set t_a_max [expr {$a_late - $rise}]
   set t_b_min [expr {$b_early - $fall}]
@@ -124,17 +147,9 @@ foreach bank $banks {
   set b_start [expr {(1 - $ocv) * $t_b_min - $hold - $skew}]
   set b_end [expr {$low - (1 + $ocv) * $t_b_max - $setup_b - $skew}]
 
-  # Fine bins: the first half runs on the rising delays, the second on the falling ones.
-  set stages_rise {}
-  set stages_fall {}
-  for {set tap 1} {$tap < 8} {incr tap} {
-    lappend stages_rise [expr {[lindex $rises $tap] - [lindex $rises [expr {$tap - 1}]]}]
-    lappend stages_fall [expr {[lindex $falls $tap] - [lindex $falls [expr {$tap - 1}]]}]
-  }
-  set name $bank
-  lappend rows [list $name $high $low $t_a_min $t_a_max $t_b_min $t_b_max $a_start $a_end $b_start $b_end \
-    $rises $falls $stages_rise $stages_fall]
-  puts $report [format "%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f" $name $high $low \
+  lappend rows [list $bank $high $low $t_a_min $t_a_max $t_b_min $t_b_max $a_start $a_end $b_start $b_end \
+    $rises $falls]
+  puts $report [format "%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f" $bank $high $low \
     $t_a_min $t_a_max $t_b_min $t_b_max $setup_a $setup_b $a_start $a_end $b_start $b_end]
 }
 close $report
@@ -166,11 +181,13 @@ if {[llength $rows]} {
     if {$margin < 0} { lappend failures [format "window short: %s by %.3f ns at %s" $label [expr {-$margin}] $bank] }
   }
 
-  # Stage delays below the last reached position, and the last reached position of each half.
-  foreach {half edges stages length} {first 11 13 1 second 12 14 2} {
-    set delays [lsort -real [concat {*}[lmap row $rows { lindex $row $stages }]]]
+  # Fine bins of each half: one stage for every position below the last reached one, and the rest
+  # of the half for that one. The first half runs on the rising delays, the second on the falling.
+  set widest {0.0 {}}
+  foreach {half edges length} {first 11 1 second 12 2} {
+    set widths {}
     set last_positions {}
-    set last_widths {}
+    set half_widest {0.0 {}}
     foreach row $rows {
       set times [lindex $row $edges]
       set start [lindex $times 0]
@@ -179,27 +196,39 @@ if {[llength $rows]} {
       for {set tap 1} {$tap < 8} {incr tap} {
         if {[lindex $times $tap] - $start < $half_length} { set position $tap }
       }
-      set bin_start [expr {$position == 0 ? 0.0 : [lindex $times $position] - $start}]
-      lappend last_positions [expr {$position}]
-      lappend last_widths [expr {$half_length - $bin_start}]
+      set bins {}
+      for {set tap 1} {$tap <= $position} {incr tap} {
+        lappend bins [expr {[lindex $times $tap] - [lindex $times [expr {$tap - 1}]]}]
+      }
+      lappend bins [expr {$half_length - ([lindex $times $position] - $start)}]
+      lappend widths {*}$bins
+      lappend last_positions $position
+      set row_widest [tcl::mathfunc::max {*}$bins]
+      if {$row_widest > [lindex $half_widest 0]} { set half_widest [list $row_widest [lindex $row 0]] }
     }
-    set last_positions [lsort -integer -unique $last_positions]
-    set last_widths [lsort -real $last_widths]
-    puts [format "%s half: stage delay %.3f to %.3f ns, last reached position %s, %.3f to %.3f ns wide" $half \
-      [lindex $delays 0] [lindex $delays end] [join $last_positions " or "] [lindex $last_widths 0] [lindex $last_widths end]]
+    set widths [lsort -real $widths]
+    puts [format "%s half: bins %.3f to %.3f ns, last reached position %s, widest at %s" $half \
+      [lindex $widths 0] [lindex $widths end] [join [lsort -integer -unique $last_positions] " or "] [lindex $half_widest 1]]
+    if {[lindex $half_widest 0] > [lindex $widest 0]} { set widest $half_widest }
+  }
+  puts [format "widest bin %.3f ns at %s (limit %.3f ns at the typical corner with a 50%% clock)" \
+    {*}$widest $bin_limit]
+  if {$corner eq "typ" && $duty == 50.0 && [lindex $widest 0] > $bin_limit} {
+    lappend failures [format "bin wider than %.3f ns: %.3f ns at %s" $bin_limit {*}$widest]
   }
 
   # Duty cycle at the pin. A high time of D x 10 ns moves the falling edge and everything launched from
-  # it by 10 D - 5 ns, so count_gray's end margin grows by that amount and count_gray_half's shrinks.
+  # it, so count_gray's end margin grows with D and count_gray_half's shrinks. The range is read off
+  # this run's margins; the runs at each end of the board's range measure it.
   set a_end [lindex [worst $rows 8] 0]
   set b_end [lindex [worst $rows 10] 0]
-  set duty_low [expr {50.0 - 10.0 * $a_end}]
-  set duty_high [expr {50.0 + 10.0 * $b_end}]
+  set duty_low [expr {$duty - 10.0 * $a_end}]
+  set duty_high [expr {$duty + 10.0 * $b_end}]
   puts [format "duty cycle at the clk pin for which every window holds: %.1f%% to %.1f%%" $duty_low $duty_high]
 }
 
 foreach failure $failures { puts "FAIL: $failure" }
 if {[llength $failures] == 0} {
-  puts [format "PASS: count-copy windows at %s, every one of %d banks inside its window" $corner [llength $rows]]
+  puts [format "PASS: count-copy windows at %s with a %s%% clock, every one of %d banks inside its window" $corner $duty [llength $rows]]
 }
 exit [expr {[llength $failures] > 0}]
