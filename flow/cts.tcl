@@ -233,8 +233,32 @@ proc drive_inputs {driver_net inputs name x y} {
 # Each gate moves to the centre of its leaf buffers first. Where the placer left it, near the logic
 # of its enable, it stood up to 916 um from its flops (run 025: FIFO 1's write pointer gate, nine
 # flops within 70 um), and the mean delay below a gate followed that distance (correlation 0.80) from
-# 0.41 to 0.90 ns. The enable's longer wire is left to timing repair.
+# 0.41 to 0.90 ns. A gate that moves farther than enable_reach from the driver of its enable gets a
+# strong buffer beside that driver for its own enable wire. Timing repair did not mend these wires
+# in run 025: merger head 0's enable ended 0.166 pF behind a nand3_1 and 0.211 pF behind a nor2_2,
+# and missed setup by 0.232 ns at the slow corner, since a gate also takes its clock earlier than
+# its flops.
+proc buffer_enable {gate} {
+  global block db dbu enable_reach enable_buffer
+  set pin [$gate findITerm GATE]
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  lassign [$pin getAvgXY] found x y
+  lassign [$driver getAvgXY] found dx dy
+  if {abs($x - $dx) + abs($y - $dy) <= $enable_reach * $dbu} { return 0 }
+  set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer] [$gate getName]_enable]
+  place_beside $buffer $dx $dy
+  set out [odb::dbNet_create $block [$gate getName]_enable]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $pin disconnect
+  $pin connect $out
+  return 1
+}
+
 set gates 0
+set enable_buffers 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
   set net [[$inst findITerm GCLK] getNet]
@@ -248,6 +272,7 @@ foreach inst [$block getInsts] {
     incr sum_y $y
   }
   place_beside $inst [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]
+  incr enable_buffers [buffer_enable $inst]
   lassign [$inst getLocation] x y
   set index 0
   foreach part [split_pins $leaves $cts_cluster_size $group_span] {
@@ -271,7 +296,8 @@ foreach input $group_inputs {
   drive_inputs [[$group findITerm X] getNet] $leaves [$group getName]_drive $x $y
   $input connect $tap_net
 }
-puts "clock gates: $gates; ungated flops [llength $register_pins] behind [llength $leaf_inputs] leaf and\
+puts "clock gates: $gates, enable buffers: $enable_buffers"
+puts "ungated flops [llength $register_pins] behind [llength $leaf_inputs] leaf and\
  [llength $group_inputs] group buffers"
 global_connect
 detailed_placement

@@ -91,7 +91,7 @@ remove_rebuffer_chains $block 10
 # scan_en is free in capture and may change at the clk edge, while its tree reaches the nearest
 # scan-enable pins about 2 ns before the clock tree does (release 1.0: hold -1.630 ns at slow,
 # -0.758 ns at fast). This session times it from the mean clock arrival, so repair cannot see that
-# miss either. Four delay cells, about 2.8 ns at slow and 1.3 ns at fast, sit between its pad and
+# miss either. Eight delay cells, about 5.6 ns at slow and 2.6 ns at fast, sit between its pad and
 # the tree. Its setup has the 40 ns scan clock less the tester's 10 ns.
 foreach {port cells} $port_hold_delays {
   # A second round finds the cells of the first in place.
@@ -157,7 +157,16 @@ set_false_path -to [get_clocks {tap_clock tap_clock_inverted}]
 # scan inputs (SCD) of capture banks. Paths from the input ports stay in this pass: run 014 cut
 # every data input here, and sign-off then read -0.220 ns at the fast corner in shift and capture
 # from spi_cs_n into its synchronizer's data input.
-set_false_path -hold -from [all_registers] -to [get_pins */D]
+# Paths from the capture banks into the channel copies are the exception: their functional paths
+# are bounded by a clk period of set_max_delay, and run 025 missed their hold in shift by up to
+# 0.072 ns at every corner, the bank muxes taking clk ahead of the gated copy registers.
+set bank_registers [get_cells -quiet *.bank_*_q*]
+set other_registers {}
+foreach register [all_registers] {
+  if {![string match *bank_*_q* [get_full_name $register]]} { lappend other_registers $register }
+}
+puts "shift hold pass: [llength $bank_registers] capture bank registers may take hold buffers at data inputs"
+set_false_path -hold -from $other_registers -to [get_pins */D]
 repair_timing -hold -hold_margin $eco_shift_hold_margin
 unset_case_analysis [get_ports scan_en]
 unset_disable_timing -from A0 -to X $clock_muxes

@@ -87,6 +87,8 @@ set balance_late 0.3                  ;# ns after the mean: the sink moves one l
 set balance_early 0.3                 ;# ns before the mean: the sink gets a buffer in front
 set balance_reach 450.0               ;# um from the sink to the net it moves to
 set balance_buffer sg13g2_buf_4
+set enable_reach 150.0                ;# um from a moved gate to its enable's driver before the enable gets a buffer
+set enable_buffer sg13g2_buf_4
 set hang_reach 150.0                  ;# held clock pins join tree nets within this distance
 set clock_layers {Metal3 Metal5}
 set setup_margin 0.0
@@ -124,4 +126,4 @@ set eco_hold_margin 0.1
 # at the fast corner (SPI registers into the SPI slave's scan inputs) after a 0.05 ns margin.
 # Setup in these modes has over 16 ns to spare.
 set eco_shift_hold_margin 0.15
-set port_hold_delays {spi_mosi 2 spi_cs_n 1 scan_en 4}   ;# delay cells behind each pad
+set port_hold_delays {spi_mosi 2 spi_cs_n 1 scan_en 8}   ;# delay cells behind each pad
