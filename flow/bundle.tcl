@@ -115,6 +115,9 @@ foreach target [lsort -integer [dict keys $groups]] {
     }
     lappend layout $inst $x $row
     incr x $width
+    # Repair may size a time base cell up in place, and a FIRM neighbour would then overlap it
+    # (a count reset flop went from sdfrbpq_1 to sdfrbpq_2 in a tree-stage trial).
+    if {$inst in $time_base_clock_cells} { incr x [expr {8 * $site_width}] }
   }
   set rows [expr {$row + 1}]
   set x0 [expr {$target - $block_width / 2}]

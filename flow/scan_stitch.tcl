@@ -33,8 +33,8 @@ proc output_net {inst pin} {
   return $net
 }
 
-# The time base flops run on the tap line, up to 1.2 ns after clk at the slow corner, and sign-off
-# times their scan inputs in functional use too. Where a chain enters such a flop from another
+# The time base flops run on the tap line, about 2.5 ns after clk at the slow corner behind the
+# line's duty correction, and sign-off times their scan inputs in functional use too. Where a chain enters such a flop from another
 # clock, delay cells stand in front of its scan input.
 proc delay_chain {inst net} {
   global scan_delay_cells

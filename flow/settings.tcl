@@ -60,7 +60,7 @@ set bundle_row_depth 60.0            ;# bundle cells sit this far below the top 
 set scan_chains 4
 set scan_flop_pattern {sg13g2_sdf*}
 set tap_clock_pattern {u_core.u_time_base.*_clock}   ;# clock nets of the flops on the tap line
-set scan_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+set scan_delay_cells [lrepeat 5 sg13g2_dlygate4sd3_1]   ;# run 026: three left -0.319 ns at slow
 
 # SPARE CELLS
 set spare_pitch 170.0

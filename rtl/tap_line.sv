@@ -88,7 +88,18 @@ module tap_line
   logic [LINES-1:0]             root;
   logic [TRUNKS-1:0][LINES-1:0] trunk;
 
-  assign lines = {count_gray_half, count_gray, taps};
+  // Tap 0 reaches its root repeater through an sd1 gate, as every other tap does through its
+  // stage's last delay gate. Straight from the AND, its repeater took a sharper edge and tap 0
+  // reached the banks about 0.17 ns early against the others, which widened the first bin of each
+  // half (0.82 ns at the typical corner in run 026's route, against 0.60 to 0.70 for the rest).
+  logic tap0_bundle;
+
+  delay_cell #(.SIZE(1)) u_tap0_match (
+    .a(taps[0]),
+    .x(tap0_bundle)
+  );
+
+  assign lines = {count_gray_half, count_gray, taps[LINE_TAPS-1:1], tap0_bundle};
 
   for (genvar line = 0; line < LINES; line++) begin : root_gen
     bundle_repeater #(.DRIVE(8)) u_repeater (
