@@ -219,7 +219,7 @@ The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2
 Clocks and port timing
 ----------------------
 
-``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and each hit bank takes the count copy that is not changing in its half. The clock pad delays the falling edge by about 1 ns more than the rising one, so with a 50% clock at the pin the halves are about 6.1 and 3.9 ns long at the banks (slow corner). Every count-copy window holds for a duty cycle at the ``clk`` pin from 20.9% to 55.7% at every corner (runs 020 and 022, ``make count-windows``; run 016: 21.7% to 55.5%), and the board must keep the clock inside that range, for example at 50% +/- 5%, with the 1 ns edges that the constraints assume. The bin widths at each corner are in the Prinia-TDC specification, section Encoder, and code-density calibration takes them out.
+``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and each hit bank takes the count copy that is not changing in its half. The clock pad delays the falling edge by about 1 ns more than the rising one, and the tap line's duty correction takes that back out, so with a 50% clock at the pin the halves are about 5.1 and 4.9 ns long at the banks (typical corner). The board must keep the clock at the pin between 45% and 55% duty, with the 1 ns edges that the constraints assume. The count-copy windows and the output port are checked at both ends of that range at every corner (``make count-windows`` and ``make duty-timing``; run 026: smallest window margin 0.36 ns, output setup slack 0.888 ns and hold slack 0.824 ns). The bin widths at each corner are in the Prinia-TDC specification, section Encoder, and code-density calibration takes them out.
 
 .. list-table:: Port budgets at the pins
    :header-rows: 1
@@ -427,7 +427,7 @@ The full list, with what has been done about each item since, is in the Prinia-T
 
 - Setup at 100 MHz passes at every corner in every mode (+0.046 ns at the slow corner in the functional and memory test modes in runs 020 and 022, from the memory test's hold register into a FIFO write pointer; run 019: +0.105 ns).
 - Hold, removal and recovery pass at every corner in every mode (hold +0.022 ns at the typical corner in runs 019, 020 and 022; run 016: +0.098 ns at fast). The input budgets count from the clock pin.
-- The count-copy windows hold at every capture bank and corner for a duty cycle at the ``clk`` pin from 20.9% to 55.7% in runs 019, 020 and 022 (run 016: 21.7% to 55.5%; see Clocks and port timing).
+- Revision 2.0: the count-copy windows hold at every capture bank and corner at 45%, 50% and 55% duty at the ``clk`` pin, and so does the output port, in run 026's routed layout on the flow's extraction (see Clocks and port timing); the sign-off layout of the repaired design is still to be run. Release 1.1 held its windows from 20.9% to 55.7% (runs 020 and 022) but did not time the output port away from 50%.
 - Clock insertion and skew meet the plan's 3.5 ns and 0.8 ns at every corner in runs 019, 020 and 022 (slow 2.874 and 0.656 ns in run 022; run 016 read 0.953 ns of skew at the slow corner).
 - No pin misses a slew, capacitance or fanout limit at any corner in runs 020 and 022 (run 019 had three pins a few percent over at the slow corner, which the setup ECO stage now buffers). No clock pin's slew is over 150 ps (67.3 ps at most at the typical corner in run 022; run 020: 66.8 ps). Sign-off holds ``scan_en`` constant in every mode of release 1.0, so its tree is not judged there. With it free and moving as early as the ``clk`` edge at the pin, its tree has no slew, capacitance or fanout miss on run 020's database, but hold into the scan-enable pins fails by up to 1.63 ns at the slow corner: on release 1.0 the tester must move ``scan_en`` no earlier than 1.63 ns after the ``clk`` edge at the pin (the worst miss, with the 0.05 ns of hold uncertainty in it), so 2 ns or later, for example at the quarter period of the scan clock as for the other test pins. Release 1.1 adds a delay at the pad that removes this condition: with ``scan_en`` free and moving anywhere from the ``clk`` edge to 10 ns after it, its hold into the scan-enable pins is +0.770, +0.397 and +0.181 ns at the slow, typical and fast corners, its setup +21.850 ns or more, and its tree has no slew, capacitance or fanout miss (run 022). On release 1.1 the tester may therefore move ``scan_en`` at the quarter period of the scan clock, as for the other test pins, or at any time up to 10 ns after the ``clk`` edge.
 - The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so its verdict on releases 1.0 and 1.1 is SIGNOFF OPEN.

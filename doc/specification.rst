@@ -80,31 +80,13 @@ Time base and tap line
 Tap line
 ~~~~~~~~
 
-The tap line is driven from its own branch at the clock root through a ``clock_mux`` (``u_root``), whose output is tap 0. Tap i is tap 0 delayed by i stages, and each stage is one ``sg13g2_dlygate4sd3_1`` followed by one ``sg13g2_dlygate4sd2_1`` (``delay_cell`` with ``SIZE`` 3 and 2). A single ``sg13g2_dlygate4sd3_1`` gives only about 0.4 ns at the typical corner, which is why each stage has two gates.
+The tap line is driven from its own branch at the clock root through a ``clock_mux`` (``u_root``). Tap i is tap 0 delayed by i stages, and each stage is one ``sg13g2_buf_1``, one ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd2_1`` (``delay_cell`` with ``SIZE`` 0, 3 and 2), about 0.65 ns at the typical corner. A single ``sg13g2_dlygate4sd3_1`` gives only about 0.4 ns there, and the buffer takes the stage from about 0.58 ns to 0.65 ns, so that seven stages span most of each half period.
+
+The clock pad delays the falling edge of ``clk`` more than the rising one, by about 1.1 ns at the slow corner and 0.9 ns at the fast corner with the 1 ns input transition of the port constraints, so with a 50% clock at the pin the clock reaches the line high for about 6 of its 10 ns. Tap 0 is therefore the AND (``clock_and``, ``u_duty``) of the root and a copy of it delayed by seven ``sg13g2_dlygate4sd1_1`` gates (``DUTY_CELLS``). Tap 0 rises with the delayed copy and falls with the root, which takes about 0.9 ns out of the high phase at the typical corner, 1.4 ns at slow and 0.6 ns at fast. The pads and the sd1 and buffer gates have no delay in simulation, where the line sees a 50% clock.
 
 The RTL describes 16 taps, but the encoder reads taps 0 to 7 only. Its position saturates at 7 (DR-2 in the Prinia-TDC design review table), so no tap beyond 7 can change the code. Synthesis therefore removes stages 8 to 15 together with their repeaters and bank flops, and the line as laid out is tap 0 and seven stages, about half a period long.
 
-.. list-table:: Stage delay (STA, light load)
-   :header-rows: 1
-
-   * - Corner
-     - One stage, rising
-     - One stage, falling
-     - Taps 1 to 7, rising
-   * - slow (1.08 V, 125 C)
-     - 0.938 ns
-     - 0.991 ns
-     - 6.57 ns
-   * - typical (1.20 V, 25 C)
-     - 0.594 ns
-     - 0.623 ns
-     - 4.16 ns
-   * - fast (1.32 V, -40 C)
-     - 0.403 ns
-     - 0.419 ns
-     - 2.82 ns
-
-Taps 0 to 7, ``count_gray`` and ``count_gray_half`` travel together as one bundle of 40 lines to 17 destinations (channels 0 to 15, then ``t0_capture`` at index 16). Every line passes one root repeater (``sg13g2_buf_8``) beside the line and one trunk repeater (``sg13g2_buf_4``) for each group of four destinations, which is five trunks. A trunk repeater drives at most eight bank flops, so each bank sees the same relation between taps and count as the line. CTS must not buffer the bundle. ``tap_clock`` (tap ``TIME_BASE_TAP`` = 1) is returned to ``time_base``.
+Taps 0 to 7, ``count_gray`` and ``count_gray_half`` travel together as one bundle of 40 lines to 17 destinations (channels 0 to 15, then ``t0_capture`` at index 16). Every line passes one root repeater (``sg13g2_buf_8``) beside the line and one trunk repeater (``sg13g2_buf_4``) for each group of four destinations, which is five trunks. Tap 0 reaches its root repeater through one ``sg13g2_dlygate4sd1_1`` (``u_tap0_match``), as every other tap does through its stage's last delay gate, so that all root repeaters see the same kind of edge. A trunk repeater drives at most eight bank flops, so each bank sees the same relation between taps and count as the line. CTS must not buffer the bundle. ``tap_clock`` (tap ``TIME_BASE_TAP`` = 1) is returned to ``time_base``, whose clock mux, half-period inverter and mux and count reset synchronizer the flow places beside tap 1.
 
 In ``shift`` and ``capture`` modes ``u_root`` holds the line at 0. Every bank is then clocked by ``clk`` and captures a constant, and no path from the line is timed at the shift clock.
 
@@ -115,53 +97,38 @@ The fine code is 4 bits, ``{polarity, position}``. The polarity is the inverse o
 
 With a phase p after the start of a half period and a stage delay d, the position is floor(p / d), saturated at 7. In the first half the rising edge runs down the line and d is the rising delay. In the second half it is the falling delay. The code is monotonic at every corner, and only the last reached bin of each half changes width.
 
-.. list-table:: Fine bins at the capture banks, ranges over the 33 banks (run 016, 50% clock at the pin)
+The widest bin at the typical corner, with a 50% clock at the pin, must stay under 10/12 ns (0.833 ns), the bin of the 12 taps a period that the requirements accept. ``make count-windows`` measures the arrival of every tap at the D pins of every bank, reads the half periods and every bin of each half, and fails when that bin is wider. The stage delays spread from tap to tap, because each tap drives its own root repeater and wire, and code-density calibration takes the spread out.
+
+.. list-table:: Fine bins at the capture banks, ranges over the 33 banks (run 026, routed layout, flow extraction, 50% clock at the pin)
    :header-rows: 1
 
    * - Corner
-     - Half
-     - Length
-     - Positions below the last, one stage each
+     - Half periods, tap 0 high / low
+     - Bins
      - Last reached position
+     - Widest bin
    * - slow
-     - first (tap 0 high)
-     - 6.10 to 6.14 ns
-     - 0 to 5, 0.75 to 1.29 ns
-     - 6, 0.11 to 0.28 ns (7 not reached)
-   * - slow
-     - second
-     - 3.86 to 3.90 ns
-     - 0 to 2, 0.83 to 1.31 ns
-     - 3, 0.57 to 0.69 ns (4 to 7 not reached)
+     - 4.655 to 4.693 / 5.307 to 5.345 ns
+     - 0.216 to 1.306 ns
+     - 4 in both halves
+     - 1.306 ns
    * - typical
-     - first
-     - 5.98 to 6.01 ns
-     - 0 to 6, 0.48 to 0.81 ns
-     - 7, 1.69 to 1.82 ns
-   * - typical
-     - second
-     - 4.00 to 4.02 ns
-     - 0 to 5, 0.52 to 0.81 ns
-     - 6, 0.10 to 0.22 ns (7 not reached)
+     - 5.089 to 5.116 / 4.884 to 4.911 ns
+     - 0.027 to 0.828 ns
+     - 7 / 6 or 7
+     - 0.828 ns (limit 0.833 ns)
    * - fast
-     - first
-     - 5.87 to 5.88 ns
-     - 0 to 6, 0.32 to 0.54 ns
-     - 7, 2.99 to 3.09 ns
-   * - fast
-     - second
-     - 4.12 to 4.13 ns
-     - 0 to 6, 0.35 to 0.54 ns
-     - 7, 1.12 to 1.23 ns
+     - 5.287 to 5.299 / 4.701 to 4.713 ns
+     - 0.328 to 2.178 ns
+     - 7 in both halves
+     - 2.178 ns
 
-The clock pad delays the falling edge of ``clk`` more than the rising one, by about 1.1 ns at the slow corner and 0.9 ns at the fast corner with the 1 ns input transition of the port constraints. With a 50% clock at the pin, the half period in which tap 0 is high is therefore about 6.1 ns long at the banks and the other about 3.9 ns. The estimate of 5.0 +/- 0.4 ns with which the line was sized did not hold. The stage delays also spread from tap to tap, because each tap drives its own root repeater and wire. The code stays monotonic at every corner, and only the last reached bin of each half changes with the half period. At the slow corner the second half ends in position 3, so a hit there is resolved in four bins of about 1 ns. Code-density calibration takes all of this out.
-
-The table comes from ``make count-windows`` on the final layout with sign-off's extraction, at nominal delay, with the arrivals of each tap at the D pins of every bank.
+In run 026 the widest bin at the typical corner was the first of each half at channel 15 (0.819 ns rising, 0.828 ns falling, against 0.60 to 0.70 ns for the other stages), because tap 0's root repeater took the sharp edge of the AND. ``u_tap0_match`` gives tap 0 the edge of a delay gate like the others. It is measured at the tree stage only so far, on the placement estimate: the first stage at the banks became 0.51 to 0.65 ns and the widest bin at the typical corner 0.742 ns, the last one of the first half (0.769 ns without the match). At the slow corner the line is longer than each half, and at the fast corner shorter, so the last bin there widens to about 2 ns. Only the typical corner is bound.
 
 Count copies
 ~~~~~~~~~~~~
 
-``time_base`` holds a binary count B clocked by the rising edge of ``tap_clock``. It drives two Gray copies into the bundle:
+``time_base`` counts periods at the rising edge of ``tap_clock``. Let B be the count of the current period. The binary register holds B + 1, so that the half-period copy needs only the Gray code of a register in the high phase of the tap clock, which the duty correction shortens to about 4.5 ns at the slow corner. It drives two Gray copies into the bundle:
 
 - ``count_gray`` (count_a) is Gray(B), registered at the rising edge of tap 1.
 - ``count_gray_half`` (count_b) is Gray(B + 1), registered at the falling edge of tap 1 through ``clock_inverter`` and ``clock_mux``.
@@ -172,7 +139,9 @@ A bank that sees tap 0 high (polarity 0) takes count_b, and one that sees tap 0 
 
 t_a is one rising stage plus the clock mux, the time base's clock buffers and clock-to-Q, and t_b is one falling stage plus the inverter, the mux, the buffers and clock-to-Q. Both are measured at each bank from tap 0 at that bank, over every bit of the copy and both directions. Each copy must change at least a hold time plus skew after the start of its half period, and settle a setup time plus skew before its end. We take 0.05 ns for hold, the bank flop's setup at its pin's slew as the library gives it (up to 0.43 ns at the slow corner), 0.3 ns of skew for the spread of the hit net across a bank, and 5% of the copy's delay on each side for on-chip variation.
 
-.. list-table:: Count-copy windows, worst over the 33 banks (run 016, 50% clock at the pin, ns)
+The board's clock may have a duty cycle from 45% to 55% at the pin. A duty cycle D moves the falling edge of ``clk``, and with it tap 0's falling edge and count_b, by (D - 50%) of 10 ns, so count_a gains that time before the end of its half and count_b loses it. ``make count-windows`` runs at 45%, 50% and 55% at every corner, with the clock of that duty cycle in the constraints, and fails when any margin at any bank is negative.
+
+.. list-table:: Count-copy windows, worst over the 33 banks (run 026, routed layout, flow extraction, 50% clock at the pin, ns)
    :header-rows: 1
 
    * - Corner
@@ -183,39 +152,37 @@ t_a is one rising stage plus the clock mux, the time base's clock buffers and cl
      - count_b margin after tap 0 falls
      - count_b margin before tap 0 rises
    * - slow
-     - 1.83 to 2.38
-     - 1.38
-     - 2.83
-     - 1.96 to 2.47
-     - 1.51
-     - 0.55
+     - 1.80 to 2.39
+     - 1.36
+     - 1.44
+     - 2.00 to 2.43
+     - 1.55
+     - 2.03
    * - typical
-     - 1.11 to 1.49
-     - 0.71
-     - 3.84
-     - 1.18 to 1.53
-     - 0.77
-     - 1.86
+     - 1.12 to 1.50
+     - 0.72
+     - 2.98
+     - 1.24 to 1.53
+     - 0.83
+     - 2.75
    * - fast
-     - 0.72 to 0.99
-     - 0.33
-     - 4.36
-     - 0.76 to 1.00
-     - 0.37
-     - 2.62
+     - 0.75 to 0.99
+     - 0.36
+     - 3.79
+     - 0.81 to 1.01
+     - 0.42
+     - 3.19
 
-The smallest margins are 0.33 ns for count_a after the start of its half at the fast corner and 0.55 ns for count_b before the end of the short half at the slow corner.
+At the ends of the range the smallest margin before the end of a half is 0.94 ns (count_a at 45%, slow) and 1.53 ns (count_b at 55%, slow), and the margins after the start are those of the table. Every window holds from 35.6% to 70.3% at the slow corner, which bounds the range.
 
-Tap 1 is the tap that balances these two ends with the measured half periods. On tap 2, the tree database of the first layout gave count_b 0.415 ns too little before the end of the 3.83 ns half at the slow corner (DR-21 in the Prinia-TDC design review), which would put a hit late in that half a whole period off. Tap 1 moves both copies one stage earlier, which leaves the slow end 0.55 ns and costs the fast end about 0.4 ns.
+Tap 1 is the tap that balances the two ends. On tap 2, the tree database of the first layout gave count_b 0.415 ns too little before the end of the short half at the slow corner (DR-21 in the Prinia-TDC design review), which would put a hit late in that half a whole period off.
 
-STA checks the count against the taps with ``tap_clock`` as a generated clock of ``clk`` at the output of tap 1. ``make count-windows``, run by ``make signoff`` on the final layout, measures both half periods, both copies and their four margins at every bank and corner, and fails when a margin is negative or no duty cycle holds every window.
-
-A duty cycle D at the ``clk`` pin moves the falling edge, and with it count_b, by (D - 50%) of 10 ns. count_a then gains that time before the end of its half and count_b loses it, while the margins after the start stay as they are. Every window holds for a duty cycle at the pin from 21.7% to 55.5% (run 016, the slow corner bounds both ends), so a board clock of 50% +/- 5% keeps at least 0.05 ns before the end of the short half.
+STA checks the count against the taps with ``tap_clock`` as a generated clock of ``clk`` at the output of tap 1. Our window check reads rising edges with the undelayed input of ``u_duty`` cut and falling edges with the delayed input cut, because the timer runs either edge through both inputs.
 
 Time base outputs
 ~~~~~~~~~~~~~~~~~
 
-``now_coarse`` is B + 1 sampled at the rising edge of ``clk``. B changes at tap 1 of the previous period, so the path has nearly a full period, and ``now_coarse`` is the index of the period that the ``clk`` edge begins, which is the coarse count that a hit in that period receives. We first sampled the half-period copy here, which left half a period less the tap delay and failed by 2.09 ns after a trial tree.
+``now_coarse`` is the binary register (B + 1) sampled at the rising edge of ``clk``. B changes at tap 1 of the previous period, so the path has nearly a full period, and ``now_coarse`` is the index of the period that the ``clk`` edge begins, which is the coarse count that a hit in that period receives. We first sampled the half-period copy here, which left half a period less the tap delay and failed by 2.09 ns after a trial tree.
 
 ``wrap`` is a one-cycle pulse in the cycle in which ``now_coarse`` is 0, found from ``now_coarse`` so that only a flop-to-flop path crosses from the tap clock. ``epoch`` counts wraps since ``rst_core_n``. The time base runs through the soft reset and the memory test, so the time frame never jumps.
 
@@ -524,7 +491,7 @@ Both paths start at the ``clk`` pad and share the tree down to ``out_port``. The
      - 1.360
      - 2.106
 
-The times are those of the worst setup path, ``out_data[13]`` at every corner, and the worst hold is at ``out_data[5]``. The setup slack is the time by which the beat is ahead, less 4.3 ns, plus the credit for the common part of the two clock paths. The edge keeps its place within 0.07 ns over the corners, because the same kinds of cells and pads lie on both paths. Note that the input pad delays the falling edge of ``clk`` by 1.21 ns and the rising edge by 0.16 ns at the slow corner (1 ns input transition), and that difference is part of the delay of ``out_clk``.
+The times are those of the worst setup path, ``out_data[13]`` at every corner, and the worst hold is at ``out_data[5]``. ``make duty-timing`` times the port, and the whole functional mode, with the clock at 45% and at 55% duty at every corner. An early falling edge moves ``out_clk`` ahead of the beats and costs setup, and a late one costs hold. In run 026's routed layout the port kept 0.888 ns of setup (fast corner, 45%) and 0.824 ns of hold (slow corner, 55%). The setup slack is the time by which the beat is ahead, less 4.3 ns, plus the credit for the common part of the two clock paths. The edge keeps its place within 0.07 ns over the corners, because the same kinds of cells and pads lie on both paths. Note that the input pad delays the falling edge of ``clk`` by 1.21 ns and the rising edge by 0.16 ns at the slow corner (1 ns input transition), and that difference is part of the delay of ``out_clk``.
 
 SPI registers
 -------------
