@@ -247,7 +247,7 @@ proc buffer_enable {gate} {
   lassign [$pin getAvgXY] found x y
   lassign [$driver getAvgXY] found dx dy
   if {abs($x - $dx) + abs($y - $dy) <= $enable_reach * $dbu} { return 0 }
-  set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer] [$gate getName]_enable]
+  set buffer [odb::dbInst_create $block [$db findMaster $enable_buffer] [$gate getName]_enable_buffer]
   place_beside $buffer $dx $dy
   set out [odb::dbNet_create $block [$gate getName]_enable]
   [$buffer findITerm A] connect $net

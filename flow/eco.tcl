@@ -108,6 +108,13 @@ foreach {port cells} $port_hold_delays {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name ${port}_hold_delay -net_name ${port}_delayed
   }
 }
+# The delay cells are kept from repair. This session times scan_en at the 10 ns functional period,
+# where its paths miss setup that the 40 ns scan clock does not, and in run 026 setup repair had
+# sized all eight scan_en cells to buffers (1.1 ns in place of about 5.6 ns at slow), which left
+# hold from scan_en in capture at -0.756 ns.
+foreach inst [$block getInsts] {
+  if {[string match *_hold_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # Removing and inserting buffers on routed nets stops the incremental global router (GRT-0703),
 # so it is done first, and the nets whose pins it changed lose their wires before the router
