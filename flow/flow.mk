@@ -77,6 +77,27 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/stage_times.txt
 endef
 
+# The incremental detailed route that mends the listed nets can itself leave another net in pieces
+# (run 026: the tap-line branch net clock_branch_4_clock, whole after the ECO, open after its
+# reroute). After the first reroute of stage $(1), up to REROUTE_ROUNDS more rounds each check the
+# stage for open nets and route the ones found again in place; the fatal check follows as before.
+# Database names are written as the database writes them (see the first open check).
+REROUTE_ROUNDS ?= 2
+define reroute_rounds
+	@for round in $$(seq 1 $(REROUTE_ROUNDS)); do \
+	  start=$$(date +%s); \
+	  EXTRACT_STAGE=$(1) $(OPENROAD) flow/open_check.tcl > $(FLOW_DIR)/logs/$(1)_round$${round}_check.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/$(1)_round$${round}_check.log; exit 1; }; \
+	  sed -i -e 's/\\\[/[/g' -e 's/\\\]/]/g' -e 's/\[/\\[/g' -e 's/\]/\\]/g' $(FLOW_DIR)/reports/$(1)_opens.txt; \
+	  count=$$(grep -c . $(FLOW_DIR)/reports/$(1)_opens.txt || true); \
+	  echo "$(1) round $$round: $$count open nets $$(tr '\n' ' ' < $(FLOW_DIR)/reports/$(1)_opens.txt)"; \
+	  [ "$$count" -gt 0 ] || break; \
+	  REROUTE_FROM=$(1) REROUTE_TO=$(1) $(OPENROAD) flow/reroute.tcl > $(FLOW_DIR)/logs/$(1)_round$${round}.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/$(1)_round$${round}.log; exit 1; }; \
+	  echo "$(1)_round$$round $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/stage_times.txt; \
+	done
+endef
+
 # SYNTHESIS
 # ORFS is called through ORFS_MAKE, not MAKE, so that make -n only lists the synthesis.
 ORFS_MAKE = $(MAKE) -C $(FLOW_HOME)
@@ -206,12 +227,12 @@ $(eval $(call stamp,drt,flow/detail_route.tcl $(SETTINGS_FILES),grt))
 $(eval $(call stamp,extract,flow/extract.tcl $(SETTINGS_FILES),drt))
 $(eval $(call stamp,eco,flow/eco.tcl flow/rebuffer_chains.tcl flow/electrical_fix.tcl flow/opens.tcl $(SETTINGS_FILES) $(SDC_FILES),extract))
 $(eval $(call stamp,eco_opens,$(OPEN_CHECK_FILES),eco))
-$(eval $(call stamp,reroute,flow/reroute.tcl flow/opens.tcl $(SETTINGS_FILES),eco_opens))
+$(eval $(call stamp,reroute,flow/reroute.tcl $(OPEN_CHECK_FILES),eco_opens))
 $(eval $(call stamp,reroute_opens,$(OPEN_CHECK_FILES),reroute))
 $(eval $(call stamp,eco_report,flow/eco_report.tcl flow/extract.tcl $(SETTINGS_FILES) $(SDC_FILES),reroute_opens))
 $(eval $(call stamp,setup_eco,flow/setup_eco.tcl flow/electrical_fix.tcl flow/opens.tcl $(SETTINGS_FILES) $(SDC_FILES),eco_report))
 $(eval $(call stamp,setup_opens,$(OPEN_CHECK_FILES),setup_eco))
-$(eval $(call stamp,setup_reroute,flow/reroute.tcl flow/opens.tcl $(SETTINGS_FILES),setup_opens))
+$(eval $(call stamp,setup_reroute,flow/reroute.tcl $(OPEN_CHECK_FILES),setup_opens))
 $(eval $(call stamp,setup_reroute_opens,$(OPEN_CHECK_FILES),setup_reroute))
 $(eval $(call stamp,setup_report,flow/setup_report.tcl flow/extract.tcl $(SETTINGS_FILES) $(SDC_FILES),setup_reroute_opens))
 $(eval $(call stamp,finish,flow/finish.tcl $(SETTINGS_FILES),setup_report))
@@ -275,6 +296,7 @@ $(FLOW_DIR)/reports/5_3_eco_opens.txt: $(call changed,eco_opens) | $(FLOW_DIR)/5
 $(FLOW_DIR)/5_4_reroute.odb: $(call changed,reroute) | $(FLOW_DIR)/reports/5_3_eco_opens.txt
 	$(call record_start,reroute)
 	$(call run_stage,reroute,5_4_reroute)
+	$(call reroute_rounds,5_4_reroute)
 	$(call record_end,reroute)
 
 $(FLOW_DIR)/reports/5_4_reroute_opens.txt: private export EXTRACT_STAGE = 5_4_reroute
@@ -313,6 +335,7 @@ $(FLOW_DIR)/5_6_setup_reroute.odb: private export REROUTE_TO = 5_6_setup_reroute
 $(FLOW_DIR)/5_6_setup_reroute.odb: $(call changed,setup_reroute) | $(FLOW_DIR)/reports/5_5_setup_opens.txt
 	$(call record_start,setup_reroute)
 	$(call run_stage,reroute,5_6_setup_reroute)
+	$(call reroute_rounds,5_6_setup_reroute)
 	$(call record_end,setup_reroute)
 
 $(FLOW_DIR)/reports/5_6_setup_reroute_opens.txt: private export EXTRACT_STAGE = 5_6_setup_reroute
