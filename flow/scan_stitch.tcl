@@ -34,8 +34,12 @@ proc output_net {inst pin} {
 }
 
 # The time base flops run on the tap line, about 2.5 ns after clk at the slow corner behind the
-# line's duty correction, and sign-off times their scan inputs in functional use too. Where a chain enters such a flop from another
-# clock, delay cells stand in front of its scan input.
+# line's duty correction, and sign-off times their scan inputs in functional use too. Where a chain
+# enters such a flop from a flop off the tap line or from its scan_in pad, delay cells stand in front
+# of its scan input. Between the tap line's two clocks (the count and its half-period copy) the path
+# is a half cycle and needs none: with five cells there, setup from count_gray_half[14] into
+# count_gray[15] read -1.022 ns at the slow corner at the tree stage (sign-off's func mode, placement
+# estimate), and the tree stage's setup repair stalled on it.
 proc delay_chain {inst net} {
   global scan_delay_cells
   set block [ord::get_db_block]
@@ -103,7 +107,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach inst $members {
     connect_pin [$inst findITerm SCE] $scan_enable
     set clock [[[$inst findITerm CLK] getNet] getName]
-    if {[string match $tap_clock_pattern $clock] && $clock ne $previous_clock} {
+    if {[string match $tap_clock_pattern $clock] && ![string match $tap_clock_pattern $previous_clock]} {
       set previous [delay_chain $inst $previous]
     }
     connect_pin [$inst findITerm SCD] $previous
