@@ -108,13 +108,13 @@ foreach {port cells} $port_hold_delays {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name ${port}_hold_delay -net_name ${port}_delayed
   }
 }
-# The delay cells are kept from repair. This session times scan_en at the 10 ns functional period,
-# where its paths miss setup that the 40 ns scan clock does not, and in run 026 setup repair had
-# sized all eight scan_en cells to buffers (1.1 ns in place of about 5.6 ns at slow), which left
-# hold from scan_en in capture at -0.756 ns.
-foreach inst [$block getInsts] {
-  if {[string match *_hold_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
-}
+# The delay cells are kept from setup repair. This session times scan_en at the 10 ns functional
+# period, where its paths miss setup that the 40 ns scan clock does not, and in run 026 setup repair
+# had sized all eight scan_en cells to buffers (1.1 ns in place of about 5.6 ns at slow), which left
+# hold from scan_en in capture at -0.756 ns. Hold repair may still pad ahead of them: held for the
+# hold passes too, the shift pass stopped on spi_cs_n (RSZ-3009, no load to buffer behind its pad).
+set hold_delay_cells [lmap inst [$block getInsts] { if {![string match *_hold_delay* [$inst getName]]} { continue }; set inst }]
+puts "port hold delay cells: [llength $hold_delay_cells]"
 
 # Removing and inserting buffers on routed nets stops the incremental global router (GRT-0703),
 # so it is done first, and the nets whose pins it changed lose their wires before the router
@@ -139,7 +139,9 @@ foreach net $edited_nets { mark_for_reroute $net }
 repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 source flow/electrical_fix.tcl
 puts "electrical: [fix_electrical_violators $block sg13g2_buf_4 $eco_electrical_margin] buffers on nets that repair_design left over or within $eco_electrical_margin% of a limit"
+foreach inst $hold_delay_cells { $inst setDoNotTouch 1 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
+foreach inst $hold_delay_cells { $inst setDoNotTouch 0 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
 # Shift and capture time the SPI pins and the scan inputs against clk, through the clock muxes,

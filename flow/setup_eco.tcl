@@ -63,6 +63,11 @@ foreach inst [$block getInsts] {
 }
 
 # SIZING
+# The port hold delay cells stay as the ECO left them: scan_en's paths miss setup at the 10 ns
+# period of this session, and sizing would take its delay away (see the ECO).
+foreach inst [$block getInsts] {
+  if {[string match *_hold_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 set setup_eco_margin 0.1
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_eco_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
