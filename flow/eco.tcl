@@ -32,6 +32,11 @@ foreach corner {slow fast} {
 set_false_path -to [get_ports {out_data* out_valid}]
 set_false_path -from [get_clocks {tap_clock tap_clock_inverted}]
 set_false_path -to [get_clocks {tap_clock tap_clock_inverted}]
+# scan_en is timed here at the 10 ns functional period, though its setup has the 40 ns scan clock
+# in shift and capture, where sign-off times it. With its delay cells held, its 7,256 scan-enable
+# paths read down to -4.892 ns in the ECO of the first release-candidate run, and setup repair
+# spent itself on them (41 cells resized) and left the merger's final_time_q at about -2 ns at slow.
+set_false_path -setup -from [get_ports scan_en]
 
 set report $reports/${to}_before.rpt
 file delete $report
