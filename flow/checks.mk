@@ -15,7 +15,11 @@ CHECK_MODES = func shift capture bist
 DUTY_LOW = 45
 DUTY_HIGH = 55
 CHECK_DUTIES = $(DUTY_LOW) 50 $(DUTY_HIGH)
-CHECK_OPENROAD = openroad -no_init -exit -threads 4
+# Every check times the sign-off modes: SIGNOFF_MODE holds scan_en in the functional mode, which
+# the flow's own runs (SCAN_EN_FREE, exported by the flow's makefile) leave free. Without it the
+# duty-cycle check of the first release-candidate run timed scan_en into every scan-enable pin at
+# the 10 ns period and failed there (-5.555 ns at slow), on paths that sign-off does not time.
+CHECK_OPENROAD = SIGNOFF_MODE=1 openroad -no_init -exit -threads 4
 
 .PHONY: own-layout-checks own-layout-checks-fail clock-tree clock-tree-corner count-windows count-windows-corner \
         count-windows-fails clock-slew clock-slew-run \

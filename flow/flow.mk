@@ -235,7 +235,12 @@ $(eval $(call stamp,setup_opens,$(OPEN_CHECK_FILES),setup_eco))
 $(eval $(call stamp,setup_reroute,flow/reroute.tcl $(OPEN_CHECK_FILES),setup_opens))
 $(eval $(call stamp,setup_reroute_opens,$(OPEN_CHECK_FILES),setup_reroute))
 $(eval $(call stamp,setup_report,flow/setup_report.tcl flow/extract.tcl $(SETTINGS_FILES) $(SDC_FILES),setup_reroute_opens))
-$(eval $(call stamp,finish,flow/finish.tcl $(SETTINGS_FILES),setup_report))
+$(eval $(call stamp,close_eco,flow/close_eco.tcl flow/electrical_fix.tcl flow/opens.tcl $(SETTINGS_FILES) $(SDC_FILES),setup_report))
+$(eval $(call stamp,close_opens,$(OPEN_CHECK_FILES),close_eco))
+$(eval $(call stamp,close_reroute,flow/reroute.tcl $(OPEN_CHECK_FILES),close_opens))
+$(eval $(call stamp,close_reroute_opens,$(OPEN_CHECK_FILES),close_reroute))
+$(eval $(call stamp,close_report,flow/close_report.tcl flow/extract.tcl $(SETTINGS_FILES) $(SDC_FILES),close_reroute_opens))
+$(eval $(call stamp,finish,flow/finish.tcl $(SETTINGS_FILES),close_report))
 $(eval $(call stamp,gds,flow/density_fill.py,finish))
 
 .PHONY: spares cts global-route route eco finish gds lef lib netlist spef sdc lvs-netlist views final-image
@@ -351,6 +356,45 @@ $(FLOW_DIR)/reports/5_5_setup_after.rpt: $(call changed,setup_report) | $(FLOW_D
 	$(call run_stage,setup_report,5_5_setup_report)
 	$(call record_end,setup_report)
 
+# CLOSING ECO
+# Setup repair at the slow corner alone, in the functional mode as sign-off holds it, and the
+# electrical pass in the functional and the test modes, on the setup ECO's extracted route; then
+# the open checks and reroute as after the setup ECO, and the report on the new extraction.
+$(FLOW_DIR)/5_7_close.odb: private export CLOSE_FROM = 5_6_setup_reroute
+$(FLOW_DIR)/5_7_close.odb: private export CLOSE_TO = 5_7_close
+$(FLOW_DIR)/5_7_close.odb: $(call changed,close_eco) | $(FLOW_DIR)/reports/5_5_setup_after.rpt
+	$(call record_start,close_eco)
+	$(call run_stage,close_eco,5_7_close)
+	$(call record_end,close_eco)
+
+$(FLOW_DIR)/reports/5_7_close_opens.txt: private export EXTRACT_STAGE = 5_7_close
+$(FLOW_DIR)/reports/5_7_close_opens.txt: $(call changed,close_opens) | $(FLOW_DIR)/5_7_close.odb
+	$(call record_start,close_opens)
+	$(call run_stage,open_check,5_7_open_check)
+	sed -i -e 's/\\\[/[/g' -e 's/\\\]/]/g' -e 's/\[/\\[/g' -e 's/\]/\\]/g' $@
+	$(call record_end,close_opens)
+
+$(FLOW_DIR)/5_8_close_reroute.odb: private export REROUTE_FROM = 5_7_close
+$(FLOW_DIR)/5_8_close_reroute.odb: private export REROUTE_TO = 5_8_close_reroute
+$(FLOW_DIR)/5_8_close_reroute.odb: $(call changed,close_reroute) | $(FLOW_DIR)/reports/5_7_close_opens.txt
+	$(call record_start,close_reroute)
+	$(call run_stage,reroute,5_8_close_reroute)
+	$(call reroute_rounds,5_8_close_reroute)
+	$(call record_end,close_reroute)
+
+$(FLOW_DIR)/reports/5_8_close_reroute_opens.txt: private export EXTRACT_STAGE = 5_8_close_reroute
+$(FLOW_DIR)/reports/5_8_close_reroute_opens.txt: private export OPENS_FATAL = 1
+$(FLOW_DIR)/reports/5_8_close_reroute_opens.txt: $(call changed,close_reroute_opens) | $(FLOW_DIR)/5_8_close_reroute.odb
+	$(call record_start,close_reroute_opens)
+	$(call run_stage,open_check,5_8_open_check)
+	$(call record_end,close_reroute_opens)
+
+$(FLOW_DIR)/reports/5_7_close_after.rpt: private export EXTRACT_STAGE = 5_8_close_reroute
+$(FLOW_DIR)/reports/5_7_close_after.rpt: $(call changed,close_report) | $(FLOW_DIR)/reports/5_8_close_reroute_opens.txt
+	$(call record_start,close_report)
+	$(call run_stage,close_report,5_7_close_report)
+	$(call record_end,close_report)
+
 # FINISH
 # Fill cells and the final netlist come from OpenROAD. KLayout then streams the DEF with the cell,
 # pad and SRAM layouts and the seal ring, and adds the density fill.
@@ -362,8 +406,8 @@ CELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 finish: final
-$(FLOW_DIR)/6_final.odb: private export FINISH_FROM = 5_6_setup_reroute
-$(FLOW_DIR)/6_final.odb: $(call changed,finish) | $(FLOW_DIR)/reports/5_5_setup_after.rpt
+$(FLOW_DIR)/6_final.odb: private export FINISH_FROM = 5_8_close_reroute
+$(FLOW_DIR)/6_final.odb: $(call changed,finish) | $(FLOW_DIR)/reports/5_7_close_after.rpt
 	$(call record_start,finish)
 	$(call run_stage,finish,6_final)
 	$(call record_end,finish)

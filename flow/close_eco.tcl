@@ -1,0 +1,237 @@
+source $::env(FLOW_SETTINGS)
+
+# CLOSING ECO
+# The last repair, on the setup ECO's routed database and its extraction, timed as sign-off times
+# it: one corner in the session (slow, where setup binds) and the functional mode with scan_en
+# held at 0. Two misses of the first release-candidate run were left by the stages before:
+# - setup at slow -0.278 ns in the merger (group_time to final_time_q, 29 endpoints, -3.585 ns in
+#   all), on the setup ECO's database as routed (-0.151 ns on the database before it). The setup
+#   ECO only resizes and swaps pins; an o21ai_1 on the path drives a long wire at 1.02 ns of slew,
+#   and no larger o21ai exists to mend it, so this pass first buffers such drivers (below).
+# - capacitance 388.5 fF against 300 fF at an inverter in the reset's path that only the test
+#   modes use (test_mode = 1): in the functional mode its net is constant, so the electrical
+#   passes before never saw it. Here the electrical pass runs in the functional mode and again
+#   with test_mode at 1 and scan_en free, which covers shift and capture.
+# CLOSE_FROM and CLOSE_TO name the routed stage read and the stage written.
+set from $::env(CLOSE_FROM)
+set to $::env(CLOSE_TO)
+foreach lib $slow_libs { read_liberty $lib }
+read_db $::env(FLOW_DIR)/$from.odb
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [get_lib_cells $dont_use_cells]
+set_thread_count $router_threads
+read_spef $::env(FLOW_DIR)/${from}_slow.spef
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+# The output port and the tap line stay as the stages before left them; sign-off times them.
+set_false_path -to [get_ports {out_data* out_valid}]
+set_false_path -from [get_clocks {tap_clock tap_clock_inverted}]
+set_false_path -to [get_clocks {tap_clock tap_clock_inverted}]
+
+set report $reports/${to}_before.rpt
+file delete $report
+foreach command {
+  {report_tns -digits 3}
+  {report_worst_slack -max -digits 3}
+  {report_worst_slack -min -digits 3}
+  {report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -unique_paths_to_endpoint -digits 3 -format end}
+  {report_check_types -max_slew -max_capacitance -violators}
+} {
+  tee -file $report -append $command
+}
+
+# SNAPSHOT
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]] }
+}
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {![string match {u_core.u_tap_line.*} [$inst getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match *_hold_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
+# SLOW DRIVERS ON FAILING PATHS
+# The report gives capacitance in the Liberty's pF and slew in ns.
+# Repair's own buffering stops here on the routed nets (RSZ-0074: no tree from the global routes of
+# a net that the setup ECO rerouted), and without the incremental router its pin swaps crash.
+# The failing paths of the first release-candidate run each pass weak cells on long wires
+# (o21ai_1 at 1.02 ns of slew into 66.7 fF, nand3_1 at 0.72 ns into 51.8 fF), which have no
+# stronger size. So every driver on a path under the margin whose output slew is over
+# close_slow_slew ns gets one buffer beside it, and sizing then works on the paths as they are.
+set close_setup_margin 0.15
+set close_slow_slew 0.4
+set close_path_count 200
+source flow/electrical_fix.tcl
+proc buffer_slow_drivers {block margin slew_limit count} {
+  set text [sta::redirect_string_begin; report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 \
+    -slack_max $margin -fields {fanout cap slew} -digits 4; sta::redirect_string_end]
+  set done [dict create]
+  set inserted 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s+\d+\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> cap slew pin cell]} { continue }
+    if {$slew <= $slew_limit || [string match {u_pad_*} $pin] || [string match {u_core.u_tap_line.*} $pin]} { continue }
+    # A driver comes back on every path through it, and after its buffer it drives a new net.
+    if {[dict exists $done $pin]} { continue }
+    dict set done $pin 1
+    set slash [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]] }
+    if {$inst eq "NULL"} { error "buffer_slow_drivers: no instance for $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} { continue }
+    set location [pin_center $iterm]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location -buffer_name closing
+    puts [format "closing ECO: buffer behind %s (%s, %.3f ns slew into %.1f fF) at %.1f %.1f um" $pin $cell $slew [expr {$cap * 1e3}] {*}$location]
+    incr inserted
+  }
+  return $inserted
+}
+puts "closing ECO: [buffer_slow_drivers $block $close_setup_margin $close_slow_slew $close_path_count] buffers behind slow drivers"
+
+# ELECTRICAL, FUNCTIONAL AND TEST MODES
+# One buffer a net a round: a net that misses both slew at a far load and capacitance at its driver
+# gets only the load's buffer in a round. The first version of this stage ran one round, and its
+# report still read the test-mode inverter at 370 fF. So each mode runs rounds until one adds
+# nothing (at most three); the wire that the load's buffer took away still counts against the
+# driver in this session's extraction, so the second round buffers the driver as well.
+proc electrical_rounds {block label} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set count [fix_electrical_violators $block sg13g2_buf_4 $::eco_electrical_margin]
+    puts "electrical ($label) round $round: $count buffers"
+    if {$count == 0} { return }
+  }
+}
+electrical_rounds $block functional
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+electrical_rounds $block "test_mode = 1"
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Inserting buffers on routed nets stops the incremental global router (GRT-0703), so it is done
+# first, as in the ECO, and the nets whose pins changed lose their wires before the router starts.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set edited_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend edited_nets $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+global_route -start_incremental
+source flow/opens.tcl
+foreach net $edited_nets { mark_for_reroute $net }
+
+# SETUP
+# Sizing and pin swaps only, as in the setup ECO. The new buffers' nets have no extracted wire in
+# this session (EST-0027); they stand beside their drivers, and the margin holds what their route
+# adds.
+repair_timing -setup -setup_margin $close_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -skip_last_gasp
+report_worst_slack -max -digits 3
+report_tns -digits 3
+foreach net $held_nets { $net setDoNotTouch 0 }
+
+# LEGALIZATION
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    lappend touched $inst
+  }
+}
+set touched [lsort -unique $touched]
+
+# ROUTING OF THE CHANGED NETS
+set nets {}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set nets $name $net }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "closing ECO: [llength $touched] new, resized or moved cells, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/${to}_congestion.rpt
+guide_unrouted_nets $block
+
+filler_placement -prefix FILLC_ [concat $decap_cells sg13g2_fill_2 sg13g2_fill_1]
+global_connect
+check_placement -verbose
+set route_args [list -output_drc $reports/${to}_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+set violations [check_antennas -report_file $reports/${to}_antennas.rpt]
+puts "antenna violations after the closing ECO route: $violations"
+for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 0
+      lappend held_nets $net
+    }
+  }
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  foreach net $held_nets { $net setDoNotTouch 1 }
+  detailed_placement
+  filler_placement -prefix FILLCA_ [concat $decap_cells sg13g2_fill_2 sg13g2_fill_1]
+  global_connect
+  check_placement -verbose
+  detailed_route {*}$route_args
+  set violations [check_antennas -report_file $reports/${to}_antennas.rpt]
+  puts "antenna violations after round $round: $violations"
+}
+
+write_db $::env(FLOW_DIR)/$to.odb
