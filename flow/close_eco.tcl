@@ -113,23 +113,48 @@ proc buffer_slow_drivers {block margin slew_limit count} {
 puts "closing ECO: [buffer_slow_drivers $block $close_setup_margin $close_slow_slew $close_path_count] buffers behind slow drivers"
 
 # ELECTRICAL, FUNCTIONAL AND TEST MODES
-# One buffer a net a round: a net that misses both slew at a far load and capacitance at its driver
-# gets only the load's buffer in a round. The first version of this stage ran one round, and its
-# report still read the test-mode inverter at 370 fF. So each mode runs rounds until one adds
-# nothing (at most three); the wire that the load's buffer took away still counts against the
-# driver in this session's extraction, so the second round buffers the driver as well.
-proc electrical_rounds {block label} {
-  for {set round 1} {$round <= 3} {incr round} {
-    set count [fix_electrical_violators $block sg13g2_buf_4 $::eco_electrical_margin]
-    puts "electrical ($label) round $round: $count buffers"
-    if {$count == 0} { return }
+# Every net over a limit, or within the ECO's margin of it, gets one buffer beside its driver,
+# which then drives the long wire. The earlier stages' pass (flow/electrical_fix.tcl) buffers a
+# slew miss at its load and handles one item a net; in the test modes the inverter's net has a
+# slew miss at a far load and the capacitance miss at its driver, and a first version of this
+# stage that used that pass in rounds buffered the load, then the new buffer's input, then that
+# buffer's (the load end of the wire keeps its slew), and never the driver: its report still read
+# the inverter at 370 fF.
+set buffered_drivers [dict create]
+proc buffer_electrical_drivers {block buffer_cell margin label} {
+  set done [dict create]
+  set inserted 0
+  foreach item [electrical_violators $margin] {
+    lassign $item name kind
+    if {[string match {u_pad_*} $name]} { continue }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]] }
+    if {$inst eq "NULL"} { error "buffer_electrical_drivers: no instance for $name" }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} { continue }
+    if {[dict exists $done [$net getName]]} { continue }
+    dict set done [$net getName] 1
+    set driver {}
+    foreach t [$net getITerms] { if {[$t isOutputSignal]} { set driver $t } }
+    if {$driver eq ""} { continue }
+    # A driver buffered in the functional pass keeps its extracted wire on its own short net in
+    # this session, and is not buffered twice.
+    if {[dict exists $::buffered_drivers [$driver getName]]} { continue }
+    dict set ::buffered_drivers [$driver getName] 1
+    set location [pin_center $driver]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location $location -buffer_name closing_electrical
+    puts [format "electrical (%s): %s at %s, buffer beside its driver %s at %.1f %.1f um" $label $kind $name [$driver getName] {*}$location]
+    incr inserted
   }
+  return $inserted
 }
-electrical_rounds $block functional
+puts "electrical (functional): [buffer_electrical_drivers $block sg13g2_buf_4 $eco_electrical_margin functional] buffers"
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
-electrical_rounds $block "test_mode = 1"
+puts "electrical (test_mode = 1): [buffer_electrical_drivers $block sg13g2_buf_4 $eco_electrical_margin {test_mode = 1}] buffers"
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
