@@ -25,3 +25,5 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,
 024,2026-12-28,c6e0f19 (release 1.1 rebuilt to its ECO database) and the working tree of 20d8d0f (trials),4_cts (revision 2.0 trials; release 1.1 rebuilt to 6_1_eco),-1.452,,0.097,,,,power of release 1.1 split by part/unit/level: 115.74 mW by our breakdown (sign-off 115.4): pads 44.12 + clock network 39.55 (1216 buf_16 leaves 22.73) + flop clock pins 27.98; revision 2.0 gated RTL: 258 gates with 5801 flops; six tree structures at the tree stage: best skew 1.008 ns (gates spliced) and the kept one 3.879/1.471 ns insertion/skew at slow (limits 3.5/0.8 missed); gate enables +0.584 ns; power estimate 63.75 mW (core 19.61); wns from scan_en at the 10 ns flow period; 1.1 spare distance per kind 263.2 um (miss)
 025,2026-12-28,8c9c6b0 (flow) and a740a73 (setup reroute and sign-off),6_final (revision 2.0 trial; make signoff),-0.232,-0.232,-0.864,0,0,,clock tree of revision 2.0 meets 3.5/0.8 ns: slow 3.050/0.721 typ 2.069/0.536 fast 1.484/0.413 ns; power 63.7 mW by sign-off (goal 90.3 met; core 19.8 mW vs 71.6); SIGNOFF FAIL with 26 passed: setup -0.232 ns on merger head 0's gate enable; hold in shift -0.055 to -0.072 ns (bank clock muxes hung above the gated copies); hold from scan_en in capture -0.864 ns (four delay cells too few); clock-pin slew 157.5 ps at typ on 2 pins; drc 0; lvs 24/24; ir 0.36%/0.20%
 026,2026-12-30,84f1427 (flow to the ECO reroute; repairs at the pins and the tap line's duty correction),5_4_reroute (stopped at the open check: 99 enable nets named like their buffers),0.013,,-0.756,0,,,trial of the repaired design on the flow's extraction: widest fine bin at typical 0.828 ns (limit 0.833); count windows and output port hold at 45% and 55% at every corner; func setup +0.013 slow after the ECO; hold misses into time base scan inputs (-0.283) and from scan_en in capture (-0.756: delay cells sized to buffers); shift hold passes; skew 0.817 ns at slow; no sign-off
+027,2026-12-30,050e7d1 then 8ed8145 and b20edca (stopped attempts) and 0a28449 (flow from the ECO and sign-off),6_final (make signoff; first release candidate of the repaired design),-0.278,-3.585,0.018,0,0,,SIGNOFF FAIL with 27 passed: setup -0.278 ns at slow in func and bist (group_time to final_time_q through an o21ai_1 at 1.02 ns of slew); capacitance 388.5 fF on a test-mode inverter in shift and capture; own checks: skew 1.026 ns at slow (missed); widest fine bin at typical 0.791 ns; count windows 33.2% to 73.6% at slow; power 63.72 mW; drc 0; lvs 24/24; ir 0.318%/0.254%
+028,2026-12-30,77ffb51 (closing ECO on run 027's folder and sign-off),6_final (make signoff; repaired revision 2.0),0.124,0,0.018,0,0,1054630,SIGNOFF OPEN with 29 passed and only the routing top_layer tool: row open; closing ECO: 9 buffers behind slow drivers and 2 electrical buffers (747 s); setup +0.124/+1.512/+1.409 ns; hold +0.168/+0.097/+0.018 ns; electrical 37/37; power 63.72 mW; drc 0; lvs 24/24; ir 0.318%/0.254%; own checks: skew 1.026 ns at slow (missed); scan hop into an SCD pin -0.207 ns at slow with a 55% clock (missed); widest fine bin at typical 0.791 ns; output port at 45% and 55% every corner
