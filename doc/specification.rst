@@ -99,7 +99,7 @@ With a phase p after the start of a half period and a stage delay d, the positio
 
 The widest bin at the typical corner, with a 50% clock at the pin, must stay under 10/12 ns (0.833 ns), the bin of the 12 taps a period that the requirements accept. ``make count-windows`` measures the arrival of every tap at the D pins of every bank, reads the half periods and every bin of each half, and fails when that bin is wider. The stage delays spread from tap to tap, because each tap drives its own root repeater and wire, and code-density calibration takes the spread out.
 
-.. list-table:: Fine bins at the capture banks, ranges over the 33 banks (run 026, routed layout, flow extraction, 50% clock at the pin)
+.. list-table:: Fine bins at the capture banks, ranges over the 33 banks (run 028, sign-off's extraction, 50% clock at the pin)
    :header-rows: 1
 
    * - Corner
@@ -108,22 +108,22 @@ The widest bin at the typical corner, with a 50% clock at the pin, must stay und
      - Last reached position
      - Widest bin
    * - slow
-     - 4.655 to 4.693 / 5.307 to 5.345 ns
-     - 0.216 to 1.306 ns
+     - 4.689 to 4.728 / 5.272 to 5.311 ns
+     - 0.613 to 1.250 ns
      - 4 in both halves
-     - 1.306 ns
+     - 1.250 ns
    * - typical
-     - 5.089 to 5.116 / 4.884 to 4.911 ns
-     - 0.027 to 0.828 ns
-     - 7 / 6 or 7
-     - 0.828 ns (limit 0.833 ns)
-   * - fast
-     - 5.287 to 5.299 / 4.701 to 4.713 ns
-     - 0.328 to 2.178 ns
+     - 5.107 to 5.134 / 4.866 to 4.893 ns
+     - 0.186 to 0.791 ns
      - 7 in both halves
-     - 2.178 ns
+     - 0.791 ns (limit 0.833 ns)
+   * - fast
+     - 5.301 to 5.310 / 4.690 to 4.699 ns
+     - 0.346 to 2.332 ns
+     - 7 in both halves
+     - 2.332 ns
 
-In run 026 the widest bin at the typical corner was the first of each half at channel 15 (0.819 ns rising, 0.828 ns falling, against 0.60 to 0.70 ns for the other stages), because tap 0's root repeater took the sharp edge of the AND. ``u_tap0_match`` gives tap 0 the edge of a delay gate like the others. It is measured at the tree stage only so far, on the placement estimate: the first stage at the banks became 0.51 to 0.65 ns and the widest bin at the typical corner 0.742 ns, the last one of the first half (0.769 ns without the match). At the slow corner the line is longer than each half, and at the fast corner shorter, so the last bin there widens to about 2 ns. Only the typical corner is bound.
+In run 028 the widest bin at the typical corner is at channel 14's trailing bank, in the second half. ``u_tap0_match`` gives tap 0 the edge of a delay gate like the other taps; without it, in the routed layout of run 026, the first bin of each half at channel 15 was the widest (0.828 ns). At the slow corner the line is longer than each half, and at the fast corner shorter, so the last bin there widens to over 2 ns. Only the typical corner is bound. With the clock at 55% the longer first half reaches a wider last bin at typical (1.205 ns at channel 1); the bound is stated for a 50% clock.
 
 Count copies
 ~~~~~~~~~~~~
@@ -141,7 +141,7 @@ t_a is one rising stage plus the clock mux, the time base's clock buffers and cl
 
 The board's clock may have a duty cycle from 45% to 55% at the pin. A duty cycle D moves the falling edge of ``clk``, and with it tap 0's falling edge and count_b, by (D - 50%) of 10 ns, so count_a gains that time before the end of its half and count_b loses it. ``make count-windows`` runs at 45%, 50% and 55% at every corner, with the clock of that duty cycle in the constraints, and fails when any margin at any bank is negative.
 
-.. list-table:: Count-copy windows, worst over the 33 banks (run 026, routed layout, flow extraction, 50% clock at the pin, ns)
+.. list-table:: Count-copy windows, worst over the 33 banks (run 028, sign-off's extraction, 50% clock at the pin, ns)
    :header-rows: 1
 
    * - Corner
@@ -152,28 +152,28 @@ The board's clock may have a duty cycle from 45% to 55% at the pin. A duty cycle
      - count_b margin after tap 0 falls
      - count_b margin before tap 0 rises
    * - slow
-     - 1.80 to 2.39
-     - 1.36
-     - 1.44
-     - 2.00 to 2.43
-     - 1.55
-     - 2.03
+     - 1.60 to 2.13
+     - 1.17
+     - 1.68
+     - 1.71 to 2.09
+     - 1.27
+     - 2.36
    * - typical
-     - 1.12 to 1.50
-     - 0.72
-     - 2.98
-     - 1.24 to 1.53
-     - 0.83
-     - 2.75
+     - 1.01 to 1.34
+     - 0.61
+     - 3.14
+     - 1.08 to 1.31
+     - 0.67
+     - 2.96
    * - fast
-     - 0.75 to 0.99
-     - 0.36
-     - 3.79
-     - 0.81 to 1.01
-     - 0.42
-     - 3.19
+     - 0.68 to 0.89
+     - 0.30
+     - 3.90
+     - 0.71 to 0.86
+     - 0.32
+     - 3.33
 
-At the ends of the range the smallest margin before the end of a half is 0.94 ns (count_a at 45%, slow) and 1.53 ns (count_b at 55%, slow), and the margins after the start are those of the table. Every window holds from 35.6% to 70.3% at the slow corner, which bounds the range.
+At the ends of the range the smallest margin before the end of a half is 1.18 ns (count_a at 45%, slow) and 1.86 ns (count_b at 55%, slow), and the margins after the start are those of the table. Every window holds from 33.2% to 73.6% at the slow corner, which bounds the range (18.6% to 79.6% at typical, 11.0% to 83.3% at fast).
 
 Tap 1 is the tap that balances the two ends. On tap 2, the tree database of the first layout gave count_b 0.415 ns too little before the end of the short half at the slow corner (DR-21 in the Prinia-TDC design review), which would put a hit late in that half a whole period off.
 
@@ -491,7 +491,7 @@ Both paths start at the ``clk`` pad and share the tree down to ``out_port``. The
      - 1.360
      - 2.106
 
-The times are those of the worst setup path, ``out_data[13]`` at every corner, and the worst hold is at ``out_data[5]``. ``make duty-timing`` times the port, and the whole functional mode, with the clock at 45% and at 55% duty at every corner. An early falling edge moves ``out_clk`` ahead of the beats and costs setup, and a late one costs hold. In run 026's routed layout the port kept 0.888 ns of setup (fast corner, 45%) and 0.824 ns of hold (slow corner, 55%). The setup slack is the time by which the beat is ahead, less 4.3 ns, plus the credit for the common part of the two clock paths. The edge keeps its place within 0.07 ns over the corners, because the same kinds of cells and pads lie on both paths. Note that the input pad delays the falling edge of ``clk`` by 1.21 ns and the rising edge by 0.16 ns at the slow corner (1 ns input transition), and that difference is part of the delay of ``out_clk``.
+The times are those of the worst setup path, ``out_data[13]`` at every corner, and the worst hold is at ``out_data[5]``. ``make duty-timing`` times the port, and the whole functional mode, with the clock at 45% and at 55% duty at every corner. An early falling edge moves ``out_clk`` ahead of the beats and costs setup, and a late one costs hold. In run 028 the port kept 0.909 ns of setup (fast corner, 45%) and 0.800 ns of hold (slow corner, 55%). The rest of the functional mode holds at both ends at every corner but one path: at 55% at the slow corner the scan-chain hop from ``count_gray_half[7]`` into the scan-data pin of a channel's copy register misses setup by 0.207 ns. That pin takes data only with ``scan_en`` high, in scan shift at 25 MHz, where the hop is timed; the check fails on it as it stands, and it is listed as a miss. The setup slack is the time by which the beat is ahead, less 4.3 ns, plus the credit for the common part of the two clock paths. The edge keeps its place within 0.07 ns over the corners, because the same kinds of cells and pads lie on both paths. Note that the input pad delays the falling edge of ``clk`` by 1.21 ns and the rising edge by 0.16 ns at the slow corner (1 ns input transition), and that difference is part of the delay of ``out_clk``.
 
 SPI registers
 -------------
@@ -866,7 +866,7 @@ The rules of the gating are:
 
 The figures of 0.1% are the reset at the start of the run. The synthesized netlist has 257 new gates with 5,744 flops behind them, 69% of the 8,332 flops, and ``mbist``'s gate keeps its 57. The 1,067 flops left on the free clock are the valid and state bits, the synchronizers, registers that load in every cycle (the merger's compare pipeline, ``now_coarse``), ``prefetch_word_even`` and ``out_port``.
 
-Clock tree of revision 2.0. Every flop sits below the register tree behind the same stages: its gate, a strong buffer and a leaf buffer, or a small buffer of about a gate's delay, the same strong buffer and a leaf buffer. The gate and the small buffer stand at the same place in the tree, which gives every gate its insertion offset (its own delay and its tree's) when the stages below match, and the tree builder sees only the gates' and the small buffers' inputs as sinks. Each gate stands at the centre of its leaf buffers, with its strong buffers (one for each part of its leaves within 300 um) beside it. Leaf clusters hold at most eight flops and a gate drives at most eight pins, since it counts as a driver. The tree builder clusters none of its sinks and stops its H-tree at regions of at most eight of them, with its own buffering. Three balancing passes then measure the flops behind every tree sink (gates, small buffers and the SRAM clock buffers) on the placement estimate: a sink whose latest flop lies more than 0.3 ns after the mean of all flops moves one level up the tree, and one whose earliest flop or SRAM pin lies more than 0.3 ns before it gets a buffer in front. Our clock-tree script measures insertion and skew on every flop, behind a gate or not, and fails when a gate's flops are missing or a gate is unbalanced (``unbalanced_gate``, a copy whose largest gate takes its clock from the pad). Run 025 (Prinia-TDC run record of run 025) gives 3.313 / 0.589 ns of insertion and skew at the slow corner at the tree stage on the placement estimate, and 3.065 / 0.718 ns on the flow's extraction of the detailed routes; the trials and the final figures are in that record.
+Clock tree of revision 2.0. Every flop sits below the register tree behind the same stages: its gate, a strong buffer and a leaf buffer, or a small buffer of about a gate's delay, the same strong buffer and a leaf buffer. The gate and the small buffer stand at the same place in the tree, which gives every gate its insertion offset (its own delay and its tree's) when the stages below match, and the tree builder sees only the gates' and the small buffers' inputs as sinks. Each gate stands at the centre of its leaf buffers, with its strong buffers (one for each part of its leaves within 300 um) beside it. Leaf clusters hold at most eight flops and a gate drives at most eight pins, since it counts as a driver. The tree builder clusters none of its sinks and stops its H-tree at regions of at most eight of them, with its own buffering. Three balancing passes then measure the flops behind every tree sink (gates, small buffers and the SRAM clock buffers) on the placement estimate: a sink whose latest flop lies more than 0.3 ns after the mean of all flops moves one level up the tree, and one whose earliest flop or SRAM pin lies more than 0.3 ns before it gets a buffer in front. Our clock-tree script measures insertion and skew on every flop, behind a gate or not, and fails when a gate's flops are missing or a gate is unbalanced (``unbalanced_gate``, a copy whose largest gate takes its clock from the pad). Run 025 (Prinia-TDC run record of run 025) gives 3.313 / 0.589 ns of insertion and skew at the slow corner at the tree stage on the placement estimate, and 3.065 / 0.718 ns on the flow's extraction of the detailed routes; the trials and the final figures are in that record. On the layout of release 2.0 (run 028, sign-off's extraction) it reads 3.152 / 1.026 ns at the slow corner, over the skew limit, 2.092 / 0.685 ns at typical and 1.468 / 0.488 ns at fast. At slow the ungated flops' mean is 2.635 ns; the flops behind the merger's late gate (``u_late_gate``, eight ``late_q`` flops spread over the FIFO pairs) lie 0.13 to 0.51 ns before it and those behind the head gates of channels 6, 7 and 12 up to 0.52 ns after it, the two ends of the skew.
 
 Floorplan
 ---------

@@ -75,4 +75,6 @@ The skew miss. The earliest flops are the merger's ``late_q``, eight flops behin
 .. image:: img/floorplan_028.png
    :alt: Final layout of run 028 by unit, with the SRAMs and the grid's straps
 
-Not run: the release bars (``signoff run --release``), which fail on any open item; the Liberty views (``make views``).
+Not run: the release bars (``signoff run --release``), which fail on any open item.
+
+After the run, ``make views NUM_CORES=4`` at 54049c3 (the flow files of 77ffb51) wrote the hand-off views from this database in about 3 minutes: LEF, Liberty at three corners, SPEF, SDC of the four modes and the LVS netlist. The slow and typical models passed the read-back check at their first write; the fast model failed it at its first write (6 entries not finite, INF) and passed at the second.
