@@ -59,6 +59,8 @@ proc delay_chain {inst net} {
   return $net
 }
 
+set half_clock_pattern {u_core.u_time_base.half_clock}   ;# the tap line's half-period clock net
+
 # CHAIN ORDER
 # Flops are ordered along a serpentine of 40 um bands from the south edge, west to east in even
 # bands and east to west in odd ones, and the order is cut into equal chains.
@@ -73,6 +75,43 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
+
+# The flops of the tap line's two clocks stand together in the order, at the place of the first of
+# them: those on the half-period clock first, then those on the count clock. The half-period clock
+# follows the falling edge of clk, so a chain that left such a flop for a clk flop had less than a
+# nanosecond in functional timing: in run 028, count_gray_half[7] into a channel's copy register
+# read -0.207 ns at the slow corner with a 55% clock. The count clock follows the rising edge by the
+# tap line's delay, and a chain that leaves it has most of a period. A chain cut inside the group
+# ends at its scan_out gate, which test_mode holds in functional use.
+set half_flops {}
+set count_flops {}
+set others {}
+set at -1
+foreach entry $flops {
+  set inst [lindex $entry 2]
+  set clock [[[$inst findITerm CLK] getNet] getName]
+  if {![string match $tap_clock_pattern $clock]} {
+    lappend others $entry
+    continue
+  }
+  if {$at < 0} { set at [llength $others] }
+  if {[string match $half_clock_pattern $clock]} {
+    lappend half_flops $entry
+  } elseif {[string match *stage1_q* [$inst getName]]} {
+    set count_flops [linsert $count_flops 0 $entry]
+  } else {
+    lappend count_flops $entry
+  }
+}
+if {[llength $half_flops] > 0 && [llength $count_flops] == 0} {
+  error "flops on the half-period clock and none on the count clock to leave them by"
+}
+if {$at >= 0} {
+  set flops [linsert $others $at {*}$half_flops {*}$count_flops]
+  puts [format "tap line flops: %d on the half-period clock, then %d on the count clock, from position %d" \
+    [llength $half_flops] [llength $count_flops] $at]
+}
+
 set count [llength $flops]
 if {$count < $scan_chains} {
   error "only $count scan flops"
