@@ -62,7 +62,13 @@ if {$setup_slack < $setup_margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+  # The incremental route after this repair can end in congestion that the design does not have:
+  # in run 029 it stopped with GRT-0116 after a full route at 16.6% usage with no overflow and 6
+  # new buffers (a known fault of the incremental router's edge usage after repair restores its
+  # guides). Its result is taken with whatever it reports, and the whole design is then routed
+  # again, which must end without overflow, since the detailed route follows its guides.
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
   estimate_parasitics -global_routing
 }
 
