@@ -159,6 +159,89 @@ unset_case_analysis [get_ports test_mode]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# CLOCK SKEW
+# Run 028's layout read 1.026 ns of skew at the slow corner on sign-off's extraction, against the
+# plan's 0.8 ns: the flops behind one leaf of the merger's late gate came 0.51 ns before the mean of
+# the free-running flops, and those behind two merger head gates 0.52 ns after it. The tree stage
+# balances on estimated wires, which mispredict a sink by 0.1 to 0.3 ns. Here, on the routed wires,
+# every driver of register clock pins (leaf buffer, gate or group buffer) whose earliest pin lies
+# more than close_skew_target before the latest clk register pin gets a buffer in front of its clock
+# input, one at a time and up to close_skew_buffers, while it is still that early. The new buffer
+# stands beside the driver, so its wires are short and this session's timing of it holds. SRAM
+# clock pins keep their designed lead and are only measured, and late drivers stay where they are:
+# they could move up the tree only through a long new wire. A net that gains a buffer loses its
+# extracted wire in this session, so the spread printed here is only a guide. On run 028's database
+# this put 24 buffers in front of three leaves of the late gate and 21 leaves of free-running flops,
+# and the clock-tree check then read 0.725 / 0.501 / 0.352 ns of skew at slow / typical / fast on the
+# extraction of the result, with setup at slow and hold at fast as before (+0.124 and +0.070 ns).
+set close_skew_target 0.72
+set close_skew_buffers 3
+set close_skew_cell sg13g2_buf_4
+proc clk_register_pins {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} { continue }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} { continue }
+    set names [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {"clk" in $names} { lappend pins $pin }
+  }
+  return $pins
+}
+proc clock_spread {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} { lappend arrivals $arrival }
+  }
+  return [list [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$arrivals]]
+}
+set skew_pins [clk_register_pins]
+set drivers [dict create]
+set driver_cells [dict create]
+foreach pin $skew_pins {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} { continue }
+  set cell [get_cells -of_objects $driver]
+  dict lappend drivers [get_full_name $cell] $pin
+  dict set driver_cells [get_full_name $cell] $cell
+}
+lassign [clock_spread $skew_pins] latest earliest
+puts [format "clock skew before: %d clk register pins behind %d drivers, latest %.3f ns, earliest %.3f, spread %.3f" \
+  [llength $skew_pins] [dict size $drivers] $latest $earliest [expr {$latest - $earliest}]]
+set skew_buffers 0
+dict for {name pins} $drivers {
+  set cell [dict get $driver_cells $name]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$inst eq "NULL"} { error "clock skew: no instance $name" }
+  set master [[$inst getMaster] getName]
+  if {[string match {u_core.u_tap_line.*} $name] || [string match {u_pad_*} $name]} { continue }
+  if {[llength [lmap pin $pins { expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]} }]]} {
+    continue
+  }
+  if {[string match sg13g2_buf_* $master]} {
+    set input A
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    set input CLK
+  } else {
+    continue
+  }
+  for {set added 0} {$added < $close_skew_buffers} {incr added} {
+    set first [lindex [clock_spread $pins] 1]
+    if {$first >= $latest - $close_skew_target} { break }
+    set iterm [$inst findITerm $input]
+    set location [pin_center $iterm]
+    incr skew_buffers
+    insert_buffer -buffer_cell $close_skew_cell -load_pins [get_pins -of_objects $cell -filter "lib_pin_name == $input"] \
+      -location $location -buffer_name clock_skew_$skew_buffers -net_name clock_skew_${skew_buffers}_clock
+    puts [format "clock skew: %s (%s) earliest %.3f ns, %s in front of its %s at %.1f %.1f um" $name $master $first \
+      $close_skew_cell $input {*}$location]
+  }
+}
+lassign [clock_spread $skew_pins] latest earliest
+puts [format "clock skew after %d buffers: latest %.3f ns, earliest %.3f, spread %.3f (this session's wires)" \
+  $skew_buffers $latest $earliest [expr {$latest - $earliest}]]
+
 # Inserting buffers on routed nets stops the incremental global router (GRT-0703), so it is done
 # first, as in the ECO, and the nets whose pins changed lose their wires before the router starts.
 proc net_pins {net} {
