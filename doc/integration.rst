@@ -3,7 +3,7 @@ Prinia-TDC integration notes
 
 Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer in IHP SG13G2. It times both edges of each hit pulse against a 100 MHz core clock, keeps the hit words in eight 1024x32 two-port SRAMs and sends them in time order on a 16-bit source-synchronous port with backpressure. An SPI slave configures the chip, and a March C- controller tests the SRAMs. The chip is one flat level of standard cells and SRAMs inside a ring of 96 pads. What is seen at the pins is fixed by the Prinia-TDC interface, and these notes add what the chip and board teams need to bond, supply, clock, reset and test the die.
 
-These notes go with release 2.0, commit 77ffb51, checked by run 028 (Prinia-TDC run record of run 028). Release 2.0 keeps the pins, pads, floorplan and interface of release 1.1 and adds clock gating, repairs at the pins (backpressure, markers across the soft reset and the memory test, a memory-test start right after reset) and a duty correction of the tap line; it is a new layout. Sign-off's verdict on it is SIGNOFF OPEN, not SIGNOFF PASS: 29 checks passed, DRC (0 violations), LVS (24 of 24), slack and electrical among them, and only the routing check's item that counts the bond pads of the ports as signal wires above Metal5 is open, which the project holds to be a fault of the check for a padded chip. Two of the project's own checks miss on it, the clock skew at the slow corner and one scan-chain hop with a 55% clock at the slow corner (Open items). Figures come from run 028 unless another run is named.
+These notes go with release 2.0, commit 3875f61, checked by run 029 (Prinia-TDC run record of run 029). Release 2.0 keeps the pins, pads, floorplan and interface of release 1.1 and adds clock gating, repairs at the pins (backpressure, markers across the soft reset and the memory test, a memory-test start right after reset) and a duty correction of the tap line; it is a new layout. Run 028, the sign-off of commit 77ffb51, came first and missed two of the project's own checks, which the scan stitching and the closing ECO of run 029 mend. Sign-off's verdict on it is SIGNOFF OPEN, not SIGNOFF PASS: 29 checks passed, DRC (0 violations), LVS (24 of 24), slack and electrical among them, and only the routing check's item that counts the bond pads of the ports as signal wires above Metal5 is open, which the project holds to be a fault of the check for a padded chip. The project's own layout checks pass on it. Figures come from run 029 unless another run is named.
 
 Release 1.1 (commit 9d7e88d, run 022) is a metal-only ECO of release 1.0 (commit 2cc1aa4, run 020): 24 spare gates near the ``scan_en`` pad are wired in as a delay between the pad and the scan-enable tree, and no cell is added, removed, resized or moved. Sign-off's verdict on both is SIGNOFF OPEN on the same routing item. Where a figure below names runs 016 to 023, it is one of release 1.0 or 1.1.
 
@@ -216,13 +216,13 @@ The six ``VDD`` and six ``VSS`` pads feed a core ring on TopMetal1 and TopMetal2
 - The power comes from the sign-off power analysis of run 016 at the typical corner (1.2 V, 25 C), with the activity of the bench run ``test=workload``, a sustained burst on all channels at full output rate. Glitch power is left out, because the activity comes from a simulation without cell delays.
 - Of the 115.46 mW, 39.6 mW is in the clock network, 43.8 mW in the pad cells and 0.15 mW is leakage. The analysis does not divide the pad power between ``VDD`` and ``IOVDD``, so the table charges it all to ``VDD`` and is an upper bound for the core pads. Without the pad cells the core takes 71.6 mW, or 9.9 mA per pad.
 - The grid analysis feeds all six pads of a net at one ideal voltage and reports no share per pad, so the table assumes equal shares.
-- Release 2.0 draws less: 63.72 mW on the same workload (run 028), of which 44.09 mW in the pad cells and 19.94 mW in the core by the project's breakdown, so the table is an upper bound for it too.
+- Release 2.0 draws less: 63.74 mW on the same workload (run 029), of which 44.09 mW in the pad cells and 19.96 mW in the core by the project's breakdown, so the table is an upper bound for it too.
 - At the workload's power the static drop was 0.79% (9.48 mV) on ``VDD`` and 0.58% (6.98 mV) on ``VSS``, within the 1.6% that the 2% limit at 1.25 times the power allows. The analysis leaves out the current of the pad cells. ``IOVDD`` and ``IOVSS`` feed no logic cell and were not analysed.
 
 Clocks and port timing
 ----------------------
 
-``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and each hit bank takes the count copy that is not changing in its half. The clock pad delays the falling edge by about 1 ns more than the rising one, and the tap line's duty correction takes that back out, so with a 50% clock at the pin the halves are about 5.1 and 4.9 ns long at the banks (typical corner). The board must keep the clock at the pin between 45% and 55% duty, with the 1 ns edges that the constraints assume. The count-copy windows and the output port are checked at both ends of that range at every corner (``make count-windows`` and ``make duty-timing``; run 028: smallest window margin 0.30 ns, output setup slack 0.909 ns and hold slack 0.800 ns). At 55% at the slow corner one scan-chain hop inside the chip misses setup by 0.207 ns; it carries data only with ``scan_en`` high, during scan shift at 25 MHz, and has no effect in functional use or in the memory test. The bin widths at each corner are in the Prinia-TDC specification, section Encoder, and code-density calibration takes them out.
+``clk`` enters at west slot 2. It runs at 100 MHz in functional use and during the memory test, and at 25 MHz for scan. The fine time uses both halves of the clock period, and each hit bank takes the count copy that is not changing in its half. The clock pad delays the falling edge by about 1 ns more than the rising one, and the tap line's duty correction takes that back out, so with a 50% clock at the pin the halves are about 5.1 and 4.9 ns long at the banks (typical corner). The board must keep the clock at the pin between 45% and 55% duty, with the 1 ns edges that the constraints assume. The count-copy windows and the output port are checked at both ends of that range at every corner (``make count-windows`` and ``make duty-timing``; run 029: smallest window margin 0.28 ns, output setup slack 0.954 ns and hold slack 0.790 ns). The bin widths at each corner are in the Prinia-TDC specification, section Encoder, and code-density calibration takes them out.
 
 .. list-table:: Port budgets at the pins
    :header-rows: 1
@@ -327,7 +327,7 @@ Test modes
 Scan
 ~~~~
 
-The scan flops form four chains, from ``scan_in[i]`` to ``scan_out[i]``. In run 028 (release 2.0) the chains hold 2,084, 2,085, 2,084 and 2,085 flops, 8,338 in all, as the scan stitching reported them (runs 016 and 020: 2,083 each, 8,332 in all). The lengths change with the layout, so a tester takes them from the stitching report of the run that it tests. The 152 spare flops are not on the chains.
+The scan flops form four chains, from ``scan_in[i]`` to ``scan_out[i]``. In run 029 (release 2.0) the chains hold 2,084, 2,085, 2,084 and 2,085 flops, 8,338 in all, as the scan stitching reported them (runs 016 and 020: 2,083 each, 8,332 in all). The lengths change with the layout, so a tester takes them from the stitching report of the run that it tests. The 152 spare flops are not on the chains. The flops of the time base, on the tap line's two clocks, stand together in one chain, those on the half-period clock first, and the chain enters them through five delay cells and leaves them from a flop on the count clock.
 
 - With ``test_mode`` high, every hit bank, ``t0_capture``, the time base and the SPI shifter take ``clk`` through a clock mux, and all scan flops shift on the rising edge of ``clk``. The chains need no lockup latch. The tap line is held at 0, and ``hit``, ``t0`` and ``spi_sck`` clock nothing.
 - ``clk`` carries the 25 MHz test clock in shift and in capture. Capture runs at the shift clock, which gives a stuck-at test.
@@ -351,7 +351,7 @@ The memory test runs March C- on all eight SRAMs together through their BIST por
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views of release 2.0 come from ``make views`` on run 028's final database, with the flow files of commit 77ffb51; the fast model failed the read-back check at its first write (6 entries not finite, INF) and passed at the second, and the slow and typical models passed at their first. At release 1.1's commit, ``make eco-views`` writes the same views of release 1.1 from the ECO's database into ``build/eco/views``, with ``6_1_eco.gds`` and ``6_1_eco.v`` in ``build/eco``, and its capture SDC is the ECO's capture mode, in which ``scan_en`` is free. The views of release 1.1 were written by ``make eco-views`` at commit 614ae04 (which differs from release 1.1, commit 9d7e88d, in the models' read-back check, the picture of the ECO and documents only) from the ECO's database of run 023, which repeated run 022 from an empty build folder with the same sign-off figures and sign-off's verdict open on one ``tool:`` item only. The views of release 1.0 come from ``make views`` at commit 2cc1aa4 (run 020).
+``make views`` writes the views from the final database of a flow folder (``FLOW_DIR``, ``build/flow`` by default). The views of release 2.0 come from ``make views`` on run 029's final database, with the flow files of commit 3875f61; all three models passed the read-back check at their first write (on run 028's database the fast model had failed it at its first write, 6 entries INF, and passed at the second). At release 1.1's commit, ``make eco-views`` writes the same views of release 1.1 from the ECO's database into ``build/eco/views``, with ``6_1_eco.gds`` and ``6_1_eco.v`` in ``build/eco``, and its capture SDC is the ECO's capture mode, in which ``scan_en`` is free. The views of release 1.1 were written by ``make eco-views`` at commit 614ae04 (which differs from release 1.1, commit 9d7e88d, in the models' read-back check, the picture of the ECO and documents only) from the ECO's database of run 023, which repeated run 022 from an empty build folder with the same sign-off figures and sign-off's verdict open on one ``tool:`` item only. The views of release 1.0 come from ``make views`` at commit 2cc1aa4 (run 020).
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +411,7 @@ Spare cells
 
 The layout holds 152 spare groups on a grid of 170.0 um across and 152.42 um up, each group moved onto the nearest free row. Each group contains one each of ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1`` and ``sg13g2_dfrbpq_1``, with two ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The inputs are tied low, except the flop reset, which is tied high, and the flop clock is on the core clock. Each cell is named ``spare_rRR_cCC_`` and its cell name without ``sg13g2_`` (``tie_low0``, ``tie_low1`` and ``tie_high`` for the ties), with RR and CC the grid row and column.
 
-In run 028 (release 2.0, no spare cell taken) the nearest free spare of every kind lies within 135.9 um of every point of the standard-cell area, against the limit of 150 um (runs 020 and 022: 132.3 um from a group). Over the whole core the worst point is 468.7 um from a free spare of one kind, at (355, 1390) um between the SRAMs (467.5 um from a group, at (520, 1390) um, in runs 020 and 022). Points inside or between SRAMs cannot meet the limit.
+In run 029 (release 2.0, no spare cell taken) the nearest free spare of every kind lies within 135.9 um of every point of the standard-cell area, against the limit of 150 um (runs 020 and 022: 132.3 um from a group). Over the whole core the worst point is 468.7 um from a free spare of one kind, at (355, 1390) um between the SRAMs (467.5 um from a group, at (520, 1390) um, in runs 020 and 022). Points inside or between SRAMs cannot meet the limit.
 
 The spare-cell map is written by the command below. It holds a table of the groups with their centres, cells and nearest neighbours, as CSV (``spare_groups.csv``) and as RST (``spare_groups.rst``), and a picture of the groups over the floorplan (``spare_map.png``). Its figures follow the definitions of the spare-distance check and agree with it.
 
@@ -428,11 +428,11 @@ Open items
 
 The full list, with what has been done about each item since, is in the Prinia-TDC README, section Open items. For integration the following matter:
 
-- Setup at 100 MHz passes at every corner in every mode with a 50% clock: +0.124 ns at the slow corner in the functional and memory test modes in run 028, from the merger's group time into its final time register (release 1.1: +0.046 ns at the slow corner in the functional and memory test modes in runs 020 and 022, from the memory test's hold register into a FIFO write pointer; run 019: +0.105 ns).
-- Hold, removal and recovery pass at every corner in every mode (hold +0.018 ns at the fast corner in shift and capture in run 028, +0.070 ns in the functional mode; +0.022 ns at the typical corner in runs 019, 020 and 022; run 016: +0.098 ns at fast). The input budgets count from the clock pin.
-- Release 2.0: the count-copy windows hold at every capture bank and corner at 45%, 50% and 55% duty at the ``clk`` pin, and so does the output port, in run 028's layout on sign-off's extraction (see Clocks and port timing); the functional mode at 55% at the slow corner misses only on the scan-chain hop named there. Sign-off's timing is computed on the clock tree as built, so the skew at the slow corner (below) is in every slack figure. Release 1.1 held its windows from 20.9% to 55.7% (runs 020 and 022) but did not time the output port away from 50%.
-- Clock insertion meets the plan's 3.5 ns at every corner in run 028 (3.152 ns at slow), and skew meets its 0.8 ns at the typical and fast corners (0.685 and 0.488 ns) but not at the slow one (1.026 ns), a miss that is listed. Both met at every corner in runs 019, 020 and 022 (slow 2.874 and 0.656 ns in run 022; run 016 read 0.953 ns of skew at the slow corner).
-- No pin misses a slew, capacitance or fanout limit at any corner in any mode in run 028 (37 of 37 items), nor in runs 020 and 022 (run 019 had three pins a few percent over at the slow corner, which the setup ECO stage now buffers). No clock pin's slew is over 150 ps (82.3 ps at most at the typical corner in run 028, 67.3 ps in run 022; run 020: 66.8 ps). Sign-off holds ``scan_en`` constant in every mode of release 1.0, so its tree is not judged there. With it free and moving as early as the ``clk`` edge at the pin, its tree has no slew, capacitance or fanout miss on run 020's database, but hold into the scan-enable pins fails by up to 1.63 ns at the slow corner: on release 1.0 the tester must move ``scan_en`` no earlier than 1.63 ns after the ``clk`` edge at the pin (the worst miss, with the 0.05 ns of hold uncertainty in it), so 2 ns or later, for example at the quarter period of the scan clock as for the other test pins. Release 1.1 adds a delay at the pad that removes this condition: with ``scan_en`` free and moving anywhere from the ``clk`` edge to 10 ns after it, its hold into the scan-enable pins is +0.770, +0.397 and +0.181 ns at the slow, typical and fast corners, its setup +21.850 ns or more, and its tree has no slew, capacitance or fanout miss (run 022). On release 1.1 the tester may therefore move ``scan_en`` at the quarter period of the scan clock, as for the other test pins, or at any time up to 10 ns after the ``clk`` edge.
+- Setup at 100 MHz passes at every corner in every mode with a 50% clock: +0.124 ns at the slow corner in the functional and memory test modes in run 029, from the merger's group time into its final time register (release 1.1: +0.046 ns at the slow corner in the functional and memory test modes in runs 020 and 022, from the memory test's hold register into a FIFO write pointer; run 019: +0.105 ns).
+- Hold, removal and recovery pass at every corner in every mode (hold +0.052 ns at the fast corner in every mode in run 029, into an SRAM data input; +0.022 ns at the typical corner in runs 019, 020 and 022; run 016: +0.098 ns at fast). The input budgets count from the clock pin.
+- Release 2.0: the count-copy windows hold at every capture bank and corner at 45%, 50% and 55% duty at the ``clk`` pin, and so do the output port and the whole functional mode, in run 029's layout on sign-off's extraction (see Clocks and port timing). Release 1.1 held its windows from 20.9% to 55.7% (runs 020 and 022) but did not time the output port away from 50%.
+- Clock insertion and skew meet the plan's 3.5 ns and 0.8 ns at every corner in run 029 (slow 3.143 and 0.727 ns, typical 2.079 and 0.505 ns, fast 1.459 and 0.366 ns); run 028 read 1.026 ns of skew at the slow corner before the closing ECO balanced the early leaves. Both met at every corner in runs 019, 020 and 022 (slow 2.874 and 0.656 ns in run 022; run 016 read 0.953 ns of skew at the slow corner).
+- No pin misses a slew, capacitance or fanout limit at any corner in any mode in run 029 (37 of 37 items), nor in runs 020 and 022 (run 019 had three pins a few percent over at the slow corner, which the setup ECO stage now buffers). No clock pin's slew is over 150 ps (81.2 ps at most at the typical corner in run 029, 67.3 ps in run 022; run 020: 66.8 ps). Sign-off holds ``scan_en`` constant in every mode of release 1.0, so its tree is not judged there. With it free and moving as early as the ``clk`` edge at the pin, its tree has no slew, capacitance or fanout miss on run 020's database, but hold into the scan-enable pins fails by up to 1.63 ns at the slow corner: on release 1.0 the tester must move ``scan_en`` no earlier than 1.63 ns after the ``clk`` edge at the pin (the worst miss, with the 0.05 ns of hold uncertainty in it), so 2 ns or later, for example at the quarter period of the scan clock as for the other test pins. Release 1.1 adds a delay at the pad that removes this condition: with ``scan_en`` free and moving anywhere from the ``clk`` edge to 10 ns after it, its hold into the scan-enable pins is +0.770, +0.397 and +0.181 ns at the slow, typical and fast corners, its setup +21.850 ns or more, and its tree has no slew, capacitance or fanout miss (run 022). On release 1.1 the tester may therefore move ``scan_en`` at the quarter period of the scan clock, as for the other test pins, or at any time up to 10 ns after the ``clk`` edge.
 - The routing check counts the 55 signal ports on their bond pads on TopMetal2 as signal nets above the Metal5 limit; every signal wire of the core lies on Metal2 to Metal5 (floorplan check). Sign-off leaves this item open, so its verdict on releases 1.0, 1.1 and 2.0 is SIGNOFF OPEN.
-- Current density on the grid reaches 42.0% of the DC limit on a 0.44 um Metal1 rail of ``VSS`` in run 028 (48.7% on ``VDD`` in runs 020 and 022), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
-- LVS passes on runs 020, 022 and 028, and the kit's DRC deck finds nothing on any of their GDS files (863 rules and density; the kit's cells are black boxes). Static IR drop in run 028 is 0.318% on ``VDD`` and 0.254% on ``VSS``, against 1.6%.
+- Current density on the grid reaches 44.0% of the DC limit on a 0.44 um Metal1 rail of ``VSS`` in run 029 (48.7% on ``VDD`` in runs 020 and 022), against 70%. The kit states its DC limits for 105 C and gives none at 125 C, so the check applies them as they stand.
+- LVS passes on runs 020, 022, 028 and 029, and the kit's DRC deck finds nothing on any of their GDS files (863 rules and density; the kit's cells are black boxes). Static IR drop in run 029 is 0.315% on ``VDD`` and 0.260% on ``VSS``, against 1.6%.

@@ -99,7 +99,7 @@ With a phase p after the start of a half period and a stage delay d, the positio
 
 The widest bin at the typical corner, with a 50% clock at the pin, must stay under 10/12 ns (0.833 ns), the bin of the 12 taps a period that the requirements accept. ``make count-windows`` measures the arrival of every tap at the D pins of every bank, reads the half periods and every bin of each half, and fails when that bin is wider. The stage delays spread from tap to tap, because each tap drives its own root repeater and wire, and code-density calibration takes the spread out.
 
-.. list-table:: Fine bins at the capture banks, ranges over the 33 banks (run 028, sign-off's extraction, 50% clock at the pin)
+.. list-table:: Fine bins at the capture banks, ranges over the 33 banks (run 029, sign-off's extraction, 50% clock at the pin)
    :header-rows: 1
 
    * - Corner
@@ -108,22 +108,22 @@ The widest bin at the typical corner, with a 50% clock at the pin, must stay und
      - Last reached position
      - Widest bin
    * - slow
-     - 4.689 to 4.728 / 5.272 to 5.311 ns
-     - 0.613 to 1.250 ns
-     - 4 in both halves
-     - 1.250 ns
+     - 4.677 to 4.721 / 5.279 to 5.323 ns
+     - 0.013 to 1.179 ns
+     - 4 / 5
+     - 1.179 ns
    * - typical
-     - 5.107 to 5.134 / 4.866 to 4.893 ns
-     - 0.186 to 0.791 ns
+     - 5.102 to 5.131 / 4.869 to 4.898 ns
+     - 0.186 to 0.766 ns
      - 7 in both halves
-     - 0.791 ns (limit 0.833 ns)
+     - 0.766 ns (limit 0.833 ns)
    * - fast
-     - 5.301 to 5.310 / 4.690 to 4.699 ns
-     - 0.346 to 2.332 ns
+     - 5.297 to 5.307 / 4.693 to 4.703 ns
+     - 0.353 to 2.280 ns
      - 7 in both halves
-     - 2.332 ns
+     - 2.280 ns
 
-In run 028 the widest bin at the typical corner is at channel 14's trailing bank, in the second half. ``u_tap0_match`` gives tap 0 the edge of a delay gate like the other taps; without it, in the routed layout of run 026, the first bin of each half at channel 15 was the widest (0.828 ns). At the slow corner the line is longer than each half, and at the fast corner shorter, so the last bin there widens to over 2 ns. Only the typical corner is bound. With the clock at 55% the longer first half reaches a wider last bin at typical (1.205 ns at channel 1); the bound is stated for a 50% clock.
+In run 029 the widest bin at the typical corner is at the T0 capture bank, in the second half (0.766 ns; run 028: 0.791 ns at channel 14). ``u_tap0_match`` gives tap 0 the edge of a delay gate like the other taps; without it, in the routed layout of run 026, the first bin of each half at channel 15 was the widest (0.828 ns). At the slow corner the line is longer than each half, and at the fast corner shorter, so the last bin there widens to over 2 ns. Only the typical corner is bound. With the clock at 55% the longer first half reaches a wider last bin at typical (1.128 ns at the T0 bank in run 029); the bound is stated for a 50% clock.
 
 Count copies
 ~~~~~~~~~~~~
@@ -141,7 +141,7 @@ t_a is one rising stage plus the clock mux, the time base's clock buffers and cl
 
 The board's clock may have a duty cycle from 45% to 55% at the pin. A duty cycle D moves the falling edge of ``clk``, and with it tap 0's falling edge and count_b, by (D - 50%) of 10 ns, so count_a gains that time before the end of its half and count_b loses it. ``make count-windows`` runs at 45%, 50% and 55% at every corner, with the clock of that duty cycle in the constraints, and fails when any margin at any bank is negative.
 
-.. list-table:: Count-copy windows, worst over the 33 banks (run 028, sign-off's extraction, 50% clock at the pin, ns)
+.. list-table:: Count-copy windows, worst over the 33 banks (run 029, sign-off's extraction, 50% clock at the pin, ns)
    :header-rows: 1
 
    * - Corner
@@ -152,28 +152,28 @@ The board's clock may have a duty cycle from 45% to 55% at the pin. A duty cycle
      - count_b margin after tap 0 falls
      - count_b margin before tap 0 rises
    * - slow
-     - 1.60 to 2.13
-     - 1.17
-     - 1.68
-     - 1.71 to 2.09
-     - 1.27
-     - 2.36
+     - 1.59 to 2.08
+     - 1.16
+     - 1.73
+     - 1.73 to 2.13
+     - 1.29
+     - 2.33
    * - typical
-     - 1.01 to 1.34
-     - 0.61
-     - 3.14
-     - 1.08 to 1.31
-     - 0.67
-     - 2.96
+     - 1.00 to 1.30
+     - 0.60
+     - 3.18
+     - 1.07 to 1.33
+     - 0.66
+     - 2.94
    * - fast
-     - 0.68 to 0.89
-     - 0.30
-     - 3.90
-     - 0.71 to 0.86
-     - 0.32
+     - 0.67 to 0.86
+     - 0.28
+     - 3.93
+     - 0.70 to 0.87
+     - 0.31
      - 3.33
 
-At the ends of the range the smallest margin before the end of a half is 1.18 ns (count_a at 45%, slow) and 1.86 ns (count_b at 55%, slow), and the margins after the start are those of the table. Every window holds from 33.2% to 73.6% at the slow corner, which bounds the range (18.6% to 79.6% at typical, 11.0% to 83.3% at fast).
+At the ends of the range the smallest margin before the end of a half is 1.23 ns (count_a at 45%, slow) and 1.83 ns (count_b at 55%, slow), and the margins after the start are those of the table. Every window holds from 32.7% to 73.3% at the slow corner, which bounds the range (18.2% to 79.4% at typical, 10.7% to 83.3% at fast).
 
 Tap 1 is the tap that balances the two ends. On tap 2, the tree database of the first layout gave count_b 0.415 ns too little before the end of the short half at the slow corner (DR-21 in the Prinia-TDC design review), which would put a hit late in that half a whole period off.
 
@@ -491,7 +491,7 @@ Both paths start at the ``clk`` pad and share the tree down to ``out_port``. The
      - 1.360
      - 2.106
 
-The times are those of the worst setup path, ``out_data[13]`` at every corner, and the worst hold is at ``out_data[5]``. ``make duty-timing`` times the port, and the whole functional mode, with the clock at 45% and at 55% duty at every corner. An early falling edge moves ``out_clk`` ahead of the beats and costs setup, and a late one costs hold. In run 028 the port kept 0.909 ns of setup (fast corner, 45%) and 0.800 ns of hold (slow corner, 55%). The rest of the functional mode holds at both ends at every corner but one path: at 55% at the slow corner the scan-chain hop from ``count_gray_half[7]`` into the scan-data pin of a channel's copy register misses setup by 0.207 ns. That pin takes data only with ``scan_en`` high, in scan shift at 25 MHz, where the hop is timed; the check fails on it as it stands, and it is listed as a miss. The setup slack is the time by which the beat is ahead, less 4.3 ns, plus the credit for the common part of the two clock paths. The edge keeps its place within 0.07 ns over the corners, because the same kinds of cells and pads lie on both paths. Note that the input pad delays the falling edge of ``clk`` by 1.21 ns and the rising edge by 0.16 ns at the slow corner (1 ns input transition), and that difference is part of the delay of ``out_clk``.
+The times are those of the worst setup path, ``out_data[13]`` at every corner, and the worst hold is at ``out_data[5]``. ``make duty-timing`` times the port, and the whole functional mode, with the clock at 45% and at 55% duty at every corner. An early falling edge moves ``out_clk`` ahead of the beats and costs setup, and a late one costs hold. In run 029 the port kept 0.954 ns of setup (fast corner, 45%) and 0.790 ns of hold (slow corner, 55%), and the rest of the functional mode holds at both ends at every corner (worst setup +0.123 ns at slow). Run 028 had missed setup by 0.207 ns at 55% at the slow corner on a scan-chain hop from ``count_gray_half[7]``, on the half-period tap clock, into a channel's copy register; since then the scan stitching puts the tap line's flops together, those on the half-period clock first, so that a chain leaves them from a count-clock flop. The setup slack is the time by which the beat is ahead, less 4.3 ns, plus the credit for the common part of the two clock paths. The edge keeps its place within 0.07 ns over the corners, because the same kinds of cells and pads lie on both paths. Note that the input pad delays the falling edge of ``clk`` by 1.21 ns and the rising edge by 0.16 ns at the slow corner (1 ns input transition), and that difference is part of the delay of ``out_clk``.
 
 SPI registers
 -------------
@@ -866,7 +866,7 @@ The rules of the gating are:
 
 The figures of 0.1% are the reset at the start of the run. The synthesized netlist has 257 new gates with 5,744 flops behind them, 69% of the 8,332 flops, and ``mbist``'s gate keeps its 57. The 1,067 flops left on the free clock are the valid and state bits, the synchronizers, registers that load in every cycle (the merger's compare pipeline, ``now_coarse``), ``prefetch_word_even`` and ``out_port``.
 
-Clock tree of revision 2.0. Every flop sits below the register tree behind the same stages: its gate, a strong buffer and a leaf buffer, or a small buffer of about a gate's delay, the same strong buffer and a leaf buffer. The gate and the small buffer stand at the same place in the tree, which gives every gate its insertion offset (its own delay and its tree's) when the stages below match, and the tree builder sees only the gates' and the small buffers' inputs as sinks. Each gate stands at the centre of its leaf buffers, with its strong buffers (one for each part of its leaves within 300 um) beside it. Leaf clusters hold at most eight flops and a gate drives at most eight pins, since it counts as a driver. The tree builder clusters none of its sinks and stops its H-tree at regions of at most eight of them, with its own buffering. Three balancing passes then measure the flops behind every tree sink (gates, small buffers and the SRAM clock buffers) on the placement estimate: a sink whose latest flop lies more than 0.3 ns after the mean of all flops moves one level up the tree, and one whose earliest flop or SRAM pin lies more than 0.3 ns before it gets a buffer in front. Our clock-tree script measures insertion and skew on every flop, behind a gate or not, and fails when a gate's flops are missing or a gate is unbalanced (``unbalanced_gate``, a copy whose largest gate takes its clock from the pad). Run 025 (Prinia-TDC run record of run 025) gives 3.313 / 0.589 ns of insertion and skew at the slow corner at the tree stage on the placement estimate, and 3.065 / 0.718 ns on the flow's extraction of the detailed routes; the trials and the final figures are in that record. On the layout of release 2.0 (run 028, sign-off's extraction) it reads 3.152 / 1.026 ns at the slow corner, over the skew limit, 2.092 / 0.685 ns at typical and 1.468 / 0.488 ns at fast. At slow the ungated flops' mean is 2.635 ns; the flops behind the merger's late gate (``u_late_gate``, eight ``late_q`` flops spread over the FIFO pairs) lie 0.13 to 0.51 ns before it and those behind the head gates of channels 6, 7 and 12 up to 0.52 ns after it, the two ends of the skew.
+Clock tree of revision 2.0. Every flop sits below the register tree behind the same stages: its gate, a strong buffer and a leaf buffer, or a small buffer of about a gate's delay, the same strong buffer and a leaf buffer. The gate and the small buffer stand at the same place in the tree, which gives every gate its insertion offset (its own delay and its tree's) when the stages below match, and the tree builder sees only the gates' and the small buffers' inputs as sinks. Each gate stands at the centre of its leaf buffers, with its strong buffers (one for each part of its leaves within 300 um) beside it. Leaf clusters hold at most eight flops and a gate drives at most eight pins, since it counts as a driver. The tree builder clusters none of its sinks and stops its H-tree at regions of at most eight of them, with its own buffering. Three balancing passes then measure the flops behind every tree sink (gates, small buffers and the SRAM clock buffers) on the placement estimate: a sink whose latest flop lies more than 0.3 ns after the mean of all flops moves one level up the tree, and one whose earliest flop or SRAM pin lies more than 0.3 ns before it gets a buffer in front. Our clock-tree script measures insertion and skew on every flop, behind a gate or not, and fails when a gate's flops are missing or a gate is unbalanced (``unbalanced_gate``, a copy whose largest gate takes its clock from the pad). Run 025 (Prinia-TDC run record of run 025) gives 3.313 / 0.589 ns of insertion and skew at the slow corner at the tree stage on the placement estimate, and 3.065 / 0.718 ns on the flow's extraction of the detailed routes; the trials and the final figures are in that record. On run 028's layout it read 3.152 / 1.026 ns at the slow corner, over the skew limit: the flops behind one leaf of the merger's late gate lay 0.51 ns before the ungated flops' mean and those behind the head gates of channels 6, 7 and 12 up to 0.52 ns after it. The placement estimate that the balancing passes read had put the late gate three levels up for its far parts. The closing ECO now measures every ``clk`` register pin on the routed wires at the slow corner and puts an ``sg13g2_buf_4`` in front of each leaf buffer, gate or group buffer whose earliest pin lies more than 0.72 ns before the latest one, up to three a driver; SRAM clock pins keep their lead. In run 029 it placed 7 buffers (two late-gate leaves and three leaves of free-running flops), and the layout of release 2.0 reads 3.143 / 0.727 ns at slow, 2.079 / 0.505 ns at typical and 1.459 / 0.366 ns at fast (sign-off's extraction); the earliest pins are now an SRAM's clock and the latest the head words of channel 7.
 
 Floorplan
 ---------

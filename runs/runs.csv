@@ -27,3 +27,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,
 026,2026-12-30,84f1427 (flow to the ECO reroute; repairs at the pins and the tap line's duty correction),5_4_reroute (stopped at the open check: 99 enable nets named like their buffers),0.013,,-0.756,0,,,trial of the repaired design on the flow's extraction: widest fine bin at typical 0.828 ns (limit 0.833); count windows and output port hold at 45% and 55% at every corner; func setup +0.013 slow after the ECO; hold misses into time base scan inputs (-0.283) and from scan_en in capture (-0.756: delay cells sized to buffers); shift hold passes; skew 0.817 ns at slow; no sign-off
 027,2026-12-30,050e7d1 then 8ed8145 and b20edca (stopped attempts) and 0a28449 (flow from the ECO and sign-off),6_final (make signoff; first release candidate of the repaired design),-0.278,-3.585,0.018,0,0,,SIGNOFF FAIL with 27 passed: setup -0.278 ns at slow in func and bist (group_time to final_time_q through an o21ai_1 at 1.02 ns of slew); capacitance 388.5 fF on a test-mode inverter in shift and capture; own checks: skew 1.026 ns at slow (missed); widest fine bin at typical 0.791 ns; count windows 33.2% to 73.6% at slow; power 63.72 mW; drc 0; lvs 24/24; ir 0.318%/0.254%
 028,2026-12-30,77ffb51 (closing ECO on run 027's folder and sign-off),6_final (make signoff; repaired revision 2.0),0.124,0,0.018,0,0,1054630,SIGNOFF OPEN with 29 passed and only the routing top_layer tool: row open; closing ECO: 9 buffers behind slow drivers and 2 electrical buffers (747 s); setup +0.124/+1.512/+1.409 ns; hold +0.168/+0.097/+0.018 ns; electrical 37/37; power 63.72 mW; drc 0; lvs 24/24; ir 0.318%/0.254%; own checks: skew 1.026 ns at slow (missed); scan hop into an SCD pin -0.207 ns at slow with a 55% clock (missed); widest fine bin at typical 0.791 ns; output port at 45% and 55% every corner
+029,2026-12-31,cb26531 (stitching to the tree) then 3875f61 (global route to GDS and sign-off),6_final (make signoff; release 2.0),0.124,0,0.052,0,0,1053680,release 2.0: SIGNOFF OPEN with 29 passed and only the routing top_layer tool: row open; make signoff exit 0 with every own check passing; time base flops grouped in the scan order (scan hop miss of run 028 gone); whole design routed again after the incremental global route stopped with GRT-0116; closing ECO 7 clock-skew buffers: skew 0.727/0.505/0.366 ns (run 028: 1.026 at slow); setup +0.124 ns; hold +0.052 ns; power 63.74 mW; drc 0; lvs 24/24; ir 0.315%/0.260%

@@ -14,16 +14,16 @@ prinia_tdc,bench_soft_reset_first_timed_cycle,13
 prinia_tdc,bench_t0_phase_worst_error_bins,0.484
 prinia_tdc,bench_workload_from_ns,10230.8
 prinia_tdc,bench_workload_to_ns,76710.8
-prinia_tdc,cell_area_um2,1.05463e+06
+prinia_tdc,cell_area_um2,1.05368e+06
 prinia_tdc,core_area_um2,5.5209e+06
 prinia_tdc,die_area_um2,9.3647e+06
-prinia_tdc,excepted_endpoints,37664
+prinia_tdc,excepted_endpoints,37628
 prinia_tdc,exceptions,23
-prinia_tdc,hold_slack_ns,0.018
+prinia_tdc,hold_slack_ns,0.052335
 prinia_tdc,max_delays_ns,118
 prinia_tdc,period_ns,10
-prinia_tdc,power_mw,63.7197
-prinia_tdc,setup_slack_ns,0.123538
+prinia_tdc,power_mw,63.7386
+prinia_tdc,setup_slack_ns,0.123533
 prinia_tdc,synth_cells,43632
-prinia_tdc,timed_endpoints,100743
-prinia_tdc,wire_length_um,4.31566e+06
+prinia_tdc,timed_endpoints,100729
+prinia_tdc,wire_length_um,4.30922e+06
