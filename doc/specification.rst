@@ -1314,7 +1314,7 @@ The locked testbench cannot take new cases, so four benches of our own check beh
 
 - ``ready_pattern``: ``out_ready`` high at two edges in three at each of the three phases, with a pulse every 400 ns on channels 0 to 3, each phase carrying the offered hits; and all 16 channels at the full rate for 40,000 cycles with ``out_ready`` low at 15% of the edges at random, after which ``AGE_DROPS`` must read 0;
 - ``marker_reset``: a T0 or epoch marker decided just before ``out_ready`` falls, waiting in the port or cut after one or two beats, then a soft reset or a memory-test start; every marker must come once whole, and ``MARKERS_WAITING`` must count a waiting epoch marker;
-- ``bist_start``: ``bist_en`` rising 1 to 9 ns after the edge that ends a reset, or one cycle later, must start a test that ends at E + 10,252, and a ``bist_en`` held high through reset must start none;
+- ``bist_start``: ``bist_en`` rising 1 to 9 ns after the edge that ends a reset, or one cycle later, must start a test that ends at E + 10,252, and a ``bist_en`` held high through reset must start none. Six tests then follow a completed test without a reset between: three started well after it, and three whose edge is first sampled one edge before, at and one edge after the edge D at which ``bist_done`` rises. Each must clear ``bist_done`` at its start edge and end at E + 10,252 with ``bist_fail`` low, and an edge first sampled at D - 2 must leave ``bist_done`` high. The bench also runs on a copy of ``mbist`` whose start leaves the sequence counter as the test before left it, so that every test after a completed one ends at E + 10,255, and must fail there;
 - ``bist_reset``: ``rst_n`` low for 5 cycles at 13 points of a test, after which no assertion may have failed and a new test must pass.
 
 Surviving mutants

@@ -8,6 +8,8 @@ module bist_start_tb;
   localparam int  RESET_CYCLES = 5;         // minimum length of rst_n low
   localparam int  BIST_CYCLES  = 10252;     // first edge with bist_en high to bist_done
   localparam int  QUIET_CYCLES = 11000;     // watch for a test that must not start
+  localparam int  IGNORED_WATCH = 20;       // cycles after bist_done rises in which an ignored edge is watched
+  localparam int  LOW_AFTER    = 10;        // bist_en falls this many cycles after its first sample
 
   // START CASES
   // bist_en rises DELAY ns after the edge that ends the reset (R), or after the next one.
@@ -146,6 +148,61 @@ module bist_start_tb;
     cycles = bist_done === 1'b1 ? int'(cycle - first_edge) : -1;
   endtask
 
+  // STARTS AFTER A COMPLETED TEST
+  // Edge numbers at which bist_done was seen rising. A test may start while bist_done is still
+  // high from the one before, so its end is found as the first rise after its start.
+  longint done_rises[$];
+  logic   done_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (bist_done === 1'b1 && done_before !== 1'b1) done_rises.push_back(cycle);
+    done_before = bist_done;
+  end
+
+  int repeats = 0;
+  int repeats_on_time = 0;
+
+  // bist_en was first sampled high at edge first: bist_done must be 0 after the start edge
+  // (first + 2), and bist_en falls again during the test.
+  task automatic start_checked(input string name, input longint first);
+    while (cycle < first + 2) @(negedge clk);
+    if (bist_done !== 1'b0) fail($sformatf("%s: bist_done %b after the start edge", name, bist_done));
+    while (cycle < first + LOW_AFTER) @(negedge clk);
+    bist_en = 1'b0;
+  endtask
+
+  // The test whose edge was first sampled at first must end at first + BIST_CYCLES with bist_fail 0.
+  // Gives the edge count to the first rise of bist_done after the start edge, or -1.
+  task automatic end_checked(input string name, input longint first, output int cycles);
+    longint rise = -1;
+    while (rise < 0 && cycle <= first + BIST_CYCLES + 500) begin
+      foreach (done_rises[index]) if (rise < 0 && done_rises[index] > first + 2) rise = done_rises[index];
+      if (rise < 0) @(negedge clk);
+    end
+    cycles = rise >= 0 ? int'(rise - first) : -1;
+    repeats++;
+    if (cycles < 0)
+      fail($sformatf("%s: after a completed test: bist_done did not rise within %0d cycles", name, BIST_CYCLES + 500));
+    else if (cycles != BIST_CYCLES)
+      fail($sformatf("%s: after a completed test: bist_done after %0d cycles, expected %0d", name, cycles, BIST_CYCLES));
+    else if (bist_fail !== 1'b0) fail($sformatf("%s: after a completed test: bist_fail %b", name, bist_fail));
+    else repeats_on_time++;
+  endtask
+
+  // bist_en rises DELAY[2] after the next edge, so that the edge after that is its first sample.
+  task automatic raise_soon(output longint first);
+    repeat (20) @(posedge clk);
+    wait_after_edge(cycle + 1, DELAY[2]);
+    bist_en = 1'b1;
+    first = cycle + 1;
+  endtask
+
+  task automatic show_case(input int number, input string name, input string done_text, input logic [15:0] status,
+                           input int errors);
+    $display("%-4s  %-18s  %-15s  %-9b  %-6s  %0d", $sformatf("%0d", number), name, done_text, bist_fail,
+             $sformatf("0x%h", status), errors);
+  endtask
+
   initial begin
     longint      reset_end;
     longint      first_edge;
@@ -207,6 +264,71 @@ module bist_start_tb;
       end
     end
 
+    // STARTS AFTER A COMPLETED TEST, WITHOUT A RESET BETWEEN
+    // Each test must again end at E + 10,252. An edge first sampled one edge before bist_done rises
+    // (D - 1), at D or at D + 1 starts a new test; one first sampled at D - 2 is ignored. The edge
+    // must come before D is seen, so D is taken as the E + 10,252 of the test before.
+    begin
+      longint first_before;
+      longint done_edge;
+      int     number = 2 * DELAYS;
+      int     offsets [3] = '{-1, 0, 1};
+
+      // Well after the end of the last test above, which left bist_done high.
+      name = "after done";
+      errors_before = assertion_errors();
+      bist_en = 1'b0;
+      raise_soon(first_edge);
+      start_checked(name, first_edge);
+      end_checked(name, first_edge, cycles);
+      check_status(16'h0001, name, status);
+      show_case(number++, name, cycles >= 0 ? $sformatf("%0d", cycles) : "never", status,
+                assertion_errors() - errors_before);
+
+      // An edge first sampled at D - 2 of a test started well after the one before.
+      name = "D-2 ignored";
+      errors_before = assertion_errors();
+      raise_soon(first_edge);
+      start_checked(name, first_edge);
+      done_edge = first_edge + BIST_CYCLES;
+      wait_after_edge(done_edge - 3, DELAY[2]);
+      bist_en = 1'b1;
+      end_checked(name, first_edge, cycles);
+      while (cycle < done_edge + IGNORED_WATCH) @(negedge clk);
+      if (bist_done !== 1'b1)
+        fail($sformatf("%s: bist_done %b %0d cycles after D: an edge first sampled at D - 2 started a test",
+                       name, bist_done, IGNORED_WATCH));
+      check_status(16'h0001, name, status);
+      show_case(number++, name, cycles >= 0 ? $sformatf("%0d, then held", cycles) : "never", status,
+                assertion_errors() - errors_before);
+
+      // Starts at D - 1, D and D + 1, each at the end of the test before it.
+      name = "before D-1";
+      errors_before = assertion_errors();
+      bist_en = 1'b0;
+      raise_soon(first_edge);
+      start_checked(name, first_edge);
+      for (int index = 0; index < 3; index++) begin
+        string name_before;
+        name_before = name;
+        name = $sformatf("D%s%0d", offsets[index] < 0 ? "-" : "+", offsets[index] < 0 ? -offsets[index] : offsets[index]);
+        first_before = first_edge;
+        done_edge = first_before + BIST_CYCLES;
+        wait_after_edge(done_edge + offsets[index] - 1, DELAY[2 * index]);
+        bist_en = 1'b1;
+        first_edge = cycle + 1;
+        end_checked(name_before, first_before, cycles);
+        show_case(number++, name_before, cycles >= 0 ? $sformatf("%0d", cycles) : "never", 16'h0000,
+                  assertion_errors() - errors_before);
+        errors_before = assertion_errors();
+        start_checked(name, first_edge);
+      end
+      end_checked(name, first_edge, cycles);
+      check_status(16'h0001, name, status);
+      show_case(number++, name, cycles >= 0 ? $sformatf("%0d", cycles) : "never", status,
+                assertion_errors() - errors_before);
+    end
+
     // NO START WITHOUT A RISING EDGE AFTER RESET
     // Once with bist_en high before rst_n falls, once with it rising while rst_n is low.
     for (int variant = 0; variant < 2; variant++) begin
@@ -224,24 +346,26 @@ module bist_start_tb;
       done_text = $sformatf("none in %0d", QUIET_CYCLES);
       if (cycles >= 0) done_text = $sformatf("%0d", cycles);
       errors = assertion_errors() - errors_before;
-      $display("%-4s  %-18s  %-15s  %-9b  %-6s  %0d", $sformatf("%0d", 2 * DELAYS + variant), name, done_text,
+      $display("%-4s  %-18s  %-15s  %-9b  %-6s  %0d", $sformatf("%0d", 2 * DELAYS + 6 + variant), name, done_text,
                bist_fail, $sformatf("0x%h", status), errors);
     end
 
     // VERDICT
     errors = assertion_errors();
-    $display("%0d of %0d starts after reset completed, %0d bench check failures, %0d RTL assertion failures",
-             started, 2 * DELAYS, failures, errors);
+    $display("%0d of %0d starts after reset completed, %0d of %0d tests after a completed test ended at E + %0d, %0d bench check failures, %0d RTL assertion failures",
+             started, 2 * DELAYS, repeats_on_time, repeats, BIST_CYCLES, failures, errors);
     if (errors > 0) $display("BIST-START FAIL: %0d RTL assertion failures", errors);
     else if (started < 2 * DELAYS)
       $display("BIST-START FAIL: %0d of %0d rising edges of bist_en right after reset started no test", 2 * DELAYS - started, 2 * DELAYS);
+    else if (repeats_on_time < repeats)
+      $display("BIST-START FAIL: %0d of %0d tests after a completed test did not end at E + %0d", repeats - repeats_on_time, repeats, BIST_CYCLES);
     else if (failures > 0) $display("BIST-START FAIL: %s", first_failure);
     else $display("BIST-START PASS");
     $finish;
   end
 
   initial begin
-    #(2.0e6);
+    #(3.0e6);
     $display("BIST-START FAIL: time limit reached");
     $finish;
   end

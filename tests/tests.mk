@@ -160,11 +160,13 @@ half-wrap-sim-fails:
 # Own benches at the pins, each built with Verilator and --assert, so that the RTL's concurrent
 # assertions are live. Each passes on rtl/ and fails on a copy with one repair taken back.
 .PHONY: pin-benches pin-benches-fail ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim \
-        ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails
+        ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails \
+        bist-start-wait-count-sim-fails
 
 pin-benches: ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim
 
-pin-benches-fail: ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails
+pin-benches-fail: ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails \
+                  bist-start-wait-count-sim-fails
 
 # READY PATTERNS
 # Two ready edges in three at each phase, then an overload with out_ready low at random edges.
@@ -193,8 +195,11 @@ BIST_RESET_DIR ?= build/bist_reset
 BIST_RESET_RTL ?= .
 BIST_RESET_SEED ?= 1
 
-# A rising edge of bist_en in the first and in the second cycle after reset, at five delays each,
-# and bist_en held high through reset or raised during it, which must start nothing.
+# A rising edge of bist_en in the first and in the second cycle after reset, at five delays each;
+# starts after a completed test without a reset between (well after it, and first sampled one edge
+# before, at and one edge after the edge at which bist_done rises), each of which must again end at
+# E + 10,252, and an edge first sampled two edges before it, which must start nothing; and bist_en
+# held high through reset or raised during it, which must start nothing.
 bist-start-sim:
 	RTL_ROOT=$(BIST_START_RTL) bash scripts/pin_bench_sim.sh bist_start $(BIST_START_DIR)/plain
 
@@ -228,6 +233,12 @@ marker-reset-sim-fails:
 bist-start-sim-fails:
 	$(call expect_sim_failure,bist-start-sim-fails,scripts/pin_bench_sim.sh bist_start,$(BIST_START_DIR), \
 	  tests/cases/bist_start_sync_in_reset.patch,right after reset started no test)
+
+# The start leaves the sequence counter as the test before left it, so every test after a completed
+# one, without a reset between, ends three cycles late. A fault, not a repair taken back.
+bist-start-wait-count-sim-fails:
+	$(call expect_sim_failure,bist-start-wait-count-sim-fails,scripts/pin_bench_sim.sh bist_start,$(BIST_START_DIR)/wait_count, \
+	  tests/cases/mbist_start_keeps_wait_count.patch,after a completed test: bist_done after 10255 cycles, expected 10252)
 
 # The SRAM wrapper checks BIST_EN changes forced by rst_n as well.
 bist-reset-sim-fails:
