@@ -1310,17 +1310,20 @@ The top-level testbench is written from this specification and the Prinia-TDC in
 - ``t0`` edges before a wrap, a stall past the wrap plus 300 us, and hits between them (``test=t0``);
 - ``out_ready`` low before the words arrive, giving exactly 514 words (``test=fifo_full``).
 
-The locked testbench cannot take new cases, so four benches of our own check behaviour at the pins that it does not reach (``make pin-benches``, Verilator with the RTL's assertions live). Each also runs on a copy of the RTL with its repair taken back and must fail there for that reason (``make pin-benches-fail``):
+The locked testbench cannot take new cases, so five benches of our own check behaviour at the pins that it does not reach (``make pin-benches``, Verilator with the RTL's assertions live). Each of the first four also runs on a copy of the RTL with its repair taken back and must fail there for that reason, and the fifth on copies with a counter fault (``make pin-benches-fail``):
 
 - ``ready_pattern``: ``out_ready`` high at two edges in three at each of the three phases, with a pulse every 400 ns on channels 0 to 3, each phase carrying the offered hits; and all 16 channels at the full rate for 40,000 cycles with ``out_ready`` low at 15% of the edges at random, after which ``AGE_DROPS`` must read 0;
 - ``marker_reset``: a T0 or epoch marker decided just before ``out_ready`` falls, waiting in the port or cut after one or two beats, then a soft reset or a memory-test start; every marker must come once whole, and ``MARKERS_WAITING`` must count a waiting epoch marker;
 - ``bist_start``: ``bist_en`` rising 1 to 9 ns after the edge that ends a reset, or one cycle later, must start a test that ends at E + 10,252, and a ``bist_en`` held high through reset must start none. Six tests then follow a completed test without a reset between: three started well after it, and three whose edge is first sampled one edge before, at and one edge after the edge D at which ``bist_done`` rises. Each must clear ``bist_done`` at its start edge and end at E + 10,252 with ``bist_fail`` low, and an edge first sampled at D - 2 must leave ``bist_done`` high. The bench also runs on a copy of ``mbist`` whose start leaves the sequence counter as the test before left it, so that every test after a completed one ends at E + 10,255, and must fail there;
-- ``bist_reset``: ``rst_n`` low for 5 cycles at 13 points of a test, after which no assertion may have failed and a new test must pass.
+- ``bist_reset``: ``rst_n`` low for 5 cycles at 13 points of a test, after which no assertion may have failed and a new test must pass;
+- ``dead_drops``: with ``DEAD_TIME`` = 255, groups of one accepted pulse and 63 pulses that rise inside its dead time, at one rise per 40 ns on all 16 channels, each rise at least 30 ns from the end of the dead time. After 67 groups (4,221 drops a channel) every ``DEAD_DROPS`` must read 4,221, and after 1,041 groups (65,583 drops) 65,535; ``FULL_DROPS`` and ``AGE_DROPS`` must read 0, and every channel must send one word per group, 2,600 ns after the last. The 67-group run must fail on a copy whose channel 8 counter has bit 12 stuck at 0 (it reads 125), and the 1,041-group run on a copy whose counters wrap (each reads 47). The 67-group run is also an extra bench of the sign-off configuration, so the coverage and mutants checks run it, but an extra bench does not count at a release.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's mutants check on release 1.1 (86.7% of all mutants and 95.0% of the control mutants caught, against 85% and 70%) left five survivors. Each was run beside the unmutated RTL in a comparison bench that drove random traffic within the input rules, close pulse pairs, about 190 ``rst_n`` pulses and 120 soft resets (swept cycle by cycle across a waiting edge and placed just before a time-base wrap) and memory tests, and compared every output at both clock edges. No output differed, and the same bench caught five other mutants. We hold all five equivalent. On the gated RTL of revision 2.0 the check draws its mutants from the new netlist and catches 24 of 30 (80.0%, below the bar) and 19 of 20 in control. The five survive again, with two more: ``falling_closes`` stuck at 1 in ``limit_end``, which we hold equivalent (below), and bit 12 of a channel's ``dead_drops`` stuck at 0, which is not. That bit needs 4,096 dead-time drops, which no run of the testbench makes, and the testbench is locked, so the miss stands in the pending list with its figure.
+Sign-off's mutants check on release 1.1 (86.7% of all mutants and 95.0% of the control mutants caught, against 85% and 70%) left five survivors. Each was run beside the unmutated RTL in a comparison bench that drove random traffic within the input rules, close pulse pairs, about 190 ``rst_n`` pulses and 120 soft resets (swept cycle by cycle across a waiting edge and placed just before a time-base wrap) and memory tests, and compared every output at both clock edges. No output differed, and the same bench caught five other mutants. We hold all five equivalent.
+
+On the RTL of release 2.0, which is unchanged since, the check draws 30 mutants over all modules and 20 in control logic. In the function checks (``signoff run`` with ``--only lock,design,bench,coverage,mutants``) the design's own testbench catches 26 of 30 (86.7%) and 19 of 20 (95.0%). The four survivors are the ``sync_2ff`` and ``waiting_q`` resets of the table below, ``falling_closes`` stuck at 1 in ``limit_end``, which we hold equivalent (below), and bit 12 of channel 8's ``dead_drops`` stuck at 0, which is not: it needs 4,096 dead-time drops, which no run of the locked testbench makes. The ``dead_drops`` bench (Testbench, above) makes 4,221 on every channel and catches it, so with the extra benches the check reads 27 of 30 (90.0%); at a release only the design's own testbench counts. The ``mbist`` mutant of the table is replaced only when the check's proof of it finishes within the 19 s of processor time that the check gives it. Its proof took 13.7 s and 15.0 s in one such run; in another run it did not finish, the mutant stood as a survivor, and the design's own testbench read 25 of 30 (83.3%, below the bar). In control logic the one survivor is ``!word_valid`` stuck at 1 in ``close_at_limit`` (below).
 
 .. list-table::
    :header-rows: 1

@@ -152,6 +152,13 @@ top = "tap_encoder_tb"
 files = ["rtl/prinia_pkg.sv", "rtl/tap_encoder.sv", "tb/tap_encoder_tb.sv"]
 plusargs = ["+test=all_words"]
 
+# Dead-time drops beyond 4,095 on every channel (the locked bench makes at most a few per channel),
+# read back over SPI, with the words of the accepted pulses.
+[[extra_bench]]
+top = "dead_drops_tb"
+files = ["tests/dead_drops_tb.sv"]
+plusargs = ["+groups=67"]
+
 # FAULTS
 # The netlist and layout faults read the stages in $flow. Their builds overwrite the copy's netlist or
 # database with the broken one, because the command must stay the same as in the clean copy.

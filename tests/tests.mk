@@ -158,15 +158,16 @@ half-wrap-sim-fails:
 
 # PIN-LEVEL BENCHES
 # Own benches at the pins, each built with Verilator and --assert, so that the RTL's concurrent
-# assertions are live. Each passes on rtl/ and fails on a copy with one repair taken back.
+# assertions are live. Each passes on rtl/ and fails on a copy with one repair taken back or one fault put in.
 .PHONY: pin-benches pin-benches-fail ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim \
         ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails \
-        bist-start-wait-count-sim-fails
+        bist-start-wait-count-sim-fails dead-drops-sim dead-drops-saturation-sim dead-drops-bit12-sim-fails \
+        dead-drops-wrap-sim-fails
 
-pin-benches: ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim
+pin-benches: ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim dead-drops-sim dead-drops-saturation-sim
 
 pin-benches-fail: ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails \
-                  bist-start-wait-count-sim-fails
+                  bist-start-wait-count-sim-fails dead-drops-bit12-sim-fails dead-drops-wrap-sim-fails
 
 # READY PATTERNS
 # Two ready edges in three at each phase, then an overload with out_ready low at random edges.
@@ -207,6 +208,21 @@ bist-start-sim:
 bist-reset-sim:
 	RTL_ROOT=$(BIST_RESET_RTL) bash scripts/pin_bench_sim.sh bist_reset $(BIST_RESET_DIR)/plain "" +seed=$(BIST_RESET_SEED)
 
+# DEAD-TIME DROPS
+# Groups of one accepted pulse and 63 dropped ones at the full rate on every channel, then every
+# DEAD_DROPS over SPI: 67 groups (4,221 drops, so bit 12 counts), and 1,041 groups (65,583 drops),
+# where every counter must stop at 65,535. The short run is also one of sign-off's extra benches.
+# DEAD_DROPS_RTL names a folder that holds another copy of rtl/.
+DEAD_DROPS_DIR ?= build/dead_drops
+comma := ,
+DEAD_DROPS_RTL ?= .
+
+dead-drops-sim:
+	RTL_ROOT=$(DEAD_DROPS_RTL) bash scripts/pin_bench_sim.sh dead_drops $(DEAD_DROPS_DIR)/plain "" +groups=67
+
+dead-drops-saturation-sim:
+	RTL_ROOT=$(DEAD_DROPS_RTL) bash scripts/pin_bench_sim.sh dead_drops $(DEAD_DROPS_DIR)/saturation "" +groups=1041
+
 # Each of these copies takes back one repair, so its bench must fail for the reason that the repair
 # removed. $(1) target, $(2) script, $(3) build folder, $(4) patch, $(5) expected message
 define expect_sim_failure
@@ -239,6 +255,24 @@ bist-start-sim-fails:
 bist-start-wait-count-sim-fails:
 	$(call expect_sim_failure,bist-start-wait-count-sim-fails,scripts/pin_bench_sim.sh bist_start,$(BIST_START_DIR)/wait_count, \
 	  tests/cases/mbist_start_keeps_wait_count.patch,after a completed test: bist_done after 10255 cycles, expected 10252)
+
+# Bit 12 of channel 8's dead-drop counter is stuck at 0, so after 4,221 drops it reads 125. A fault,
+# not a repair taken back.
+dead-drops-bit12-sim-fails:
+	$(call expect_sim_failure,dead-drops-bit12-sim-fails,scripts/pin_bench_sim.sh dead_drops,$(DEAD_DROPS_DIR)/bit12, \
+	  tests/cases/dead_drops_bit12_stuck.patch,DEAD_DROPS\[8\] reads 125$(comma) expected 4221)
+
+# The dead-drop counters of this copy count past 65,535 and wrap, so after 65,583 drops every
+# channel reads 47. A fault, not a repair taken back.
+dead-drops-wrap-sim-fails:
+	@mkdir -p $(DEAD_DROPS_DIR)/wrap
+	@if RTL_ROOT=. bash scripts/pin_bench_sim.sh dead_drops $(DEAD_DROPS_DIR)/wrap/broken tests/cases/dead_drops_wrap.patch \
+	     +groups=1041 > $(DEAD_DROPS_DIR)/wrap/broken.out 2>&1; then \
+	  echo "dead-drops-wrap-sim-fails: passed a copy whose counters wrap"; exit 1; fi
+	@test "$$(grep -c 'ns: DEAD_DROPS\[[0-9]*\] reads 47, expected 65535' $(DEAD_DROPS_DIR)/wrap/broken/dead_drops.log)" = 16 \
+	  || { echo "dead-drops-wrap-sim-fails: failed for another reason"; tail -n 5 $(DEAD_DROPS_DIR)/wrap/broken.out; exit 1; }
+	@grep -a -m 3 "DEAD_DROPS\[[0-9]*\] reads 47, expected 65535" $(DEAD_DROPS_DIR)/wrap/broken.out
+	@echo "dead-drops-wrap-sim-fails: failed as expected"
 
 # The SRAM wrapper checks BIST_EN changes forced by rst_n as well.
 bist-reset-sim-fails:
