@@ -6,7 +6,7 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultipli
 
 ## Status
 
-The current release is **release 2.0**: the layout of run 029 (flow and sign-off at commit 3875f61). Against release 1.1 it adds clock gating, which brings the power on the workload to 63.74 mW against a goal of 90.3 mW. Since the first layout of 2.0 (run 025) the RTL has also been repaired at the pins (backpressure pattern served, markers kept through the soft reset and the memory test, a memory-test start right after reset, the SRAM check across `rst_n`), the tap line has a duty correction with longer stages, and the flow has a closing ECO after the setup ECO, which also balances early clock leaves on the routed wires. Each RTL repair has a pin-level bench that fails without it (`make pin-benches`, `make pin-benches-fail`). The memory-test start bench also times tests that follow a completed test without a reset between, and fails on a copy whose start leaves the sequence counter uncleared (every such test three cycles late). A dead-drop bench drives 4,221 and 65,583 dead-time drops on every channel and reads `DEAD_DROPS` back (4,221, and 65,535 saturated); it fails on a copy with bit 12 of one counter stuck at 0 and on one whose counters wrap. Its short run is an extra bench of the sign-off configuration, where it catches the one surviving mutant that is not equivalent (that bit, on channel 8), so the mutants check reads 90.0% (27 of 30) with it and 86.7% (26 of 30) by the locked testbench alone, which is what counts at a release. In one CI run the check's proof of an equivalent `mbist` mutant did not finish in its time and the locked testbench alone read 83.3%.
+The current release is **release 2.0**: the layout of run 029 (flow and sign-off at commit 3875f61). Against release 1.1 it adds clock gating, which brings the power on the workload to 63.74 mW against a goal of 90.3 mW. Since the first layout of 2.0 (run 025) the RTL has also been repaired at the pins (backpressure pattern served, markers kept through the soft reset and the memory test, a memory-test start right after reset, the SRAM check across `rst_n`), the tap line has a duty correction with longer stages, and the flow has a closing ECO after the setup ECO, which also balances early clock leaves on the routed wires. Each RTL repair has a pin-level bench that fails without it (`make pin-benches`, `make pin-benches-fail`). The memory-test start bench also times tests that follow a completed test without a reset between, and fails on a copy whose start leaves the sequence counter uncleared (every such test three cycles late). A dead-drop bench drives 4,221 and 65,583 dead-time drops on every channel and reads `DEAD_DROPS` back (4,221, and 65,535 saturated); it fails on a copy with bit 12 of one counter stuck at 0 and on one whose counters wrap. Its short run is an extra bench of the sign-off configuration, where it catches the one surviving mutant that is not equivalent (that bit, on channel 8), so the mutants check reads 90.0% (27 of 30) with it and 86.7% (26 of 30) by the locked testbench alone, which is what counts at a release (function checks of CI at commit 1f9a194). In the CI run of commit d034ad9 the check's proof of an equivalent `mbist` mutant did not finish in its time and the locked testbench alone read 83.3%, below the bar of 85%.
 
 Sign-off of run 029 reads `SIGNOFF OPEN` with 29 checks passed; the one open item is the routing check's `top_layer` item, a `tool:` row (below). `make signoff` ended with exit 0: every one of our own simulations and layout checks passed, and each failed on its broken input. Run 028, the sign-off of commit 77ffb51, had the same verdict but missed two own checks (clock skew 1.026 ns at the slow corner; one scan-chain hop at 55% duty, -0.207 ns), which the flow changes of run 029 mend. Release 2.0 has not been rebuilt from an empty build folder: run 029 took up the stages before scan stitching from run 028's folder, whose inputs were unchanged. Releases 1.0 and 1.1 are built from their own commits (below).
 
