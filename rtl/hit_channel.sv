@@ -95,9 +95,13 @@ module hit_channel
   assign fall_forgotten = (state_q != OPEN) && (elapsed >= COARSE_BITS'(FALL_MEMORY_CYCLES));
 
   // EDGE ORDER
-  // Both edges can arrive in one cycle. With a pulse in progress the falling edge goes first
-  // and the rising edge waits a cycle. Without one they are taken together as one pulse, so
-  // within the input rules a falling edge never waits.
+  // Both edges can arrive in one cycle. A falling edge that is not before the rising edge
+  // belongs to it, so the two are taken together as one pulse in every state, and a pulse in
+  // progress is replaced by it. A falling edge before the rising edge goes first and the
+  // rising edge waits a cycle, except in IDLE, where that falling edge closes nothing and the
+  // two are taken together. Within the input rules a falling edge therefore never waits.
+  logic [TIME_BITS-1:0] pair_width;        // arriving falling time minus arriving rising time
+  logic                 pair_order;
   logic                 pair;
   logic                 arriving_falling;
   logic                 hold;
@@ -110,8 +114,10 @@ module hit_channel
   logic [TIME_BITS-1:0] rising_time;
   logic [TIME_BITS-1:0] falling_time;
 
-  assign pair = leading_valid && trailing_valid && !waiting_q && state_q == IDLE;
-  assign arriving_falling = trailing_valid && (!leading_valid || state_q != IDLE);
+  assign pair_width = trailing_time - leading_time;
+  assign pair_order = state_q == IDLE || !pair_width[TIME_BITS-1];
+  assign pair = leading_valid && trailing_valid && !waiting_q && pair_order;
+  assign arriving_falling = trailing_valid && (!leading_valid || !pair_order);
   assign edge_valid = waiting_q || leading_valid || trailing_valid;
   assign edge_falling = waiting_q ? waiting_falling_q : arriving_falling;
   assign rising_time = waiting_q ? waiting_time_q : leading_time;
@@ -180,7 +186,7 @@ module hit_channel
 
   assign falling = (edge_valid && edge_falling) || pair;
   assign start_time = pair ? leading_time : open_time_q;
-  assign width_full = falling_time - start_time;
+  assign width_full = pair ? pair_width : falling_time - open_time_q;
   assign pulse_open = pair ? rising_accepted : state_q == OPEN;
   assign falling_after = !width_full[TIME_BITS-1];
   assign over_limit = width_full >= TIME_BITS'(CLOSE_BINS);
