@@ -220,13 +220,13 @@ A pulse that breaks these rules gives one of the following, and the channel keep
 Edge order
 ~~~~~~~~~~
 
-When the leading and the trailing time are both valid in one cycle, the channel handles them by its state:
+When the leading time L and the trailing time T are both valid in one cycle, the channel orders them by their times, using the wrap-aware compare (bit 19 of T - L):
 
-- With a pulse in progress (states ``OPEN``, ``SATURATED`` or ``IGNORED``) the falling edge is processed first. The rising edge waits one cycle in a waiting register and is processed in the next cycle.
-- In state ``IDLE`` both are processed in that cycle. If T is not before L by the wrap-aware compare, they are one pulse. Its rising edge is judged by ``enable`` and by the dead time against the previous end, and if it is accepted the word is closed in that cycle (see Word formation). If the rising edge is dropped, or the channel is disabled, its falling edge goes with it and the state stays ``IDLE``.
-- In state ``IDLE`` with T before L, the falling edge is ignored and the rising edge is processed alone.
+- If T is not before L, the falling edge belongs to that rising edge, and both are processed in that cycle as one pulse, in every state. Its rising edge is judged by ``enable`` and by the dead time against the previous end, and if it is accepted the word is closed in that cycle (see Word formation). If the rising edge is dropped, or the channel is disabled, its falling edge goes with it. The state goes to ``IDLE`` either way. A pulse in progress is replaced without a word, as for any rising edge while a pulse is open.
+- If T is before L and a pulse is in progress (states ``OPEN``, ``SATURATED`` or ``IGNORED``), the falling edge is processed first. The rising edge waits one cycle in a waiting register and is processed in the next cycle.
+- If T is before L in state ``IDLE``, the falling edge is ignored and the rising edge is processed alone in that cycle.
 
-Within the input rules a falling edge therefore never waits. Only a rising edge waits, behind the falling edge of the pulse before it, and the next edge comes at least 3 cycles later because two falling edges are 40 ns apart.
+Within the input rules, T before L means that the falling edge belongs to an earlier pulse, and the next edge comes at least 3 cycles later because two falling edges are 40 ns apart. A falling edge therefore never waits. T not before L with a pulse in progress happens only after pulses outside the rules have hidden a falling edge, which leaves the channel in ``OPEN``, ``SATURATED`` or ``IGNORED``. Ordering by the times then gives the next pulse its own time and width.
 
 Word formation
 ~~~~~~~~~~~~~~
@@ -1310,20 +1310,21 @@ The top-level testbench is written from this specification and the Prinia-TDC in
 - ``t0`` edges before a wrap, a stall past the wrap plus 300 us, and hits between them (``test=t0``);
 - ``out_ready`` low before the words arrive, giving exactly 514 words (``test=fifo_full``).
 
-The locked testbench cannot take new cases, so five benches of our own check behaviour at the pins that it does not reach (``make pin-benches``, Verilator with the RTL's assertions live). Each of the first four also runs on a copy of the RTL with its repair taken back and must fail there for that reason, and the fifth on copies with a counter fault (``make pin-benches-fail``):
+The locked testbench cannot take new cases, so six benches of our own check behaviour at the pins that it does not reach (``make pin-benches``, Verilator with the RTL's assertions live). Each of ``ready_pattern``, ``marker_reset``, ``bist_start``, ``bist_reset`` and ``edge_order`` also runs on a copy of the RTL with its repair taken back and must fail there for that reason, and ``dead_drops`` on copies with a counter fault (``make pin-benches-fail``):
 
 - ``ready_pattern``: ``out_ready`` high at two edges in three at each of the three phases, with a pulse every 400 ns on channels 0 to 3, each phase carrying the offered hits; and all 16 channels at the full rate for 40,000 cycles with ``out_ready`` low at 15% of the edges at random, after which ``AGE_DROPS`` must read 0;
 - ``marker_reset``: a T0 or epoch marker decided just before ``out_ready`` falls, waiting in the port or cut after one or two beats, then a soft reset or a memory-test start; every marker must come once whole, and ``MARKERS_WAITING`` must count a waiting epoch marker;
 - ``bist_start``: ``bist_en`` rising 1 to 9 ns after the edge that ends a reset, or one cycle later, must start a test that ends at E + 10,252, and a ``bist_en`` held high through reset must start none. Six tests then follow a completed test without a reset between: three started well after it, and three whose edge is first sampled one edge before, at and one edge after the edge D at which ``bist_done`` rises. Each must clear ``bist_done`` at its start edge and end at E + 10,252 with ``bist_fail`` low, and an edge first sampled at D - 2 must leave ``bist_done`` high. The bench also runs on a copy of ``mbist`` whose start leaves the sequence counter as the test before left it, so that every test after a completed one ends at E + 10,255, and must fail there;
 - ``bist_reset``: ``rst_n`` low for 5 cycles at 13 points of a test, after which no assertion may have failed and a new test must pass;
 - ``dead_drops``: with ``DEAD_TIME`` = 255, groups of one accepted pulse and 63 pulses that rise inside its dead time, at one rise per 40 ns on all 16 channels, each rise at least 30 ns from the end of the dead time. After 67 groups (4,221 drops a channel) every ``DEAD_DROPS`` must read 4,221, and after 1,041 groups (65,583 drops) 65,535; ``FULL_DROPS`` and ``AGE_DROPS`` must read 0, and every channel must send one word per group, 2,600 ns after the last. The 67-group run must fail on a copy whose channel 8 counter has bit 12 stuck at 0 (it reads 125), and the 1,041-group run on a copy whose counters wrap (each reads 47). The 67-group run is also an extra bench of the sign-off configuration, so the coverage and mutants checks run it, but an extra bench does not count at a release.
+- ``edge_order``: on every channel, with ``DEAD_TIME`` = 0, a pulse outside the input rules that hides its falling edge (rise 1 ns before a ``clk`` edge, fall 1 ns after it, rise 3 ns after it, fall 5 ns after it), then a 5 ns pulse rising 1.1 ns after a ``clk`` edge, so that both of its edges reach the channel in one cycle, and a 20 ns pulse 400 ns later. The 5 ns pulse comes 2,000 cycles after the first, in state ``SATURATED``, and in a second pass 100 cycles after it, in state ``OPEN``. Both later pulses must be sent with their own time and width (within 3 bins), in time order, and every ``DEAD_DROPS`` and ``FULL_DROPS`` must read 0; the words of the first pulse are only counted (at most two a channel). The bench must fail on a copy that orders the two edges by the state, where the 5 ns pulse is never sent (in state ``OPEN`` its falling edge closes the old pulse with a width of 1,605 bins). It is also an extra bench of the sign-off configuration.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Sign-off's mutants check on release 1.1 (86.7% of all mutants and 95.0% of the control mutants caught, against 85% and 70%) left five survivors. Each was run beside the unmutated RTL in a comparison bench that drove random traffic within the input rules, close pulse pairs, about 190 ``rst_n`` pulses and 120 soft resets (swept cycle by cycle across a waiting edge and placed just before a time-base wrap) and memory tests, and compared every output at both clock edges. No output differed, and the same bench caught five other mutants. We hold all five equivalent.
 
-On the RTL of release 2.0, which is unchanged since, the check draws 30 mutants over all modules and 20 in control logic. In the function checks (``signoff run`` with ``--only lock,design,bench,coverage,mutants``) the design's own testbench catches 26 of 30 (86.7%) and 19 of 20 (95.0%). The four survivors are the ``sync_2ff`` and ``waiting_q`` resets of the table below, ``falling_closes`` stuck at 1 in ``limit_end``, which we hold equivalent (below), and bit 12 of channel 8's ``dead_drops`` stuck at 0, which is not: it needs 4,096 dead-time drops, which no run of the locked testbench makes. The ``dead_drops`` bench (Testbench, above) makes 4,221 on every channel and catches it, so with the extra benches the check reads 27 of 30 (90.0%); at a release only the design's own testbench counts. The ``mbist`` mutant of the table is replaced only when the check's proof of it finishes within the 19 s of processor time that the check gives it. Its proof took 13.7 s and 15.0 s in one such run; in another run it did not finish, the mutant stood as a survivor, and the design's own testbench read 25 of 30 (83.3%, below the bar). In control logic the one survivor is ``!word_valid`` stuck at 1 in ``close_at_limit`` (below).
+On the RTL with the edge-order repair the check draws 30 mutants over all modules and 20 in control logic. In the function checks (``signoff run`` with ``--only lock,design,bench,coverage,mutants``) with the extra benches it catches 26 of 30 (86.7%) and 19 of 20 (95.0%). The ``dead_drops`` bench catches bit 12 of channel 8's ``dead_drops`` stuck at 0, which needs 4,096 dead-time drops, and the ``edge_order`` bench catches bit 9 of ``trailing_time`` stuck at 0 in the pair's subtractor ``trailing_time - leading_time`` on channel 14, which needs two edges of one cycle on that channel with that bit set. No run of the locked testbench makes either, so by the design's own testbench alone the check reads 24 of 30 (80.0%), below the bar of 85% that binds at a release. The four survivors are the ``sync_2ff`` and ``waiting_q`` resets of the table below, ``falling_closes`` stuck at 1 in ``limit_end`` and the ``mbist`` compare, which we hold equivalent (below). The ``mbist`` mutant is replaced only when the check's proof of it finishes within the 19 s of processor time that the check gives it. Its proof took 13.7 s and 15.0 s in earlier runs on an idle machine; in this run, beside a layout run, it did not finish. In control logic the one survivor is ``!word_valid`` stuck at 1 in ``close_at_limit`` (below).
 
 .. list-table::
    :header-rows: 1

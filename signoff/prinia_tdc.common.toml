@@ -159,6 +159,12 @@ top = "dead_drops_tb"
 files = ["tests/dead_drops_tb.sv"]
 plusargs = ["+groups=67"]
 
+# Pulses whose two edges reach a channel in one cycle while an earlier pulse that broke the input
+# rules is still open or saturated, on every channel.
+[[extra_bench]]
+top = "edge_order_tb"
+files = ["tests/edge_order_tb.sv"]
+
 # FAULTS
 # The netlist and layout faults read the stages in $flow. Their builds overwrite the copy's netlist or
 # database with the broken one, because the command must stay the same as in the clean copy.

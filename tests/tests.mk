@@ -162,12 +162,14 @@ half-wrap-sim-fails:
 .PHONY: pin-benches pin-benches-fail ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim \
         ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails \
         bist-start-wait-count-sim-fails dead-drops-sim dead-drops-saturation-sim dead-drops-bit12-sim-fails \
-        dead-drops-wrap-sim-fails
+        dead-drops-wrap-sim-fails edge-order-sim edge-order-by-state-sim-fails
 
-pin-benches: ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim dead-drops-sim dead-drops-saturation-sim
+pin-benches: ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim dead-drops-sim dead-drops-saturation-sim \
+             edge-order-sim
 
 pin-benches-fail: ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails \
-                  bist-start-wait-count-sim-fails dead-drops-bit12-sim-fails dead-drops-wrap-sim-fails
+                  bist-start-wait-count-sim-fails dead-drops-bit12-sim-fails dead-drops-wrap-sim-fails \
+                  edge-order-by-state-sim-fails
 
 # READY PATTERNS
 # Two ready edges in three at each phase, then an overload with out_ready low at random edges.
@@ -278,3 +280,20 @@ dead-drops-wrap-sim-fails:
 bist-reset-sim-fails:
 	$(call expect_sim_failure,bist-reset-sim-fails,scripts/pin_bench_sim.sh bist_reset,$(BIST_RESET_DIR), \
 	  tests/cases/bist_enable_check_in_reset.patch,BIST-RESET FAIL: [0-9]* RTL assertion failures)
+
+# EDGE ORDER
+# On every channel a pulse whose two edges reach the channel in one cycle, while an earlier pulse that
+# broke the input rules is still open or saturated, then a 20 ns pulse 400 ns later. Both must come
+# out with their own time and width, and no drop counter may count. EDGE_ORDER_RTL names a folder
+# that holds another copy of rtl/.
+EDGE_ORDER_DIR ?= build/edge_order
+EDGE_ORDER_RTL ?= .
+
+edge-order-sim:
+	RTL_ROOT=$(EDGE_ORDER_RTL) bash scripts/pin_bench_sim.sh edge_order $(EDGE_ORDER_DIR)/plain
+
+# With a pulse in progress this copy closes it with the falling edge and lets the rising edge wait,
+# so the short pulse is never sent.
+edge-order-by-state-sim-fails:
+	$(call expect_sim_failure,edge-order-by-state-sim-fails,scripts/pin_bench_sim.sh edge_order,$(EDGE_ORDER_DIR), \
+	  tests/cases/edge_order_by_state.patch,variant 1 channel 0: step 2 pulse never sent)
