@@ -28,3 +28,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,
 027,2026-12-30,050e7d1 then 8ed8145 and b20edca (stopped attempts) and 0a28449 (flow from the ECO and sign-off),6_final (make signoff; first release candidate of the repaired design),-0.278,-3.585,0.018,0,0,,SIGNOFF FAIL with 27 passed: setup -0.278 ns at slow in func and bist (group_time to final_time_q through an o21ai_1 at 1.02 ns of slew); capacitance 388.5 fF on a test-mode inverter in shift and capture; own checks: skew 1.026 ns at slow (missed); widest fine bin at typical 0.791 ns; count windows 33.2% to 73.6% at slow; power 63.72 mW; drc 0; lvs 24/24; ir 0.318%/0.254%
 028,2026-12-30,77ffb51 (closing ECO on run 027's folder and sign-off),6_final (make signoff; repaired revision 2.0),0.124,0,0.018,0,0,1054630,SIGNOFF OPEN with 29 passed and only the routing top_layer tool: row open; closing ECO: 9 buffers behind slow drivers and 2 electrical buffers (747 s); setup +0.124/+1.512/+1.409 ns; hold +0.168/+0.097/+0.018 ns; electrical 37/37; power 63.72 mW; drc 0; lvs 24/24; ir 0.318%/0.254%; own checks: skew 1.026 ns at slow (missed); scan hop into an SCD pin -0.207 ns at slow with a 55% clock (missed); widest fine bin at typical 0.791 ns; output port at 45% and 55% every corner
 029,2026-12-31,cb26531 (stitching to the tree) then 3875f61 (global route to GDS and sign-off),6_final (make signoff; release 2.0),0.124,0,0.052,0,0,1053680,release 2.0: SIGNOFF OPEN with 29 passed and only the routing top_layer tool: row open; make signoff exit 0 with every own check passing; time base flops grouped in the scan order (scan hop miss of run 028 gone); whole design routed again after the incremental global route stopped with GRT-0116; closing ECO 7 clock-skew buffers: skew 0.727/0.505/0.366 ns (run 028: 1.026 at slow); setup +0.124 ns; hold +0.052 ns; power 63.74 mW; drc 0; lvs 24/24; ir 0.315%/0.260%
+030,2027-01-01,ac12929,5_7_close (make signoff from an empty folder; stopped in the closing ECO route),-0.297,-3.651,0.171,0,,,revision 2.1 (edge-order repair): figures are the closing ECO input at slow in func; clock skew at slow 1.449 ns before its skew step (latest 3.574 ns at FIFO 5 write pointer; earliest 2.125 ns at merger late_q) and 1.094 ns after 2001 buffers; run stopped as not converging; no GDS or sign-off

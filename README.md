@@ -6,7 +6,11 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultipli
 
 ## Status
 
-The current release is **release 2.0**: the layout of run 029 (flow and sign-off at commit 3875f61). Against release 1.1 it adds clock gating, which brings the power on the workload to 63.74 mW against a goal of 90.3 mW. Since the first layout of 2.0 (run 025) the RTL has also been repaired at the pins (backpressure pattern served, markers kept through the soft reset and the memory test, a memory-test start right after reset, the SRAM check across `rst_n`), the tap line has a duty correction with longer stages, and the flow has a closing ECO after the setup ECO, which also balances early clock leaves on the routed wires. Each RTL repair has a pin-level bench that fails without it (`make pin-benches`, `make pin-benches-fail`). The memory-test start bench also times tests that follow a completed test without a reset between, and fails on a copy whose start leaves the sequence counter uncleared (every such test three cycles late). A dead-drop bench drives 4,221 and 65,583 dead-time drops on every channel and reads `DEAD_DROPS` back (4,221, and 65,535 saturated); it fails on a copy with bit 12 of one counter stuck at 0 and on one whose counters wrap. Its short run is an extra bench of the sign-off configuration, where it catches the one surviving mutant that is not equivalent (that bit, on channel 8), so the mutants check reads 90.0% (27 of 30) with it and 86.7% (26 of 30) by the locked testbench alone, which is what counts at a release (function checks of CI at commit 1f9a194). In the CI run of commit d034ad9 the check's proof of an equivalent `mbist` mutant did not finish in its time and the locked testbench alone read 83.3%, below the bar of 85%.
+The current release is **release 2.0**: the layout of run 029 (flow and sign-off at commit 3875f61). Against release 1.1 it adds clock gating, which brings the power on the workload to 63.74 mW against a goal of 90.3 mW. Since the first layout of 2.0 (run 025) the RTL has also been repaired at the pins (backpressure pattern served, markers kept through the soft reset and the memory test, a memory-test start right after reset, the SRAM check across `rst_n`), the tap line has a duty correction with longer stages, and the flow has a closing ECO after the setup ECO, which also balances early clock leaves on the routed wires. Each RTL repair has a pin-level bench that fails without it (`make pin-benches`, `make pin-benches-fail`). The memory-test start bench also times tests that follow a completed test without a reset between, and fails on a copy whose start leaves the sequence counter uncleared (every such test three cycles late). A dead-drop bench drives 4,221 and 65,583 dead-time drops on every channel and reads `DEAD_DROPS` back (4,221, and 65,535 saturated); it fails on a copy with bit 12 of one counter stuck at 0 and on one whose counters wrap.
+
+**Revision 2.1** (commit ac12929) repairs the edge order in `hit_channel`. Release 2.0 ordered a falling and a rising edge that reached a channel in one cycle by the channel's state, and with a pulse in progress the falling edge went first. Once pulses outside the input rules had hidden a falling edge, the channel stayed in `OPEN` or `SATURATED`, and the next pulse within the rules whose two edges arrived in one cycle gave its falling edge to the old pulse and was lost. The two edges are now taken together as one pulse whenever the falling time is not before the rising time, in every state (specification, Edge order). The edge-order bench drives this on every channel in both states and passes (`make edge-order-sim`); on a copy with the old order the pulse is lost on all 16 channels, and in state `OPEN` a word with the old rising time and a width of 1,605 bins comes instead (`make edge-order-by-state-sim-fails`). The locked testbench passes 16 of 16 on the repaired RTL. The repair's subtractor draws a mutant that the locked testbench does not catch (bit 9 of `trailing_time` stuck at 0 on channel 14), so the mutants check reads 86.7% (26 of 30) with the extra benches, where the dead-drop and edge-order benches each catch one mutant that is not equivalent, and 80.0% (24 of 30) by the locked testbench alone, below the bar of 85% that binds at a release (CI run of commit c72f28a, with the proof of an equivalent `mbist` mutant unfinished there).
+
+Run 030 laid revision 2.1 out from an empty build folder (`make signoff NUM_CORES=12` at commit ac12929, whose flow files are release 2.0's) and was stopped in the closing ECO. On the new placement the clock tree has a late tail of gated branches: the spread of `clk` register pins at the slow corner is 1.449 ns against 0.8 ns, and the latest pin reads 3.574 ns against 3.5 ns (FIFO 5's odd write pointer). The closing ECO's skew step put 2,001 buffers in front of early clock drivers and left 1.094 ns. Revision 2.1 therefore has no finished layout and no sign-off yet, and the layout figures below are release 2.0's, whose RTL is the one before the repair and still loses such pulses (`runs/030_edge_order.rst`).
 
 Sign-off of run 029 reads `SIGNOFF OPEN` with 29 checks passed; the one open item is the routing check's `top_layer` item, a `tool:` row (below). `make signoff` ended with exit 0: every one of our own simulations and layout checks passed, and each failed on its broken input. Run 028, the sign-off of commit 77ffb51, had the same verdict but missed two own checks (clock skew 1.026 ns at the slow corner; one scan-chain hop at 55% duty, -0.207 ns), which the flow changes of run 029 mend. Release 2.0 has not been rebuilt from an empty build folder: run 029 took up the stages before scan stitching from run 028's folder, whose inputs were unchanged. Releases 1.0 and 1.1 are built from their own commits (below).
 
@@ -41,10 +45,16 @@ Release 1.1 figures are from run 022 on its final layout (flow and ECO built at 
 | 1.0 | 2cc1aa4 | 020 | SIGNOFF OPEN | routing `top_layer` (`tool:` row); `scan_en` hold condition for the tester |
 | 1.1 | 9d7e88d | 022, 023 | SIGNOFF OPEN | routing `top_layer` (`tool:` row); spare distance per kind 263.2 um (found in run 024) |
 | 2.0 | 3875f61 | 029 (trials 024 to 027; run 028 at 77ffb51) | SIGNOFF OPEN | routing `top_layer` (`tool:` row) |
+| 2.1 | ac12929 (edge-order repair) | 030, stopped in the closing ECO | not run | layout: clock skew at slow 1.449 ns before the closing ECO, 1.094 ns after its skew step; sign-off not run |
 
 Release 1.0: `git checkout 2cc1aa4 && make signoff-1.0 NUM_CORES=12`. Release 1.1: `git checkout 9d7e88d && make signoff NUM_CORES=12`. Each takes about 4.5 hours from an empty build folder. Release 2.0: `make signoff NUM_CORES=12` at 3875f61 or any later commit whose flow files are unchanged; from an empty folder the flow takes about 2.5 hours at 12 threads (the sum of the stage times in the records of runs 027 and 029), and sign-off with our own checks and the power breakdown about 2 hours more.
 
-## Open items of release 2.0
+## Open items
+
+- **Layout of revision 2.1.** Run 030 stopped in the closing ECO on the clock skew above. The tree stage gives this placement gated branches up to 0.8 ns later than the rest, and the cause is not traced. Sign-off, our own checks and the power breakdown of revision 2.1 have not run.
+- **Mutants by the locked testbench alone.** On the RTL of revision 2.1 the locked testbench catches 24 of 30 (80.0%), below the bar of 85% that binds at a release. Its two non-equivalent survivors (bit 12 of channel 8's `dead_drops`, bit 9 of `trailing_time` in channel 14's pair subtractor) are caught by the dead-drop and edge-order benches, which count only outside a release, and the locked testbench cannot take new cases.
+
+The items below are release 2.0's, and stand for revision 2.1 too.
 
 - **Fine bins away from a 50% clock.** The widest bin at the typical corner is bound, and checked, with a 50% clock at the pin (0.766 ns against 0.833 ns). With 55% the first half at the banks is longer than the line reaches, and its last bin is 1.128 ns wide (T0 bank); with 45% the widest is 0.766 ns. Code-density calibration takes the widths out, but the quantization of that bin is coarser.
 - **Routing top layer.** The routing check counts the 55 bond-pad ports on TopMetal2 as nets above Metal5 (a `tool:` row since run 008, tried again in runs 028 and 029 with signoff 1.6d); the floorplan check's signal-layer item stands in for it.
@@ -54,7 +64,7 @@ Release 1.0: `git checkout 2cc1aa4 && make signoff-1.0 NUM_CORES=12`. Release 1.
 
 ## Commands
 
-The test command is `make ci` (`scripts/ci.sh`): the sign-off function checks (`signoff run signoff/prinia_tdc.toml --only lock,design,bench,coverage,mutants`), the reference model, the latency, half-wrap and BIST-drop simulations with their broken inputs, the five pin-level benches (`make pin-benches`, the dead-drop bench with 67 and with 1,041 groups) and the first four each on its copy without its repair, the memory-test start bench on a copy whose start leaves the sequence counter uncleared, and the dead-drop bench on a copy with one counter bit stuck and on one whose counters wrap (`make pin-benches-fail`), the model read-back check on its broken model, the flow through global placement and scan stitching with its checks, `signoff run --early` and the floorplan check on its broken inputs. It prints `N passed, N failed` and fails if any step fails.
+The test command is `make ci` (`scripts/ci.sh`): the sign-off function checks (`signoff run signoff/prinia_tdc.toml --only lock,design,bench,coverage,mutants`), the reference model, the latency, half-wrap and BIST-drop simulations with their broken inputs, the six pin-level benches (`make pin-benches`, the dead-drop bench with 67 and with 1,041 groups) and each bench of an RTL repair on its copy without the repair, the memory-test start bench on a copy whose start leaves the sequence counter uncleared, and the dead-drop bench on a copy with one counter bit stuck and on one whose counters wrap (`make pin-benches-fail`), the model read-back check on its broken model, the flow through global placement and scan stitching with its checks, `signoff run --early` and the floorplan check on its broken inputs. It prints `N passed, N failed` and fails if any step fails.
 
 | Target | What it does |
 |---|---|
