@@ -47,7 +47,7 @@ Release 1.1 figures are from run 022 on its final layout (flow and ECO built at 
 | 2.0 | 3875f61 | 029 (trials 024 to 027; run 028 at 77ffb51) | SIGNOFF OPEN | routing `top_layer` (`tool:` row) |
 | 2.1 | ac12929 (edge-order repair) | 030, stopped in the closing ECO | not run | layout: clock skew at slow 1.449 ns before the closing ECO, 1.094 ns after its skew step; sign-off not run |
 
-Release 1.0: `git checkout 2cc1aa4 && make signoff-1.0 NUM_CORES=12`. Release 1.1: `git checkout 9d7e88d && make signoff NUM_CORES=12`. Each takes about 4.5 hours from an empty build folder. Release 2.0: `make signoff NUM_CORES=12` at 3875f61 or any later commit whose flow files are unchanged; from an empty folder the flow takes about 2.5 hours at 12 threads (the sum of the stage times in the records of runs 027 and 029), and sign-off with our own checks and the power breakdown about 2 hours more.
+Release 1.0: `git checkout 2cc1aa4 && make signoff-1.0 NUM_CORES=12`. Release 1.1: `git checkout 9d7e88d && make signoff NUM_CORES=12`. Each takes about 4.5 hours from an empty build folder. Release 2.0: `git checkout 3875f61 && make signoff NUM_CORES=12`; from an empty folder the flow takes about 2.5 hours at 12 threads on an otherwise idle machine (the sum of the stage times in the records of runs 027 and 029), and sign-off with our own checks and the power breakdown about 2 hours more. Revision 2.1 is built the same way from this commit; run 030 took 4.4 hours to the closing ECO with other runs beside it, and stopped there (above).
 
 ## Open items
 
@@ -68,7 +68,7 @@ The test command is `make ci` (`scripts/ci.sh`): the sign-off function checks (`
 
 | Target | What it does |
 |---|---|
-| `make signoff` | revision 2.0: the flow to GDS, the sign-off command, our own simulations and layout checks with their broken inputs, and the power breakdown; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the current revision: the flow to GDS, the sign-off command, our own simulations and layout checks with their broken inputs, and the power breakdown; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final`, `make cts`, `make place` | the flow to a stage, through the ECO, the setup ECO and the closing ECO on the routed database; each stage reruns only when the content of its inputs changes |
 | `make own-sims`, `make own-layout-checks`, `make own-layout-checks-fail` | scan shift, four-state reset, BIST and BIST drops on the netlist; clock tree through the gates, count windows and fine bins at 45%, 50% and 55% duty, functional timing with the output port at 45% and 55% (`make duty-timing`), utilization, current density, TM2.bR, spare distance per kind and decap; each check on its broken input |
 | `make power-breakdown` | power on the workload by part, unit and clock level, from sign-off's activity |
