@@ -47,11 +47,11 @@ Release 1.1 figures are from run 022 on its final layout (flow and ECO built at 
 | 2.0 | 3875f61 | 029 (trials 024 to 027; run 028 at 77ffb51) | SIGNOFF OPEN | routing `top_layer` (`tool:` row) |
 | 2.1 | ac12929 (edge-order repair) | 030, stopped in the closing ECO | not run | layout: clock skew at slow 1.449 ns before the closing ECO, 1.094 ns after its skew step; sign-off not run |
 
-Release 1.0: `git checkout 2cc1aa4 && make signoff-1.0 NUM_CORES=12`. Release 1.1: `git checkout 9d7e88d && make signoff NUM_CORES=12`. Each takes about 4.5 hours from an empty build folder. Release 2.0: `git checkout 3875f61 && make signoff NUM_CORES=12`; from an empty folder the flow takes about 2.5 hours at 12 threads on an otherwise idle machine (the sum of the stage times in the records of runs 027 and 029), and sign-off with our own checks and the power breakdown about 2 hours more. Revision 2.1 is built the same way from this commit; run 030 took 4.4 hours to the closing ECO with other runs beside it, and stopped there (above).
+Release 1.0: `git checkout 2cc1aa4 && make signoff-1.0 NUM_CORES=12`. Release 1.1: `git checkout 9d7e88d && make signoff NUM_CORES=12`. Each takes about 4.5 hours from an empty build folder. Release 2.0: `git checkout 3875f61 && make signoff NUM_CORES=12`; from an empty folder the flow takes about 2.5 hours at 12 threads on an otherwise idle machine (the sum of the stage times in the records of runs 027 and 029), and sign-off with our own checks and the power breakdown about 2 hours more. Revision 2.1 is built the same way from this commit; run 030 took 4.6 hours to the start of the closing ECO, with other runs beside it for the first half, and stopped in it (above).
 
 ## Open items
 
-- **Layout of revision 2.1.** Run 030 stopped in the closing ECO on the clock skew above. The tree stage gives this placement gated branches up to 0.8 ns later than the rest, and the cause is not traced. Sign-off, our own checks and the power breakdown of revision 2.1 have not run.
+- **Layout of revision 2.1.** Run 030 stopped in the closing ECO on the clock skew above. On this placement about 1,300 of the 7,074 `clk` register pins come 0.3 to 0.8 ns later than the rest. The late subtree begins at one second-level tree net, whose buffer stands about 740 um from its driver and takes 0.888 ns against 0.419 ns on the other half; its route was not read, and the tree stage is not yet changed. Sign-off, our own checks and the power breakdown of revision 2.1 have not run.
 - **Mutants by the locked testbench alone.** On the RTL of revision 2.1 the locked testbench catches 24 of 30 (80.0%), below the bar of 85% that binds at a release. Its two non-equivalent survivors (bit 12 of channel 8's `dead_drops`, bit 9 of `trailing_time` in channel 14's pair subtractor) are caught by the dead-drop and edge-order benches, which count only outside a release, and the locked testbench cannot take new cases.
 
 The items below are release 2.0's, and stand for revision 2.1 too.
