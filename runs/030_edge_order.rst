@@ -52,7 +52,7 @@ Stage times (12 threads): synthesis 105 s, floorplan 18 s, scan replacement 4 s,
    * - Closing ECO (stopped in its route)
      - input: setup -0.297 ns at slow in the functional mode (tns -3.651 ns), hold +0.171 ns; 8 buffers behind slow drivers, 2 electrical buffers with ``test_mode`` at 1; clock skew before: spread 1.449 ns over 7,074 ``clk`` register pins (latest 3.574 ns, earliest 2.125 ns); the skew step then put 2,001 buffers in front of clock drivers, up to its limit of three for each, and left 1.094 ns on its own wires, against a target of 0.72 ns
 
-In run 029 the closing ECO read a spread of 0.934 ns at this point and took 7 skew buffers, and the final tree read 3.143 ns of insertion at slow. Here the register pins' arrivals at slow on the setup ECO's extraction (``5_6_setup_reroute``) are 2.5 to 2.9 ns for 5,600 pins, and about 1,300 lie between 3.0 and 3.574 ns, among them FIFO 5's odd write pointer (3.574 ns, over the 3.5 ns insertion limit) and merger head 14's word (3.49 ns). The earliest are the merger's ``late_q`` flops (2.125 ns). The skew step takes the latest pin as fixed and buffers every driver more than 0.72 ns ahead of it, so a late tail makes it buffer nearly every early leaf, and three buffers a leaf do not reach the target. The late tail comes from the tree stage on this placement; its own report reads a setup skew of 1.61 ns in the merger (``loop_phase_q`` against the late gate's clock pin) on the estimate. The tree stage is unchanged since run 029. On the setup ECO's extraction, the clock path to the latest pin spends 0.888 ns from the output of ``clkbuf_1_0_0_clock_trunk_3_clock`` (a buf_16 driving 0.562 pF) to the output of ``clkbuf_2_0_0_clock_trunk_3_clock``, against 0.419 ns on the same level of the other half (``clkbuf_1_1_0`` to ``clkbuf_2_2_0``). Its second-level buffer stands about 740 um from its driver (Manhattan), and the same net also feeds ``clkbuf_2_1_0`` and the merger's late gate, so the subtree below ``clkbuf_2_0_0`` comes late. The route of that net (layers, detours around the SRAMs) was not read, and whether every late pin lies below it was not counted.
+In run 029 the closing ECO read a spread of 0.934 ns at this point and took 7 skew buffers, and the final tree read 3.143 ns of insertion at slow. Here the register pins' arrivals at slow on the setup ECO's extraction (``5_6_setup_reroute``) are 2.5 to 2.9 ns for 5,600 pins, and about 1,300 lie between 3.0 and 3.574 ns, among them FIFO 5's odd write pointer (3.574 ns, over the 3.5 ns insertion limit) and merger head 14's word (3.49 ns). The earliest are the merger's ``late_q`` flops (2.125 ns). The skew step takes the latest pin as fixed and buffers every driver more than 0.72 ns ahead of it, so a late tail makes it buffer nearly every early leaf, and three buffers a leaf do not reach the target. The late tail comes from the tree stage on this placement; its own report reads a setup skew of 1.61 ns in the merger (``loop_phase_q`` against the late gate's clock pin) on the estimate. The tree stage is unchanged since run 029. On the setup ECO's extraction, the clock path to the latest pin spends 0.888 ns from the output of ``clkbuf_1_0_0_clock_trunk_3_clock`` (a buf_16 driving 0.562 pF) to the output of ``clkbuf_2_0_0_clock_trunk_3_clock``, against 0.419 ns on the same level of the other half (``clkbuf_1_1_0`` to ``clkbuf_2_2_0``). Its second-level buffer stands about 740 um from its driver (Manhattan), and the same net also feeds ``clkbuf_2_1_0`` and the merger's late gate, so the subtree below ``clkbuf_2_0_0`` comes late. The 1,284 register pins below ``clkbuf_2_0_0`` read 2.983 to 3.574 ns, the other 5,790 read 2.125 to 3.078 ns, and 1,277 of the 1,327 pins at 3.0 ns or later lie below it (a walk down the database from that buffer, matched against the timer's arrivals). The route of the net (layers, detours around the SRAMs) was not read. A repeater on that span, or a tree stage that checks its level delays on the routed wires, is the next change to try; neither has been written.
 
 Layout after the ECO's reroute (``make floorplan-image`` on ``5_4_reroute.odb``):
 

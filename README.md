@@ -51,7 +51,7 @@ Release 1.0: `git checkout 2cc1aa4 && make signoff-1.0 NUM_CORES=12`. Release 1.
 
 ## Open items
 
-- **Layout of revision 2.1.** Run 030 stopped in the closing ECO on the clock skew above. On this placement about 1,300 of the 7,074 `clk` register pins come 0.3 to 0.8 ns later than the rest. The late subtree begins at one second-level tree net, whose buffer stands about 740 um from its driver and takes 0.888 ns against 0.419 ns on the other half; its route was not read, and the tree stage is not yet changed. Sign-off, our own checks and the power breakdown of revision 2.1 have not run.
+- **Layout of revision 2.1.** Run 030 stopped in the closing ECO on the clock skew above. On this placement about 1,300 of the 7,074 `clk` register pins come 0.3 to 0.8 ns later than the rest. They are the 1,284 registers below one second-level tree buffer, which stands about 740 um from its driver; that span takes 0.888 ns against 0.419 ns on the other half. Its route was not read, and the tree stage is not yet changed. Sign-off, our own checks and the power breakdown of revision 2.1 have not run.
 - **Mutants by the locked testbench alone.** On the RTL of revision 2.1 the locked testbench catches 24 of 30 (80.0%), below the bar of 85% that binds at a release. Its two non-equivalent survivors (bit 12 of channel 8's `dead_drops`, bit 9 of `trailing_time` in channel 14's pair subtractor) are caught by the dead-drop and edge-order benches, which count only outside a release, and the locked testbench cannot take new cases.
 
 The items below are release 2.0's, and stand for revision 2.1 too.
