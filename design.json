@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=workload",
       "+test=order",
-      "+test=phase,short_pulses",
+      "+test=phase,short_pulses,pair_bits",
       "+test=t0",
       "+test=stall400",
       "+test=stall700",
@@ -70,7 +70,7 @@
       "+test=bist",
       "+test=fifo_full,saturation",
       "+test=spi",
-      "+test=backpressure"
+      "+test=backpressure,dead_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2261,6 +2261,78 @@ module prinia_tdc_tb;
       model.fail($sformatf("short pulse test made %0d checks on %0d pulses", checks, sweep.size()));
   endtask
 
+  // PAIRS ON EVERY CHANNEL
+  // Pulses of 4.1 to 5.0 ns whose two edges lie between the same two clk edges, on all 16 channels,
+  // 64 on each, five cycles apart, so that the coarse count of their edges takes every value modulo 64.
+  task automatic test_pair_bits();
+    int     sweep[$];
+    int     checks = 0;
+    real    scale = model.period / 10.0;
+    longint first;
+    start_run();
+    settle();
+
+    first = model.edge_at_or_after($realtime + 300.0);
+    for (int n = 0; n < 64; n++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        realtime phase = (0.4 + 0.27 * real'((7 * n + 3 * channel) % 16)) * scale;
+        realtime width = (4.1 + 0.3 * real'((n + channel) % 4)) * scale;
+        sweep.push_back(model.pulses.size());
+        drive_pulse(channel, model.edge_time(first + 5 * n) + phase, width);
+      end
+    settle();
+
+    foreach (sweep[n]) begin
+      int index = sweep[n];
+      checks++;
+      if (!model.pulses[index].delivered)
+        model.fail($sformatf("channel %0d pulse of %0.2f ns at %0.3f ns, both edges in one cycle, was not delivered",
+                             model.pulses[index].source, model.pulses[index].fall - model.pulses[index].rise,
+                             model.pulses[index].rise));
+    end
+    $display("FIGURE pair_bits_checks %0d", checks);
+    if (checks != 64 * CHANNELS)
+      model.fail($sformatf("pair test made %0d checks", checks));
+  endtask
+
+  // DEAD-TIME DROPS PAST 4,095
+  // With DEAD_TIME = 255, 67 groups on every channel of one accepted 10 ns pulse and 63 that rise
+  // 40.02 ns apart inside its dead time, the last about 39 ns before its end and the next group's pulse
+  // 40 ns after it. Each DEAD_DROPS must rise by 4,221, and each accepted pulse must be sent.
+  task automatic test_dead_count();
+    localparam int GROUPS = 67;
+    localparam int INSIDE = 63;
+    logic [15:0] baseline[CHANNELS];
+    logic [15:0] value;
+    realtime     base;
+    int          checks = 0;
+    start_run();
+    settle();
+
+    for (int channel = 0; channel < CHANNELS; channel++)
+      read_register(REG_DEAD_DROPS + 7'(channel), baseline[channel]);
+    spi_write(REG_DEAD_TIME, 16'd255);
+    base = model.edge_time(model.edge_at_or_after($realtime + 300.0)) + 0.35 * model.period;
+    for (int group = 0; group < GROUPS; group++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        realtime start = base + real'(group) * 260.0 * model.period + 0.31 * real'(channel);
+        drive_pulse(channel, start, model.period);
+        for (int k = 1; k <= INSIDE; k++)
+          drive_pulse(channel, start + real'(k) * (4.0 * model.period + 0.02), model.period, NEVER, DEAD);
+      end
+    settle();
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(REG_DEAD_DROPS + 7'(channel), value);
+      checks++;
+      if (int'(value) != int'(baseline[channel]) + GROUPS * INSIDE)
+        model.fail($sformatf("DEAD_DROPS[%0d] rose by %0d, expected %0d", channel, int'(value) - int'(baseline[channel]),
+                             GROUPS * INSIDE));
+    end
+    spi_write(REG_DEAD_TIME, 16'd0);
+    $display("FIGURE dead_count_checks %0d", checks);
+  endtask
+
   // MAIN
   // A run may name several tests separated by commas, which then follow one another.
   string tests[$];
@@ -2281,6 +2353,8 @@ module prinia_tdc_tb;
       "backpressure": return 500000.0;
       "saturation":   return 300000.0;
       "short_pulses": return 200000.0;
+      "pair_bits":    return 100000.0;
+      "dead_count":   return 400000.0;
       default:        return 0.0;
     endcase
   endfunction
@@ -2301,6 +2375,8 @@ module prinia_tdc_tb;
       "backpressure": test_backpressure();
       "saturation":   test_saturation();
       "short_pulses": test_short_pulses();
+      "pair_bits":    test_pair_bits();
+      "dead_count":   test_dead_count();
       default: ;
     endcase
   endtask
