@@ -15,6 +15,7 @@ module edge_capture
   input  logic [COARSE_BITS-1:0] count_b,
   output logic                   time_valid,
   output logic [TIME_BITS-1:0]   edge_time,
+  output logic                   time_next,    // time_valid in the next cycle
   output logic                   edge_taken    // for the latency assertion
 );
 
@@ -106,6 +107,8 @@ module edge_capture
       copy_valid_q <= bank_changed;
     end
   end
+
+  assign time_next = copy_valid_q;
 
   // Each gate of a reset group also opens while the reset is asserted. A reset that is low
   // from power-up has no falling edge in a two-state simulation, so the flops take it at a

@@ -45,9 +45,11 @@ module hit_channel
     .count_b   (count_b),
     .time_valid(leading_valid),
     .edge_time (leading_time),
+    .time_next (),
     .edge_taken()
   );
 
+  logic trailing_next;    // trailing time valid in the next cycle
   logic trailing_taken;   // trailing toggle in the first synchronizer stage
 
   edge_capture #(.FALLING(1'b1)) u_trailing (
@@ -62,6 +64,7 @@ module hit_channel
     .count_b   (count_b),
     .time_valid(trailing_valid),
     .edge_time (trailing_time),
+    .time_next (trailing_next),
     .edge_taken(trailing_taken)
   );
 
@@ -197,13 +200,15 @@ module hit_channel
   // A pulse that reaches the limit ends at its start plus 264 cycles for the dead time,
   // whether its falling edge comes late or the close is made without it. The close without
   // a falling edge waits until every falling edge from before the limit has left edge_capture,
-  // and the falling edge that comes after it is ignored.
+  // and the falling edge that comes after it is ignored. It also waits while a falling edge
+  // arrives in the next cycle, since that edge may close a new pulse, which would then find
+  // the limit word still waiting for the FIFO.
   logic                 close_at_limit;
   logic                 limit_end;
   logic [TIME_BITS-1:0] limit_time;
   logic                 close_word;
 
-  assign close_at_limit = width_due && !edge_valid && !word_valid;
+  assign close_at_limit = width_due && !edge_valid && !trailing_next && !word_valid;
   assign limit_end = close_at_limit || (falling_closes && over_limit);
   assign limit_time = start_time + TIME_BITS'(CLOSE_BINS);
   assign close_word = falling_closes || close_at_limit;
@@ -269,8 +274,8 @@ module hit_channel
   // HIT WORD
   // The word loads only when a pulse closes into a free register, so its gate opens once per
   // hit and the close decision is timed into the gate. A word closed while the last one
-  // still waits is lost, which cannot happen within the input rules because the pair
-  // accepts within two cycles.
+  // still waits would be lost. The pair accepts within two cycles, and no close follows a
+  // close at the limit in the next cycle, so this cannot happen within the input rules.
   logic                  word_free;
   logic                  word_load;
   logic [WIDTH_BITS-1:0] close_width;

@@ -27,6 +27,7 @@ module t0_capture
     .count_b   (count_b),
     .time_valid(t0_valid),
     .edge_time (t0_time),
+    .time_next (),
     .edge_taken()
   );
 
