@@ -499,6 +499,21 @@ foreach entry $far_loads {
 }
 puts "far tree loads: [llength $far_loads], moved to a nearer net: $rehung"
 
+# UPPER LEVELS
+# The first three levels below the tap span up to about 750 um between buffers. In run 030 one
+# level-2 net (0.562 pF) brought its far buffer 0.888 ns after its driver, against 0.419 ns on the
+# other half, and the 1,284 registers below it were the late end of the tree on the routed wires
+# (1.449 ns of skew at the slow corner). These nets take the trunk rule, which halves their
+# resistance for a few tracks.
+set upper_tree_levels 3
+set upper_nets 0
+dict for {name level} $tree_level {
+  if {$level < 1 || $level > $upper_tree_levels} { continue }
+  [$block findNet $name] setNonDefaultRule $trunk_rule
+  incr upper_nets
+}
+puts "upper tree nets on the trunk rule: $upper_nets"
+
 # CONSTRAINTS ON THE BUILT TREE
 # The SDC is read again with the tree in place. Port budgets then count from the mean register
 # clock arrival, and the tap clocks are created on the tap line.
