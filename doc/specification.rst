@@ -226,7 +226,7 @@ When the leading time L and the trailing time T are both valid in one cycle, the
 - If T is before L and a pulse is in progress (states ``OPEN``, ``SATURATED`` or ``IGNORED``), the falling edge is processed first. The rising edge waits one cycle in a waiting register and is processed in the next cycle.
 - If T is before L in state ``IDLE``, the falling edge is ignored and the rising edge is processed alone in that cycle.
 
-Within the input rules, T before L means that the falling edge belongs to an earlier pulse, and the next edge comes at least 3 cycles later because two falling edges are 40 ns apart. A falling edge therefore never waits. T not before L with a pulse in progress happens only after pulses outside the rules have hidden a falling edge, which leaves the channel in ``OPEN``, ``SATURATED`` or ``IGNORED``. Ordering by the times then gives the next pulse its own time and width.
+Within the input rules, T before L means that the falling edge belongs to an earlier pulse, and the next edge comes at least 3 cycles later because two falling edges are 40 ns apart. A falling edge therefore never waits. T not before L with a pulse in progress happens only after pulses outside the rules have hidden a falling edge, which leaves the channel in ``OPEN``, ``SATURATED`` or ``IGNORED``. Ordering by the times then gives the next pulse its own time and width. A pulse left in ``OPEN`` that way is closed at the limit only in a cycle after which no falling edge arrives (see Word formation), so the word of a pulse whose two edges arrive in the cycle after that close is never refused by a word register that still holds the limit word.
 
 Word formation
 ~~~~~~~~~~~~~~
@@ -239,7 +239,9 @@ A falling edge processed in state ``OPEN``, or together with its accepted rising
 - W below 4224. The pulse closes with width min(W, 4095) and ends at T.
 - W of 4224 or more. The pulse closes at the limit with width 4095 and ends at E. The state goes to ``IDLE``, since the falling edge is used up.
 
-A pulse with no falling edge processed is closed at the limit in the first cycle in which (``now_coarse`` - L coarse) mod 2^16 is at least 264 + D, with D = 8 (``CLOSE_WAIT_CYCLES``). It closes with width 4095 and ends at E, and the state goes to ``SATURATED``, in which its falling edge is ignored when it arrives. The close waits for a cycle with no edge being processed and no word waiting, which never delays it within the input rules. Both ways give the same word and the same end, so D changes only the cycle in which the word is formed.
+A pulse with no falling edge processed is closed at the limit in the first cycle in which (``now_coarse`` - L coarse) mod 2^16 is at least 264 + D, with D = 8 (``CLOSE_WAIT_CYCLES``). It closes with width 4095 and ends at E, and the state goes to ``SATURATED``, in which its falling edge is ignored when it arrives. The close waits for a cycle in which no edge is processed, no word waits and no falling edge arrives in the next cycle (the trailing copy register, ``time_next``, is empty). A falling edge that arrives in the next cycle closes the pulse itself. Within the input rules it is the pulse's own late edge, and the pulse closes at the limit one cycle later with the same word and end. After pulses outside the rules have hidden a falling edge, it can belong to a new pulse whose two edges arrive together, which then replaces the open pulse (see Edge order), and the limit word is not sent. Both ways give the same word and the same end, so D changes only the cycle in which the word is formed.
+
+No close follows a close at the limit in the next cycle, for any input, and two falling edges within the input rules close at least 3 cycles apart. A word is accepted within two cycles, since a refused word wins the next contention, so within the input rules every close finds the word register free. A close that found it full would lose its word.
 
 D must let every falling edge with T < E be processed before the close is decided. Such an edge has a coarse count N of at most L coarse + 264. Its bank takes it in period N, and its toggle reaches the synchronizer at most the hit-pad delay p later (about 2 ns at the slow corner, estimate, which also covers the path from the bank to the synchronizer). The first synchronizer stage takes it at edge c of at most N + 2, because edge N + 1 ends period N and edge N + 2 comes one period later, so long as p plus the lag of tap 0 at the bank behind ``clk`` at the channel stays below about 9.8 ns (10 ns less setup). The edge is processed in the cycle after edge c + 3 (see Capture banks), in which ``now_coarse`` is c + 3 because ``now_coarse`` is the index of the period that a ``clk`` edge begins (see Time base outputs). That is at most L coarse + 269, so D = 5 is the least that works, and a ``now_coarse`` held back by hold repair only makes the close later. We take D = 8, which keeps the rule for a sum of p and that lag of up to about 39.8 ns, since the tree's offset at the banks is not known before CTS. The close is then decided 8 cycles later than before, which takes 8 of the 24 cycles of hold-off margin (see the hold-off table).
 
@@ -1310,7 +1312,7 @@ The top-level testbench is written from this specification and the Prinia-TDC in
 - ``t0`` edges before a wrap, a stall past the wrap plus 300 us, and hits between them (``test=t0``);
 - ``out_ready`` low before the words arrive, giving exactly 514 words (``test=fifo_full``).
 
-The locked testbench cannot take new cases, so six benches of our own check behaviour at the pins that it does not reach (``make pin-benches``, Verilator with the RTL's assertions live). Each of ``ready_pattern``, ``marker_reset``, ``bist_start``, ``bist_reset`` and ``edge_order`` also runs on a copy of the RTL with its repair taken back and must fail there for that reason, and ``dead_drops`` on copies with a counter fault (``make pin-benches-fail``):
+The locked testbench cannot take new cases, so seven benches of our own check behaviour at the pins that it does not reach (``make pin-benches``, Verilator with the RTL's assertions live). Each of ``ready_pattern``, ``marker_reset``, ``bist_start``, ``bist_reset``, ``edge_order`` and ``limit_close`` also runs on a copy of the RTL with its repair taken back and must fail there for that reason, and ``dead_drops`` on copies with a counter fault (``make pin-benches-fail``):
 
 - ``ready_pattern``: ``out_ready`` high at two edges in three at each of the three phases, with a pulse every 400 ns on channels 0 to 3, each phase carrying the offered hits; and all 16 channels at the full rate for 40,000 cycles with ``out_ready`` low at 15% of the edges at random, after which ``AGE_DROPS`` must read 0;
 - ``marker_reset``: a T0 or epoch marker decided just before ``out_ready`` falls, waiting in the port or cut after one or two beats, then a soft reset or a memory-test start; every marker must come once whole, and ``MARKERS_WAITING`` must count a waiting epoch marker;
@@ -1318,6 +1320,7 @@ The locked testbench cannot take new cases, so six benches of our own check beha
 - ``bist_reset``: ``rst_n`` low for 5 cycles at 13 points of a test, after which no assertion may have failed and a new test must pass;
 - ``dead_drops``: with ``DEAD_TIME`` = 255, groups of one accepted pulse and 63 pulses that rise inside its dead time, at one rise per 40 ns on all 16 channels, each rise at least 30 ns from the end of the dead time. After 67 groups (4,221 drops a channel) every ``DEAD_DROPS`` must read 4,221, and after 1,041 groups (65,583 drops) 65,535; ``FULL_DROPS`` and ``AGE_DROPS`` must read 0, and every channel must send one word per group, 2,600 ns after the last. The 67-group run must fail on a copy whose channel 8 counter has bit 12 stuck at 0 (it reads 125), and the 1,041-group run on a copy whose counters wrap (each reads 47). The 67-group run is also an extra bench of the sign-off configuration, so the coverage and mutants checks run it, but an extra bench does not count at a release.
 - ``edge_order``: on every channel, with ``DEAD_TIME`` = 0, a pulse outside the input rules that hides its falling edge (rise 1 ns before a ``clk`` edge, fall 1 ns after it, rise 3 ns after it, fall 5 ns after it), then a 5 ns pulse rising 1.1 ns after a ``clk`` edge, so that both of its edges reach the channel in one cycle, and a 20 ns pulse 400 ns later. The 5 ns pulse comes 2,000 cycles after the first, in state ``SATURATED``, and in a second pass 100 cycles after it, in state ``OPEN``. Both later pulses must be sent with their own time and width (within 3 bins), in time order, and every ``DEAD_DROPS`` and ``FULL_DROPS`` must read 0; the words of the first pulse are only counted (at most two a channel). The bench must fail on a copy that orders the two edges by the state, where the 5 ns pulse is never sent (in state ``OPEN`` its falling edge closes the old pulse with a width of 1,605 bins). It is also an extra bench of the sign-off configuration.
+- ``limit_close``: with ``DEAD_TIME`` = 0, after a soft reset, one channel of every pair hides a falling edge as in ``edge_order`` at a ``clk`` edge e, so that its pulse stays open until the close at the limit. The other channel then sends a 10 ns pulse rising 6.1 ns after edge e + k - 2, and the first channel a 5 ns pulse rising 1.1 ns after edge e + k, whose two edges reach it in one cycle, for every k from 262 to 285. At k = 269 that pulse reaches the channel in the cycle after the close at the limit while the other channel's word wins the pair's SRAM. The sweep runs with the odd channel as the first channel, and again with the even one after a pulse on both channels in one cycle has turned the write arbiter to the odd channel. Every pulse within the rules must be sent once with its own time (within 3 bins) and width (within 1 bin), hit words must come in time order, and the drop counters read must be 0; the words of the open pulse are only counted (at most two a channel). The bench must fail on a copy whose close at the limit does not wait for an arriving falling edge, where the 5 ns pulse is lost at k = 269 on all 16 channels. It is also an extra bench of the sign-off configuration.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -165,6 +165,11 @@ plusargs = ["+groups=67"]
 top = "edge_order_tb"
 files = ["tests/edge_order_tb.sv"]
 
+# A legal pulse in the cycle after a close at the width limit, on every pair and with either channel first.
+[[extra_bench]]
+top = "limit_close_tb"
+files = ["tests/limit_close_tb.sv"]
+
 # FAULTS
 # The netlist and layout faults read the stages in $flow. Their builds overwrite the copy's netlist or
 # database with the broken one, because the command must stay the same as in the clean copy.

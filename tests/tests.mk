@@ -162,14 +162,15 @@ half-wrap-sim-fails:
 .PHONY: pin-benches pin-benches-fail ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim \
         ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails \
         bist-start-wait-count-sim-fails dead-drops-sim dead-drops-saturation-sim dead-drops-bit12-sim-fails \
-        dead-drops-wrap-sim-fails edge-order-sim edge-order-by-state-sim-fails
+        dead-drops-wrap-sim-fails edge-order-sim edge-order-by-state-sim-fails limit-close-sim \
+        limit-close-unmended-sim-fails
 
 pin-benches: ready-pattern-sim marker-reset-sim bist-start-sim bist-reset-sim dead-drops-sim dead-drops-saturation-sim \
-             edge-order-sim
+             edge-order-sim limit-close-sim
 
 pin-benches-fail: ready-pattern-sim-fails marker-reset-sim-fails bist-start-sim-fails bist-reset-sim-fails \
                   bist-start-wait-count-sim-fails dead-drops-bit12-sim-fails dead-drops-wrap-sim-fails \
-                  edge-order-by-state-sim-fails
+                  edge-order-by-state-sim-fails limit-close-unmended-sim-fails
 
 # READY PATTERNS
 # Two ready edges in three at each phase, then an overload with out_ready low at random edges.
@@ -297,3 +298,22 @@ edge-order-sim:
 edge-order-by-state-sim-fails:
 	$(call expect_sim_failure,edge-order-by-state-sim-fails,scripts/pin_bench_sim.sh edge_order,$(EDGE_ORDER_DIR), \
 	  tests/cases/edge_order_by_state.patch,variant 1 channel 0: step 2 pulse never sent)
+
+# CLOSE AT THE WIDTH LIMIT
+# After a soft reset one channel of every pair keeps a pulse open until the close at the width limit,
+# and both channels then send a legal pulse around that close, 262 to 285 cycles after the open pulse.
+# Each offset runs once with either channel of the pair first at the write arbiter. Every legal pulse
+# must come out with its own time and width, in time order, and no drop counter may count.
+# LIMIT_CLOSE_RTL names a folder that holds another copy of rtl/.
+LIMIT_CLOSE_DIR ?= build/limit_close
+LIMIT_CLOSE_RTL ?= .
+
+limit-close-sim:
+	RTL_ROOT=$(LIMIT_CLOSE_RTL) bash scripts/pin_bench_sim.sh limit_close $(LIMIT_CLOSE_DIR)/plain
+
+# This copy closes at the limit even when a falling edge arrives in the next cycle. At offset 269 that
+# edge closes step 3 while the limit word still waits behind the other channel's word, and step 3 is
+# never sent.
+limit-close-unmended-sim-fails:
+	$(call expect_sim_failure,limit-close-unmended-sim-fails,scripts/pin_bench_sim.sh limit_close,$(LIMIT_CLOSE_DIR), \
+	  tests/cases/limit_close_unmended.patch,pass [0-9]* channel [0-9]*: step 3 pulse never sent)
