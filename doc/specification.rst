@@ -1327,7 +1327,7 @@ Surviving mutants
 
 Sign-off's mutants check on release 1.1 (86.7% of all mutants and 95.0% of the control mutants caught, against 85% and 70%) left five survivors. Each was run beside the unmutated RTL in a comparison bench that drove random traffic within the input rules, close pulse pairs, about 190 ``rst_n`` pulses and 120 soft resets (swept cycle by cycle across a waiting edge and placed just before a time-base wrap) and memory tests, and compared every output at both clock edges. No output differed, and the same bench caught five other mutants. We hold all five equivalent.
 
-On the RTL with the edge-order repair the check draws 30 mutants over all modules and 20 in control logic. In the function checks (``signoff run`` with ``--only lock,design,bench,coverage,mutants``) with the extra benches it catches 26 of 30 (86.7%) and 19 of 20 (95.0%). The ``dead_drops`` bench catches bit 12 of channel 8's ``dead_drops`` stuck at 0, which needs 4,096 dead-time drops, and the ``edge_order`` bench catches bit 9 of ``trailing_time`` stuck at 0 in the pair's subtractor ``trailing_time - leading_time`` on channel 14, which needs two edges of one cycle on that channel with that bit set. No run of the locked testbench makes either, so by the design's own testbench alone the check reads 24 of 30 (80.0%), below the bar of 85% that binds at a release. The four survivors are the ``sync_2ff`` and ``waiting_q`` resets of the table below, ``falling_closes`` stuck at 1 in ``limit_end`` and the ``mbist`` compare, which we hold equivalent (below). The ``mbist`` mutant is replaced only when the check's proof of it finishes within the 19 s of processor time that the check gives it. Its proof took 13.7 s and 15.0 s in earlier runs on an idle machine; in this run, beside a layout run, it did not finish. In control logic the one survivor is ``!word_valid`` stuck at 1 in ``close_at_limit`` (below).
+On the RTL of revision 2.1 (the edge-order repair and the width-limit mend) the check draws 30 mutants over all modules and 20 in control logic. By the locked testbench alone, with its ``pair_bits`` and ``dead_count`` tests, it catches 26 of 30 (86.7%) and 19 of 20 (95.0%), which meets the bars that bind at a release (a function check on a copy of the configuration without the extra benches, ``--only lock,design,bench,mutants``). ``pair_bits`` catches bit 9 of ``trailing_time`` stuck at 0 in the pair's subtractor on channel 14, and ``dead_count`` bit 12 of channel 8's ``dead_drops`` stuck at 0. The mend draws no mutant of its own. The four survivors are the ``sync_2ff`` and ``waiting_q`` resets and ``falling_closes`` stuck at 1 in ``limit_end``, which we hold equivalent (below), and ``!pair_width[19]`` stuck at 0 in ``pair_order`` on channel 6. That mutant orders the two edges of one cycle by the state again, which differs only after pulses outside the input rules have hidden a falling edge, so no run of the locked testbench reaches it, and the ``edge_order`` bench (an extra bench) catches it. The ``mbist`` compare mutant was proved equivalent in this run and replaced; when the machine is loaded its proof may not finish within the check's processor time, and it then stands as a survivor. In control logic the one survivor is ``!word_valid`` stuck at 1 in ``close_at_limit`` (below).
 
 .. list-table::
    :header-rows: 1
