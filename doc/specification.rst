@@ -1045,7 +1045,7 @@ Insertion delay must stay within 3.5 ns from the ``clk`` pad and skew within 0.8
 
 - Trunk. A root buffer (``sg13g2_buf_16``) beside the ``clk`` pad drives a trunk on a double-width, double-spacing rule (Metal2 to Metal5) along the top row of the south band to the middle of the central channel (745 um), and up it for 1058 um to a tap point at the core centre, (760.5, 1175.6) um in core coordinates. The script spreads ``sg13g2_buf_16`` evenly along the path, at most 800 um apart, which puts the root and three buffers about 600 um apart over the 1.80 mm.
 - Tap-line branch. A second chain from the root net runs beside the trunk, up the whole channel and along the north band to ``u_root``, with six ``sg13g2_buf_16`` about 650 um apart over 3.26 mm. Its delay is set by the script, not by the tree builder.
-- Register tree. Below the tap point CTS builds the tree from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` on Metal3 to Metal5, with leaf clusters of at most 8 sinks within 60 um and at most 300 um between buffers, and one small tree behind each clock mux and clock gate.
+- Register tree. Below the tap point CTS builds the tree from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` on Metal3 to Metal5, with leaf clusters of at most 8 sinks within 60 um and at most 300 um between buffers, and one small tree behind each clock mux and clock gate. The seven nets of its first three levels below the tap point span up to about 780 um between buffers and take the trunk's rule, which halves their resistance. Without it, run 030 read 0.888 ns from one level-1 buffer's output to the output of a level-2 buffer 740 um away, against 0.419 ns on the other half, at the slow corner on the routed wires, and the registers below it were the late end of the tree (1.449 ns of spread). With it, run 031 read 0.342 ns against 0.284 ns on the same spans, and 2.167 to 2.983 ns at the registers, on the extraction of the detailed route.
 - Held pins. The clock pins of muxes, gates, spare flops and SRAMs are kept off the tree while it is built, then hung on a tree net within 150 um at a level that lines their sinks up with the registers.
 
 .. list-table:: Insertion delay at the slow corner

@@ -8,9 +8,9 @@ Prinia-TDC is a 16-channel multi-hit time-and-charge digitizer for photomultipli
 
 The current release is **release 2.0**: the layout of run 029 (flow and sign-off at commit 3875f61). Against release 1.1 it adds clock gating, which brings the power on the workload to 63.74 mW against a goal of 90.3 mW. Since the first layout of 2.0 (run 025) the RTL has also been repaired at the pins (backpressure pattern served, markers kept through the soft reset and the memory test, a memory-test start right after reset, the SRAM check across `rst_n`), the tap line has a duty correction with longer stages, and the flow has a closing ECO after the setup ECO, which also balances early clock leaves on the routed wires. Each RTL repair has a pin-level bench that fails without it (`make pin-benches`, `make pin-benches-fail`). The memory-test start bench also times tests that follow a completed test without a reset between, and fails on a copy whose start leaves the sequence counter uncleared (every such test three cycles late). A dead-drop bench drives 4,221 and 65,583 dead-time drops on every channel and reads `DEAD_DROPS` back (4,221, and 65,535 saturated); it fails on a copy with bit 12 of one counter stuck at 0 and on one whose counters wrap.
 
-**Revision 2.1** (commit ac12929) repairs the edge order in `hit_channel`. Release 2.0 ordered a falling and a rising edge that reached a channel in one cycle by the channel's state, and with a pulse in progress the falling edge went first. Once pulses outside the input rules had hidden a falling edge, the channel stayed in `OPEN` or `SATURATED`, and the next pulse within the rules whose two edges arrived in one cycle gave its falling edge to the old pulse and was lost. The two edges are now taken together as one pulse whenever the falling time is not before the rising time, in every state (specification, Edge order). The edge-order bench drives this on every channel in both states and passes (`make edge-order-sim`); on a copy with the old order the pulse is lost on all 16 channels, and in state `OPEN` a word with the old rising time and a width of 1,605 bins comes instead (`make edge-order-by-state-sim-fails`). The locked testbench passes 16 of 16 on the repaired RTL. The repair's subtractor draws a mutant that the locked testbench does not catch (bit 9 of `trailing_time` stuck at 0 on channel 14), so the mutants check reads 86.7% (26 of 30) with the extra benches, where the dead-drop and edge-order benches each catch one mutant that is not equivalent, and 80.0% (24 of 30) by the locked testbench alone, below the bar of 85% that binds at a release (CI run of commit c72f28a, with the proof of an equivalent `mbist` mutant unfinished there).
+**Revision 2.1** holds two repairs of `hit_channel` that keep pulses within the input rules from being lost after pulses outside them. Release 2.0 ordered a falling and a rising edge that reached a channel in one cycle by the channel's state, so that once pulses outside the rules had hidden a falling edge, the next pulse within the rules whose two edges arrived together gave its falling edge to the old pulse. The two edges are now one pulse whenever the falling time is not before the rising time, in every state (commit ac12929; specification, Edge order). A pulse left open that way was still closed at the width limit in a cycle after which such a pulse could close, and its word was lost when the other channel of the pair took the SRAM in that cycle. The close at the limit now waits while a falling edge arrives in the next cycle, so that no close follows it in the next cycle (commit 503b0d1; specification, Word formation). Each repair has a pin-level bench that passes on revision 2.1 and fails on the RTL before it: `make edge-order-sim` (the pulse lost on all 16 channels before the repair) and `make limit-close-sim`, which sweeps the legal pulse over 24 cycles around the close on all eight pairs with either channel first at the SRAM (before the mend it is lost at one offset on every channel, and the RTL's latency assertion fires). The locked testbench, now with its `pair_bits` and `dead_count` tests, passes 12 of 12 runs, and by it alone the mutants check catches 26 of 30 (86.7%) and 19 of 20 in control logic (95.0%), which meets the release bars; the mend draws no mutant of its own.
 
-Run 030 laid revision 2.1 out from an empty build folder (`make signoff NUM_CORES=12` at commit ac12929, whose flow files are release 2.0's) and was stopped in the closing ECO. On the new placement the clock tree has a late tail of gated branches: the spread of `clk` register pins at the slow corner is 1.449 ns against 0.8 ns, and the latest pin reads 3.574 ns against 3.5 ns (FIFO 5's odd write pointer). The closing ECO's skew step put 2,001 buffers in front of early clock drivers and left 1.094 ns. Revision 2.1 therefore has no finished layout and no sign-off yet, and the layout figures below are release 2.0's, whose RTL is the one before the repair and still loses such pulses (`runs/030_edge_order.rst`).
+Run 030 laid the edge-order repair out from an empty build folder and stopped in the closing ECO: one half of the register tree came up to 0.6 ns late on the routed wires (1.449 ns of spread at the slow corner against 0.8 ns, and 3.574 ns of insertion against 3.5 ns; `runs/030_edge_order.rst`). The first three levels of the register tree now take the trunk's wider rule (commit 68ddd26). Run 031 lays out revision 2.1 with both repairs from an empty build folder (`make signoff NUM_CORES=12` from commit 68ddd26). It has not finished, so revision 2.1 has no finished layout or sign-off yet, and the layout figures below are release 2.0's (run 029, commit 3875f61), whose RTL has neither repair.
 
 Sign-off of run 029 reads `SIGNOFF OPEN` with 29 checks passed; the one open item is the routing check's `top_layer` item, a `tool:` row (below). `make signoff` ended with exit 0: every one of our own simulations and layout checks passed, and each failed on its broken input. Run 028, the sign-off of commit 77ffb51, had the same verdict but missed two own checks (clock skew 1.026 ns at the slow corner; one scan-chain hop at 55% duty, -0.207 ns), which the flow changes of run 029 mend. Release 2.0 has not been rebuilt from an empty build folder: run 029 took up the stages before scan stitching from run 028's folder, whose inputs were unchanged. Releases 1.0 and 1.1 are built from their own commits (below).
 
@@ -45,14 +45,13 @@ Release 1.1 figures are from run 022 on its final layout (flow and ECO built at 
 | 1.0 | 2cc1aa4 | 020 | SIGNOFF OPEN | routing `top_layer` (`tool:` row); `scan_en` hold condition for the tester |
 | 1.1 | 9d7e88d | 022, 023 | SIGNOFF OPEN | routing `top_layer` (`tool:` row); spare distance per kind 263.2 um (found in run 024) |
 | 2.0 | 3875f61 | 029 (trials 024 to 027; run 028 at 77ffb51) | SIGNOFF OPEN | routing `top_layer` (`tool:` row) |
-| 2.1 | ac12929 (edge-order repair) | 030, stopped in the closing ECO | not run | layout: clock skew at slow 1.449 ns before the closing ECO, 1.094 ns after its skew step; sign-off not run |
+| 2.1 | 68ddd26 (both repairs, tree fix) | 031, not finished (030 stopped in the closing ECO) | not run | layout and sign-off not finished |
 
 Release 1.0: `git checkout 2cc1aa4 && make signoff-1.0 NUM_CORES=12`. Release 1.1: `git checkout 9d7e88d && make signoff NUM_CORES=12`. Each takes about 4.5 hours from an empty build folder. Release 2.0: `git checkout 3875f61 && make signoff NUM_CORES=12`; from an empty folder the flow takes about 2.5 hours at 12 threads on an otherwise idle machine (the sum of the stage times in the records of runs 027 and 029), and sign-off with our own checks and the power breakdown about 2 hours more. Revision 2.1 is built the same way from this commit; run 030 took 4.6 hours to the start of the closing ECO, with other runs beside it for the first half, and stopped in it (above).
 
 ## Open items
 
-- **Layout of revision 2.1.** Run 030 stopped in the closing ECO on the clock skew above. On this placement about 1,300 of the 7,074 `clk` register pins come 0.3 to 0.8 ns later than the rest. They are the 1,284 registers below one second-level tree buffer, which stands about 740 um from its driver; that span takes 0.888 ns against 0.419 ns on the other half. Its route was not read, and the tree stage is not yet changed. Sign-off, our own checks and the power breakdown of revision 2.1 have not run.
-- **Mutants by the locked testbench alone.** On the RTL of revision 2.1 the locked testbench catches 24 of 30 (80.0%), below the bar of 85% that binds at a release. Its two non-equivalent survivors (bit 12 of channel 8's `dead_drops`, bit 9 of `trailing_time` in channel 14's pair subtractor) are caught by the dead-drop and edge-order benches, which count only outside a release, and the locked testbench cannot take new cases.
+- **Layout of revision 2.1.** Run 031 has not finished; the last finished layout is release 2.0 (run 029, commit 3875f61), whose RTL still loses the pulses that the two repairs mend.
 
 The items below are release 2.0's, and stand for revision 2.1 too.
 
@@ -64,7 +63,7 @@ The items below are release 2.0's, and stand for revision 2.1 too.
 
 ## Commands
 
-The test command is `make ci` (`scripts/ci.sh`): the sign-off function checks (`signoff run signoff/prinia_tdc.toml --only lock,design,bench,coverage,mutants`), the reference model, the latency, half-wrap and BIST-drop simulations with their broken inputs, the six pin-level benches (`make pin-benches`, the dead-drop bench with 67 and with 1,041 groups) and each bench of an RTL repair on its copy without the repair, the memory-test start bench on a copy whose start leaves the sequence counter uncleared, and the dead-drop bench on a copy with one counter bit stuck and on one whose counters wrap (`make pin-benches-fail`), the model read-back check on its broken model, the flow through global placement and scan stitching with its checks, `signoff run --early` and the floorplan check on its broken inputs. It prints `N passed, N failed` and fails if any step fails.
+The test command is `make ci` (`scripts/ci.sh`): the sign-off function checks (`signoff run signoff/prinia_tdc.toml --only lock,design,bench,coverage,mutants`), the reference model, the latency, half-wrap and BIST-drop simulations with their broken inputs, the seven pin-level benches (`make pin-benches`, the dead-drop bench with 67 and with 1,041 groups) and each bench of an RTL repair on its copy without the repair (among them the edge-order and width-limit close benches), the memory-test start bench on a copy whose start leaves the sequence counter uncleared, and the dead-drop bench on a copy with one counter bit stuck and on one whose counters wrap (`make pin-benches-fail`), the model read-back check on its broken model, the flow through global placement and scan stitching with its checks, `signoff run --early` and the floorplan check on its broken inputs. It prints `N passed, N failed` and fails if any step fails.
 
 | Target | What it does |
 |---|---|
