@@ -167,8 +167,11 @@ set_case_analysis 0 [get_ports scan_en]
 # every driver of register clock pins (leaf buffer, gate or group buffer) whose earliest pin lies
 # more than close_skew_target before the latest clk register pin gets a buffer in front of its clock
 # input, one at a time and up to close_skew_buffers, while it is still that early. The new buffer
-# stands beside the driver, so its wires are short and this session's timing of it holds. SRAM
-# clock pins keep their designed lead and are only measured, and late drivers stay where they are:
+# stands beside the driver, so its wires are short and this session's timing of it holds. An SRAM
+# clock buffer keeps most of its designed lead and takes one buffer at most, since the skew limit
+# counts SRAM pins too (run 031: FIFO 1's SRAM at 2.136 ns against 2.934 ns at the merger's late_q,
+# 0.798 ns on the setup ECO's extraction, with 0.85 ns of setup slack on its read paths at slow and
+# +0.154 ns of hold into it at fast). Late drivers stay where they are:
 # they could move up the tree only through a long new wire. A net that gains a buffer loses its
 # extracted wire in this session, so the spread printed here is only a guide. On run 028's database
 # this put 24 buffers in front of three leaves of the late gate and 21 leaves of free-running flops,
@@ -176,6 +179,7 @@ set_case_analysis 0 [get_ports scan_en]
 # extraction of the result, with setup at slow and hold at fast as before (+0.124 and +0.070 ns).
 set close_skew_target 0.72
 set close_skew_buffers 3
+set close_sram_skew_buffers 1
 set close_skew_cell sg13g2_buf_4
 proc clk_register_pins {} {
   set pins {}
@@ -216,8 +220,9 @@ dict for {name pins} $drivers {
   if {$inst eq "NULL"} { error "clock skew: no instance $name" }
   set master [[$inst getMaster] getName]
   if {[string match {u_core.u_tap_line.*} $name] || [string match {u_pad_*} $name]} { continue }
+  set limit $close_skew_buffers
   if {[llength [lmap pin $pins { expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]} }]]} {
-    continue
+    set limit $close_sram_skew_buffers
   }
   if {[string match sg13g2_buf_* $master]} {
     set input A
@@ -226,7 +231,7 @@ dict for {name pins} $drivers {
   } else {
     continue
   }
-  for {set added 0} {$added < $close_skew_buffers} {incr added} {
+  for {set added 0} {$added < $limit} {incr added} {
     set first [lindex [clock_spread $pins] 1]
     if {$first >= $latest - $close_skew_target} { break }
     set iterm [$inst findITerm $input]
