@@ -868,7 +868,7 @@ The rules of the gating are:
 
 The figures of 0.1% are the reset at the start of the run. The synthesized netlist has 257 new gates with 5,744 flops behind them, 69% of the 8,332 flops, and ``mbist``'s gate keeps its 57. The 1,067 flops left on the free clock are the valid and state bits, the synchronizers, registers that load in every cycle (the merger's compare pipeline, ``now_coarse``), ``prefetch_word_even`` and ``out_port``.
 
-Clock tree of revision 2.0. Every flop sits below the register tree behind the same stages: its gate, a strong buffer and a leaf buffer, or a small buffer of about a gate's delay, the same strong buffer and a leaf buffer. The gate and the small buffer stand at the same place in the tree, which gives every gate its insertion offset (its own delay and its tree's) when the stages below match, and the tree builder sees only the gates' and the small buffers' inputs as sinks. Each gate stands at the centre of its leaf buffers, with its strong buffers (one for each part of its leaves within 300 um) beside it. Leaf clusters hold at most eight flops and a gate drives at most eight pins, since it counts as a driver. The tree builder clusters none of its sinks and stops its H-tree at regions of at most eight of them, with its own buffering. Three balancing passes then measure the flops behind every tree sink (gates, small buffers and the SRAM clock buffers) on the placement estimate: a sink whose latest flop lies more than 0.3 ns after the mean of all flops moves one level up the tree, and one whose earliest flop or SRAM pin lies more than 0.3 ns before it gets a buffer in front. Our clock-tree script measures insertion and skew on every flop, behind a gate or not, and fails when a gate's flops are missing or a gate is unbalanced (``unbalanced_gate``, a copy whose largest gate takes its clock from the pad). Run 025 (Prinia-TDC run record of run 025) gives 3.313 / 0.589 ns of insertion and skew at the slow corner at the tree stage on the placement estimate, and 3.065 / 0.718 ns on the flow's extraction of the detailed routes; the trials and the final figures are in that record. On run 028's layout it read 3.152 / 1.026 ns at the slow corner, over the skew limit: the flops behind one leaf of the merger's late gate lay 0.51 ns before the ungated flops' mean and those behind the head gates of channels 6, 7 and 12 up to 0.52 ns after it. The placement estimate that the balancing passes read had put the late gate three levels up for its far parts. The closing ECO now measures every ``clk`` register pin on the routed wires at the slow corner and puts an ``sg13g2_buf_4`` in front of each leaf buffer, gate or group buffer whose earliest pin lies more than 0.72 ns before the latest one, up to three a driver; SRAM clock pins keep their lead. In run 029 it placed 7 buffers (two late-gate leaves and three leaves of free-running flops), and the layout of release 2.0 reads 3.143 / 0.727 ns at slow, 2.079 / 0.505 ns at typical and 1.459 / 0.366 ns at fast (sign-off's extraction); the earliest pins are now an SRAM's clock and the latest the head words of channel 7.
+Clock tree of revision 2.0. Every flop sits below the register tree behind the same stages: its gate, a strong buffer and a leaf buffer, or a small buffer of about a gate's delay, the same strong buffer and a leaf buffer. The gate and the small buffer stand at the same place in the tree, which gives every gate its insertion offset (its own delay and its tree's) when the stages below match, and the tree builder sees only the gates' and the small buffers' inputs as sinks. Each gate stands at the centre of its leaf buffers, with its strong buffers (one for each part of its leaves within 300 um) beside it. Leaf clusters hold at most eight flops and a gate drives at most eight pins, since it counts as a driver. The tree builder clusters none of its sinks and stops its H-tree at regions of at most eight of them, with its own buffering. Three balancing passes then measure the flops behind every tree sink (gates, small buffers and the SRAM clock buffers) on the placement estimate: a sink whose latest flop lies more than 0.3 ns after the mean of all flops moves one level up the tree, and one whose earliest flop or SRAM pin lies more than 0.3 ns before it gets a buffer in front. Our clock-tree script measures insertion and skew on every flop, behind a gate or not, and fails when a gate's flops are missing or a gate is unbalanced (``unbalanced_gate``, a copy whose largest gate takes its clock from the pad). Run 025 (Prinia-TDC run record of run 025) gives 3.313 / 0.589 ns of insertion and skew at the slow corner at the tree stage on the placement estimate, and 3.065 / 0.718 ns on the flow's extraction of the detailed routes; the trials and the final figures are in that record. On run 028's layout it read 3.152 / 1.026 ns at the slow corner, over the skew limit: the flops behind one leaf of the merger's late gate lay 0.51 ns before the ungated flops' mean and those behind the head gates of channels 6, 7 and 12 up to 0.52 ns after it. The placement estimate that the balancing passes read had put the late gate three levels up for its far parts. The closing ECO now measures every ``clk`` register pin on the routed wires at the slow corner and puts an ``sg13g2_buf_4`` in front of each leaf buffer, gate or group buffer whose earliest pin lies more than 0.72 ns before the latest one, up to three a driver, and one in front of an SRAM clock buffer, so that an SRAM keeps most of its lead. In run 029 it placed 7 buffers (two late-gate leaves and three leaves of free-running flops), and the layout of release 2.0 reads 3.143 / 0.727 ns at slow, 2.079 / 0.505 ns at typical and 1.459 / 0.366 ns at fast (sign-off's extraction). In run 031 it read 0.798 ns before, between FIFO 1's SRAM clock and the merger's ``late_q``, and placed one buffer in front of each of the SRAM clock buffers of FIFOs 0 and 1; the layout of release 2.1 reads 2.932 / 0.717 ns at slow, 2.007 / 0.579 ns at typical and 1.443 / 0.460 ns at fast, from a flop of FIFO 0 to the merger's ``late_q``.
 
 Floorplan
 ---------

@@ -29,3 +29,4 @@ run,date,commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2,
 028,2026-12-30,77ffb51 (closing ECO on run 027's folder and sign-off),6_final (make signoff; repaired revision 2.0),0.124,0,0.018,0,0,1054630,SIGNOFF OPEN with 29 passed and only the routing top_layer tool: row open; closing ECO: 9 buffers behind slow drivers and 2 electrical buffers (747 s); setup +0.124/+1.512/+1.409 ns; hold +0.168/+0.097/+0.018 ns; electrical 37/37; power 63.72 mW; drc 0; lvs 24/24; ir 0.318%/0.254%; own checks: skew 1.026 ns at slow (missed); scan hop into an SCD pin -0.207 ns at slow with a 55% clock (missed); widest fine bin at typical 0.791 ns; output port at 45% and 55% every corner
 029,2026-12-31,cb26531 (stitching to the tree) then 3875f61 (global route to GDS and sign-off),6_final (make signoff; release 2.0),0.124,0,0.052,0,0,1053680,release 2.0: SIGNOFF OPEN with 29 passed and only the routing top_layer tool: row open; make signoff exit 0 with every own check passing; time base flops grouped in the scan order (scan hop miss of run 028 gone); whole design routed again after the incremental global route stopped with GRT-0116; closing ECO 7 clock-skew buffers: skew 0.727/0.505/0.366 ns (run 028: 1.026 at slow); setup +0.124 ns; hold +0.052 ns; power 63.74 mW; drc 0; lvs 24/24; ir 0.315%/0.260%
 030,2027-01-01,ac12929,5_7_close (make signoff from an empty folder; stopped in the closing ECO route),-0.297,-3.651,0.171,0,,,revision 2.1 (edge-order repair): figures are the closing ECO input at slow in func; clock skew at slow 1.449 ns before its skew step (latest 3.574 ns at FIFO 5 write pointer; earliest 2.125 ns at merger late_q) and 1.094 ns after 2001 buffers; run stopped as not converging; no GDS or sign-off
+031,2027-01-01,68ddd26 (flow to the setup report) then 2e45955 (closing ECO on; sign-off),6_final (make signoff from an empty folder; release 2.1),0.202,0,0.076,0,0,1073600,release 2.1 (edge-order repair and width-limit mend): SIGNOFF OPEN with 29 passed and only the routing top_layer tool: row open; upper three tree levels on the trunk rule: level-1 to level-2 span 0.342 ns against 0.284 ns on the routed wires (run 030: 0.888 against 0.419); closing ECO 2 skew buffers on SRAM clock buffers (spread 0.798 to 0.718 ns); setup +0.202/+1.664/+1.535 ns; hold +0.262/+0.163/+0.076 ns; power 63.66 mW; drc 0; lvs 24/24; ir 0.24%/0.25%; clock tree 2.932/0.717 ns at slow; every ECO route left the upper tree nets open and the reroutes mended them
